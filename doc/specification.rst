@@ -1,0 +1,502 @@
+Cooma-EEPP specification
+========================
+
+Cooma-EEPP is the error-event post-processor of the read channel. The SoC has one per actuator. It keeps the equalized samples of the last two sectors from the detector. When the LDPC decoder fails a sector, the decoder sends a failure report with the unsatisfied checks and its hard decisions. The block correlates the error signal with eight programmable error events, keeps the best 16 events of each of the 64 sub-blocks, builds a record with each event's check footprint, and tests singles, pairs and triples of those records against the syndrome. It returns the flip list of the first combination that reaches zero syndrome weight, or else of the best one found, and the decoder decodes again with those bits flipped.
+
+The block is one flat level named ``cooma_eepp`` in ASAP7. The main clock ``clk`` runs at 1.41 GHz (0.709 ns) and the configuration ring runs on its own 100 MHz clock ``ring_clk``. The requirements are in the Cooma-EEPP requirements document, and the plan it was built from is in the Cooma-EEPP architecture document. Where this specification differs from the plan, this specification holds and the design review table (``doc/design_review.rst``) gives the reason.
+
+The selection of candidates by sub-block with a comparison tree, the number of flipped events chosen by syndrome weight, the early stop at zero weight and the breaking of trapping sets follow *LDPC codes: fast and low error-floor decoding algorithms* (thesis abstract), sections "parallel bit selection", "multiple-bit flipping" and "stable trapping sets".
+
+Code and sizes
+--------------
+
+=============================  ==========================================
+Quantity                       Value
+=============================  ==========================================
+Code length                    36,864 bits, 256 block columns of 144
+Checks                         4,032, 28 block rows of 144
+Column weight                  4 circulants in every block column
+Sub-block                      576 bits (4 block columns), 64 per sector
+Samples                        8-bit signed, 8 per 64-bit word, 4,608 words
+Candidates                     16 per sub-block, 1,024 per sector
+Tester lanes                   parameter ``LANES`` (4 to 8), set to 4
+Search window                  4,608 x ``LANES`` combinations (18,432)
+=============================  ==========================================
+
+Bit ``p`` (0 to 36,863) lies in block column ``c = p / 144`` at offset ``o = p mod 144``. Entry ``e`` (0 to 3) of the shift table word of column ``c`` holds a block row ``r_e`` and a shift ``s_e``, and connects bit ``p`` to check ``144 r_e + (o + s_e) mod 144``. The four block rows of one column must differ. The block does not check this, and the result is undefined if they don't.
+
+Normal operation
+----------------
+
+Sectors and slots
+~~~~~~~~~~~~~~~~~
+
+The detector sends each sector as 4,608 words on the 64-bit stream. Word ``w`` holds samples ``8w`` to ``8w + 7``, sample ``8w + q`` in bits ``8q + 7`` to ``8q``. The first word of a sector has ``det_first`` set and the last has ``det_last`` set, and every word carries the sector number on ``det_sector``. The ingest never deasserts ``det_ready`` outside reset.
+
+The sample banks hold two slots. A new sector always goes to the slot that was not written last. Word ``w`` of slot ``s`` is stored in sample bank ``18 s + (w mod 18)`` at row ``w / 18``. When the first word of a sector arrives, the slot is marked empty and takes the new sector number. It is marked held when its 4,608th word arrives with ``det_last``. A sector with ``det_last`` on another word, or cut short by a new ``det_first``, leaves its slot empty. Words outside a sector (before the first ``det_first`` after reset, or after a ``det_last``) are dropped.
+
+Failure reports
+~~~~~~~~~~~~~~~
+
+A failure report is one transfer of 2,557 beats on the 16-bit decoder input stream.
+
+===========  =================================================================
+Beat         Contents
+===========  =================================================================
+0            header: sector number in bits 7 to 0, bits 15 to 8 zero; ``dec_in_first`` set
+1 to 252     unsatisfied checks: beat ``1 + k`` holds checks ``16k`` to ``16k + 15``, lowest check in bit 0
+253 to 2556  hard decisions: beat ``253 + m`` holds bits ``16m`` to ``16m + 15``, lowest bit in bit 0; ``dec_in_last`` on beat 2556
+===========  =================================================================
+
+A hard decision of 1 is taken as the symbol +1, and 0 as -1 (``a = 2d - 1``).
+
+The block takes the header of a new report only when it has its configuration, the front end is free (the previous report's record builder has finished), and one of the two report contexts is free (see Overlap of reports). Until then ``dec_in_ready`` is low on the header. The syndrome beats are taken one a cycle. The decision beats are taken at most one every two cycles, since the correlator uses eight bits a cycle, and the correlator can pause them (see Ingest and correlator on one bank).
+
+The sector number is looked up in the two slots. If no slot holds it, the report is answered expired once its last beat has arrived, and its beats are only counted. If a slot holds it, the report owns that slot until its correlation ends.
+
+Correlation
+~~~~~~~~~~~
+
+The correlator reads one sample word a cycle and takes the eight matching decision bits, so it handles eight bit positions a cycle. With the five target taps ``g0`` to ``g4`` (6-bit signed) it forms the residual and the matched filter output of every position ``k``:
+
+.. code-block:: text
+
+   e[k] = y[k] - sum(i = 0..4) g_i * a[k - i]          terms with k - i < 0 are left out
+   c[k] = sum(i = 0..4) g_i * e[k + i]                 e[k + i] = 0 for k + i >= 36,864
+
+``e`` fits 10 bits and ``c`` fits 17 bits, both signed.
+
+Each of the eight events ``t`` has a flip mask ``m_t`` (bit ``j`` set when bit ``p + j`` flips) and a sign pattern ``n_t`` (bit ``j`` set when flipped bit ``j`` has the sign -1). An event whose mask bit 0 is clear is disabled. Event ``t`` at position ``p`` is sign-consistent when there is one sign ``s`` for which ``a[p + j] = s * n(j)`` for every flipped ``j``, where ``n(j)`` is +1 or -1 by bit ``j`` of ``n_t``. It is valid when it is sign-consistent, enabled, and its last flipped bit is below 36,864. Its metric is
+
+.. code-block:: text
+
+   R = - sum(j flipped) a[p + j] * c[p + j] - E_t
+   M = saturate_12(R >>> METRIC_SHIFT)                 arithmetic shift, clamped to -2048..2047
+
+where ``E_t`` is the event's 17-bit energy register, normally the energy of the event filtered by the target. A larger metric is a likelier error.
+
+Ranking
+~~~~~~~
+
+At each position the comparison tree keeps the valid event with the largest metric, the lowest event number on a tie. A position with no valid event drops out. Of the 576 positions of sub-block ``b`` (bits ``576 b`` to ``576 b + 575``) the 16 best are kept, ordered by larger metric first and then by lower position. The rank ``r`` (0 to 15) is the place in that order. A sub-block with fewer than 16 valid positions leaves its last ranks empty.
+
+The ranking splits the best-16 list into eight interleaved lists, one for each position modulo 8, and merges them at the end of the sub-block. The result is the same as one list, because the order is total.
+
+Records
+~~~~~~~
+
+Each kept event becomes a 128-bit record. Record ``i = 64 r + b`` (rank first, so that the best events of every sub-block come first) of report context ``x`` lies in candidate bank ``i mod 8`` at row ``128 x + i / 8``.
+
+==========  =====  =================================================================
+Bits        Width  Field
+==========  =====  =================================================================
+15:0        16     position ``p`` of the event's first bit; 16'hFFFF marks an empty record
+18:16       3      event number ``t``
+21:19       3      flip mask
+33:22       12     metric ``M``, signed
+38:34       5      change in syndrome weight of the event alone, signed
+90:39       52     footprint: run ``e`` in bits ``39 + 13e + 12`` to ``39 + 13e``, block row in the top 5 bits, start offset in the low 8
+102:91      12     syndrome bits: bit ``91 + 3e + j`` is the syndrome of check ``144 r_e + (start_e + j) mod 144``
+103         1      single-only flag
+113:104     10     index ``i``
+114         1      report context ``x``
+127:115     13     zero
+==========  =====  =================================================================
+
+Run ``e`` has the block row ``r_e`` of entry ``e`` of column ``c`` and the start offset ``start_e = (o + s_e) mod 144``. The flipped bits of the event touch checks ``144 r_e + (start_e + j) mod 144`` for each flipped ``j``. The syndrome bits are stored for ``j`` = 0 to 2 whether or not ``j`` flips.
+
+An event whose flipped bits run into column ``c + 1`` is single-only. Its change in weight is exact over both columns, counting a check touched twice as unchanged, and its runs and syndrome bits are those of column ``c``. An empty record has position 16'hFFFF, its index and context, and zero elsewhere.
+
+The change in weight of an event alone is the sum over its touched checks of ``1 - 2 s``, where ``s`` is the check's syndrome bit. It lies between -12 and +12.
+
+Search
+~~~~~~
+
+The initial syndrome weight ``W`` is the number of unsatisfied checks in the report. A combination of records is scored by its resulting weight ``W + dW`` and its summed metric. ``dW`` sums ``1 - 2 s`` over every check that the combination touches an odd number of times.
+
+A combination is invalid, and is never returned, when it holds an empty record, when a pair or triple holds a single-only record, or when two of its events start fewer than three bits apart.
+
+The search runs in jobs, which are handed to the lanes in a fixed order:
+
+1. Singles: 128 jobs, one for each row of eight records, ``i`` = 0 to 1,023.
+2. If ``W >= TRIPLE_THRESHOLD``: triples ``(i, j, k)`` with ``i < j < k < TRIPLE_POOL``. One job for each prefix ``(i, j)``, in ascending order of ``i`` and then ``j``, streams ``k`` from ``j + 1`` to ``TRIPLE_POOL - 1``.
+3. Otherwise, if ``W >= PAIR_THRESHOLD``: pairs ``(i, j)`` with ``i < j < PAIR_POOL``. One job for each prefix ``i`` streams ``j`` from ``i + 1`` to ``PAIR_POOL - 1``.
+4. Otherwise singles only.
+
+A job is charged to the window when it is handed out. A single job costs its eight combinations. A pair or triple job costs its combinations plus 12, which stands for the cycles its lane spends loading prefixes and on partial rows, so that the window bounds the search time as well as the count. The scheduler hands out no further job once the summed cost reaches 4,608 x ``LANES``, and every job handed out is finished. The combinations tested therefore depend only on the configuration and ``W``, never on timing, and no combination is tested twice. Their number goes to the ring register ``LAST_TESTED``.
+
+The first valid combination with resulting weight 0 stops the search: no job is handed out after it and the lanes stop issuing. Results already in flight are still scored. If no zero is found, every combination of the window is scored.
+
+The combination returned is the best scored one: lowest resulting weight, then largest summed metric, then first in canonical order. Canonical order puts singles before pairs before triples, and orders each kind by its record indices ``(i, j, k)``. If more than one zero-weight combination exists, which of them is found first depends on timing, so which one is returned is free; it always has resulting weight 0. With exactly one, it is returned.
+
+If ``W = 0`` the report is answered corrected with no flips and no search.
+
+Flip list
+~~~~~~~~~
+
+The block answers every report it took, in the order it took them, with one flip list on the 32-bit stream. The header beat is followed by the data beats, and ``dec_out_last`` marks the final beat.
+
+=======  ==============================================================
+Bits     Header beat
+=======  ==============================================================
+7:0      sector number of the report
+9:8      status: 0 corrected, 1 best effort, 2 expired, 3 malformed
+13:10    number of flipped bits (0 to 9)
+25:14    resulting weight ``W + dW`` (0 for expired and malformed)
+31:26    zero
+=======  ==============================================================
+
+Each data beat holds two 16-bit bit positions, the first in bits 15 to 0. The positions are listed event by event in ascending record index, and in ascending order within an event. An odd count leaves 16'hFFFF in the upper half of the last beat. A corrected list has weight 0. A best-effort list carries the best combination found, even when it does not lower the weight, and has at most five data beats. An expired or malformed list is the header alone.
+
+Timing of a report
+~~~~~~~~~~~~~~~~~~
+
+The latency is counted from the header beat of a report to the last beat of its flip list, with ``dec_out_ready`` high.
+
+=================================================  ======
+Step                                               Cycles
+=================================================  ======
+Header and 252 syndrome beats                      253
+2,304 decision beats at 8 bits a cycle             4,606
+Correlator, ranking and record builder drain       about 100
+Search window (18,432 lane cycles of cost) and     about 4,600
+job tail
+Record writes of an overlapping report             up to about 650
+Lane and scheduler drain                           about 15
+Flip list, header and up to five data beats        10
+Total of one report, against the limit of 11,000   about 10,250
+=================================================  ======
+
+The figures were measured in the bench runs. At the line rate, reports of consecutive sectors arrive at least 12,995 cycles apart, so a search never overlaps the next front end. A report whose header arrives while the previous report is searched waits for that search to end before its own starts. So when three reports arrive back to back, each with a full window of pairs and overlapped by the next report's record writes, the second report's latency is about the sum of two searches. That case measured 10,246 cycles.
+
+The bench measures the longest latency and prints it as ``FIGURE flip_latency_cycles N``.
+
+Overlap of reports
+~~~~~~~~~~~~~~~~~~
+
+Two report contexts ``x`` = 0 and 1 alternate. A context holds the report's syndrome in words ``64 x`` to ``64 x + 62`` of the syndrome map, and its records in rows ``128 x`` to ``128 x + 127`` of the candidate banks. While one report is searched, the next report's front end (header, syndrome, correlation, ranking and record building) runs in the other context. Its search starts when the previous search has ended. A third report waits with ``dec_in_ready`` low on its header until a context is free. A context is free once its flip list has been sent.
+
+Shared resources
+----------------
+
+Ingest and correlator on one bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample bank has one port. When the ingest writes a bank in the cycle in which the correlator would read it, the write goes first and the correlator repeats the read in the next cycle, holding its decision input. This happens only while the ingest refills the slot under correlation.
+
+Overwrite of the slot under correlation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ingest never waits. If it writes word ``w`` of the slot that a report is correlating and the correlator has not yet read word ``w``, the report is aborted: its correlation stops, its remaining beats are counted and dropped, and it is answered expired. A report whose correlation has not started when the ingest reaches word 0 of its slot is aborted the same way. Once the correlator is ahead of the ingest it stays ahead, because it reads a word every cycle and the line rate brings one every 2.82 cycles.
+
+Record writes against lane reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record builder of the next report can write a candidate bank while a search reads the banks. The write wins. The lane that would read that bank in that cycle issues nothing, and reads the record on its next visit to the bank. No combination is lost, and the window counts combinations, not cycles.
+
+Syndrome map
+~~~~~~~~~~~~
+
+The decoder input writes a report's syndrome before its record builder starts. The next header is taken only after the previous record builder has finished, so writes and builder reads never meet.
+
+Shift table writes
+~~~~~~~~~~~~~~~~~~
+
+A shift-table write from the ring waits until no record builder is running, so a report is built with one table throughout.
+
+Configuration
+-------------
+
+The ring sets the configuration registers in its own domain. After each complete write the ring side copies them into its shadow registers and raises a request. The ``clk`` side acts only on a rising request, as seen through its synchronizer, which reads 0 after a ``clk`` reset. It copies the shadow registers into staging registers and acknowledges. The ring side holds the shadow registers until the acknowledge, then lowers the request and waits for the acknowledge to fall. Writes that arrive meanwhile start another copy after that.
+
+The staging registers move into use when no report is in the front end or the search. So a report is processed with one configuration throughout.
+
+After a ``clk`` reset the ``clk`` side raises its reload request. The ring side answers it with a new copy of all its registers. A request that was already high across the ``clk`` reset is seen as rising and is acknowledged, so the handshake never stalls. The block takes no header until the first copy after a ``clk`` reset has been moved into use.
+
+Status registers are carried the other way by the same kind of handshake: the ``clk`` side snapshots them whenever they change and no transfer is in flight.
+
+A shift-table write has its own request and acknowledge. The ``clk`` side acknowledges after the word is written.
+
+Resets
+------
+
+Each clock has its own active-low reset, asserted asynchronously and released through a two-stage synchronizer. Logic behind the synchronizer resets synchronously. The handshake outputs ``det_ready``, ``dec_in_ready``, ``dec_out_valid`` and ``ring_out`` are forced inactive by the synchronizer's output, which falls as soon as the reset is asserted, so no transfer completes in a reset's first cycle.
+
+============================  ==================================================================
+Reset                         What it does
+============================  ==================================================================
+``rst_n`` alone               Both slots empty and every report in flight lost (no flip list).
+                              The ingest drops words until the next ``det_first`` and the decoder
+                              input drops beats until the next ``dec_in_first``, which are then
+                              taken normally. The ``clk`` side asks the ring for its
+                              configuration and takes no header until it is in use. The ring
+                              side keeps running.
+``ring_rst_n`` alone          ``ring_out`` idles (all zero). The ring registers return to their
+                              reset values, no copy starts, and the ``clk`` side keeps its
+                              configuration in use. The next ring write copies the whole
+                              register set.
+Both                          As above; the first copy after both brings the reset values.
+============================  ==================================================================
+
+An access in the first cycle after a reset ends is taken normally: ``det_ready`` is high then, and ``dec_in_ready`` rises once the configuration is in use.
+
+Malformed reports
+-----------------
+
+A report whose ``dec_in_last`` arrives on another beat than 2,556, or that is cut by a new ``dec_in_first``, is malformed. Its processing stops, and it is answered malformed, in order, once it ends. A transfer without ``dec_in_first`` on its first beat is dropped up to its ``dec_in_last`` and gets no answer.
+
+Configuration ring
+------------------
+
+The ring is an 8-bit daisy chain on ``ring_clk``. Each node passes what it receives to ``ring_out`` exactly two ``ring_clk`` cycles later, changed as this section says. The protocol frames itself: a byte with bit 7 set starts a frame, and every other byte carries seven bits. A frame is seven bytes, and a byte with bit 7 set inside a frame starts a new one and drops the rest of the old. Bytes with bit 7 clear outside a frame are idle and leave the node as zero.
+
+======  ====================================================================
+Byte    Contents
+======  ====================================================================
+0       bit 7 set, bits 6:5 operation, bits 4:0 hop count
+1       register address in bits 6:0
+2 to 6  data, seven bits a byte from the lowest: byte 2 holds bits 6:0, byte 6 holds bits 31:28 in its bits 3:0
+======  ====================================================================
+
+The operations are 0 write, 1 read, 2 write acknowledge and 3 read reply. A node passes a write or read with a hop count above zero with the count lowered by one. It takes one with hop count zero: a write becomes a write acknowledge and is applied once all seven bytes have arrived, and a read becomes a read reply carrying the register's value in bytes 2 to 6. Acknowledges and replies pass unchanged.
+
+Registers
+~~~~~~~~~
+
+==========  =================  ======  ============  ================================================
+Address     Name               Access  Reset         Fields
+==========  =================  ======  ============  ================================================
+0x00        ``ID``             RO      0x00EE0001    block identification
+0x01        ``TARGET``         RW      0x00000000    tap ``g_i`` in bits ``6i + 5`` to ``6i``, signed
+0x02        ``EVENTS_LO``      RW      0x00000000    events 0 to 3, six bits each: mask in bits 2:0, signs in bits 5:3
+0x03        ``EVENTS_HI``      RW      0x00000000    events 4 to 7, as above
+0x04-0x0B   ``ENERGY0-7``      RW      0x00000000    bits 16:0, energy ``E_t`` of event ``t``
+0x0C        ``METRIC_SHIFT``   RW      0x00000000    bits 3:0
+0x0D        ``THRESHOLDS``     RW      0x00180001    ``PAIR_THRESHOLD`` in bits 11:0, ``TRIPLE_THRESHOLD`` in bits 27:16
+0x0E        ``POOLS``          RW      0x003000C0    ``PAIR_POOL`` in bits 10:0 (2 to 1,024), ``TRIPLE_POOL`` in bits 26:16 (3 to 1,024)
+0x10        ``SHIFT_ADDR``     RW      0x00000000    block column, bits 7:0
+0x11        ``SHIFT_DATA_LO``  RW      0x00000000    bits 31:0 of the table word
+0x12        ``SHIFT_DATA_HI``  RW      0x00000000    bits 51:32 of the table word in bits 19:0; a write starts the table write
+0x18        ``STATUS``         RO      0x00000000    bit 0 configuration copy in progress, bit 1 table write in progress, bit 2 a table write was dropped (sticky until ring reset)
+0x19        ``REPORTS``        RO      0x00000000    bits 15:0 flip lists sent since ``clk`` reset
+0x1A        ``LAST_TESTED``    RO      0x00000000    bits 16:0 combinations of the last search
+==========  =================  ======  ============  ================================================
+
+A table word holds four entries, entry ``e`` in bits ``13e + 12`` to ``13e``: block row in the top 5 bits and shift in the low 8. A write to ``SHIFT_DATA_HI`` writes ``SHIFT_DATA_HI`` and ``SHIFT_DATA_LO`` to word ``SHIFT_ADDR`` of the table, and ``SHIFT_ADDR`` then advances by one (from 255 to 0). So you load the table with ``SHIFT_ADDR`` once and then two writes for each column, 512 frames in all. The table write takes less than one frame, so a controller that sends frames back to back never finds it busy. A write to ``SHIFT_DATA_HI`` while a table write is in progress is dropped, leaves ``SHIFT_ADDR`` unchanged and sets ``STATUS`` bit 2. Reads of other addresses return zero, and writes to them are acknowledged and ignored. The copy into the ``clk`` domain carries addresses 0x01 to 0x0E. ``POOLS`` values outside their range are clamped.
+
+Ports
+-----
+
+=====================  ===  =====  ======================================================
+Port                   Dir  Width  Function
+=====================  ===  =====  ======================================================
+``clk``                in   1      main clock, 0.709 ns
+``rst_n``              in   1      main reset, active low, asynchronous assertion
+``ring_clk``           in   1      ring clock, 10 ns, asynchronous to ``clk``
+``ring_rst_n``         in   1      ring reset, active low
+``det_data``           in   64     detector samples
+``det_sector``         in   8      sector number, the same on every word of a sector
+``det_first``          in   1      first word of a sector
+``det_last``           in   1      last word of a sector
+``det_valid``          in   1      word valid
+``det_ready``          out  1      high outside reset
+``dec_in_data``        in   16     failure report beats
+``dec_in_first``       in   1      header beat
+``dec_in_last``        in   1      last beat
+``dec_in_valid``       in   1      beat valid
+``dec_in_ready``       out  1      beat taken when high with ``dec_in_valid``
+``dec_out_data``       out  32     flip list beats
+``dec_out_last``       out  1      last beat of a flip list
+``dec_out_valid``      out  1      beat valid
+``dec_out_ready``      in   1      beat taken when high with ``dec_out_valid``
+``ring_in``            in   8      ring input, on ``ring_clk``
+``ring_out``           out  8      ring output, on ``ring_clk``
+``scan_en``            in   1      scan shift enable
+``scan_mode``          in   1      scan mode, forces clock gates on and resets to their pins
+``scan_in``            in   16     scan chain inputs, chain 15 on ``ring_clk``
+``scan_out``           out  16     scan chain outputs
+=====================  ===  =====  ======================================================
+
+Every port is driven by or registered in a flip-flop beside its pin. ``det_first`` and ``dec_in_first`` are not in the architecture document. They were added so that the first complete transfer after a reset is taken, which dropping up to the next last beat would lose.
+
+Clocks and modes
+----------------
+
+==============  ==============  ====================================  ======================================
+Clock           Port            Period                                Domain
+==============  ==============  ====================================  ======================================
+``clk``         ``clk``         0.709 ns in ``func``, 10 ns in        everything but the ring node
+                                ``scan_shift``
+``ring_clk``    ``ring_clk``    10 ns                                 ring node, shadow and status registers
+==============  ==============  ====================================  ======================================
+
+In ``scan_shift`` both ``scan_en`` and ``scan_mode`` are 1, both clocks run at 100 MHz and the clock gates are forced on. There are 16 chains, 15 on ``clk`` and one on ``ring_clk``. No chain crosses domains or ends on a synchronizer's first stage.
+
+The correlator, ranking, record builder, crossbar, lanes, scheduler and flip output each sit behind a clock gate that is open while a report is in that unit. The ingest, the decoder input and the configuration copy are never gated, because sectors, headers and configuration arrive between failures.
+
+Candidate read
+--------------
+
+A lane's read of a candidate bank takes exactly five cycles, from the lane's request register to the record in the lane. There is no multicycle path on these stages.
+
+====  =====================================  ==========================
+Edge  Register                               Placed
+====  =====================================  ==========================
+0     lane request (bank, row, operation)    in the lane
+1     bank address, enable, write data       at the bank's pin channel
+2     SRAM address latch                     in the macro
+3     bank read register, 128 bits           at the bank's pin channel
+4     crossbar return register               crossbar centre
+5     lane record register                   in the lane
+====  =====================================  ==========================
+
+Lane ``l`` may read only bank ``(t + l) mod 8`` in cycle ``t``, so no two lanes meet on one bank. A record write for bank ``b`` in cycle ``t`` takes the slot of the lane that would read ``b`` then. The RTL asserts in every lane that the index and context in the record that reaches the lane at edge ``t + 5`` equal those requested at edge ``t``.
+
+Memories
+--------
+
+==================  ====================  =====  ==============================================
+Memory              Macro                 Count  Contents
+==================  ====================  =====  ==============================================
+Sample banks        ``fakeram_256x64``    36     slot ``s`` in banks ``18 s`` to ``18 s + 17``
+Candidate banks     ``fakeram_256x128``   8      1,024 records in each of two contexts
+Syndrome map        ``fakeram7_128x64``   1      context ``x`` in words ``64 x`` to ``64 x + 62``
+Shift table         ``fakeram_256x64``    1      one word for each block column
+==================  ====================  =====  ==============================================
+
+All are single-port and clocked by ``clk``, and none is reset. Read data appears after the edge that takes the address. The syndrome map word ``64 x + m`` holds checks ``64 m`` to ``64 m + 63``, lowest in bit 0.
+
+Units
+-----
+
+============================  ======================  ========================================================
+Unit                          Module                  Function
+============================  ======================  ========================================================
+Sample ingest                 ``sample_ingest``       registers the detector port, tracks the two slots, writes words
+Sample memory                 ``sample_banks``        36 sample banks, ingest write first, correlator read otherwise
+Decoder input                 ``decoder_rx``          parses reports, writes the syndrome map, counts ``W``, feeds decisions, runs the two report contexts
+Correlator bank               ``correlator_bank``     residual, matched filter and 64 event metrics a cycle
+Ranking                       ``event_ranking``       comparison tree, eight interleaved best-16 lists, merge
+Record builder                ``record_builder``      footprints, syndrome bits and change in weight, record writes
+Candidate crossbar            ``candidate_crossbar``  eight candidate banks, request and return paths of the five-cycle read
+Tester lane                   ``tester_lane``         one combination a cycle against up to two prefix records
+Search scheduler              ``search_scheduler``    jobs in canonical order, window count, zero stop, best result
+Flip output                   ``flip_tx``             flip lists in report order
+Ring node                     ``config_ring``         ring framing and registers on ``ring_clk``
+Configuration crossing        ``config_sync``         ``clk`` side of the configuration, status and table handshakes
+SRAM wrappers                 ``sram_256x64``         one macro each of the three kinds, read data in the cycle after the address
+                              ``sram_256x128``
+                              ``sram_128x64``
+Clock gate                    ``clock_gate``          the kit's integrated clock gate, forced on by ``scan_en``
+Synchronizer                  ``sync_cell``           two flip-flops for one asynchronous bit
+Reset synchronizer            ``reset_sync``          asynchronous assertion, two-stage release, bypassed in ``scan_mode``
+============================  ======================  ========================================================
+
+Every unit runs on ``clk`` (its gated copy where it has a gate) and a synchronous active-low reset ``rst_n`` from ``reset_sync``, except ``config_ring``, which runs on ``ring_clk``. Signals between units are registered at their source unless a row below says otherwise. The record format, indices and banks are as above.
+
+Sample path
+~~~~~~~~~~~
+
+=========================================  ==============  ========================================================
+Signal                                     From, to        Meaning
+=========================================  ==============  ========================================================
+``ing_wr_valid, ing_wr_slot``              ingest, banks,  one word written in this cycle; ``ing_wr_word`` is 0 to
+``ing_wr_word[12:0], ing_wr_data``         correlator      4,607, ``ing_wr_bank`` is ``18 s + w mod 18`` and
+``ing_wr_bank[5:0], ing_wr_row[7:0]``                      ``ing_wr_row`` is ``w / 18``
+``slot_held[1:0], slot_sector[2][8]``      ingest, rx      slot table
+``smp_rd_req, smp_rd_bank[5:0]``           correlator,     read request in this cycle, driven from registers, with
+``smp_rd_row[7:0]``                        banks           bank and row kept by counters
+``smp_rd_gnt``                             banks, corr.    combinational: the request is taken (no ingest write to
+                                                           that bank)
+``smp_rd_valid, smp_rd_data[63:0]``        banks, corr.    data of a granted request, three cycles after it
+=========================================  ==============  ========================================================
+
+Front end
+~~~~~~~~~
+
+===========================================  ==================  ========================================================
+Signal                                       From, to            Meaning
+===========================================  ==================  ========================================================
+``front_start, front_slot, front_ctx``       rx, correlator,     a report with a held sector enters the front end (pulse)
+                                             builder
+``dec_bits_valid, dec_bits[7:0]``            rx, correlator      eight decisions, lowest position in bit 0
+``dec_bits_ready``                           correlator, rx      combinational: the byte is taken
+``corr_abort``                               correlator, rx      the ingest overtook the correlator (pulse)
+``rk_valid, rk_ready``                       ranking, builder    one ranked entry, in rank order, 16 per sub-block
+``rk_sub_block[5:0], rk_rank[3:0]``          ranking, builder    entry; ``rk_empty`` marks an empty rank
+``rk_pos[15:0], rk_type[2:0]``
+``rk_mask[2:0], rk_metric[11:0]``
+``rk_empty``
+``syn_wr_valid, syn_wr_addr[6:0],``          rx, syndrome map    one syndrome word
+``syn_wr_data[63:0]``
+``syn_rd_en, syn_rd_addr[6:0]``              builder, map        read; ``syn_rd_data`` is valid in the next cycle
+``sht_rd_en, sht_rd_addr[7:0]``              builder, table      read; ``sht_rd_data[51:0]`` is valid in the next cycle
+``builder_busy``                             builder, sync       a report is being built
+``builder_done, builder_ctx``                builder, rx         last record of the report written (pulse)
+===========================================  ==================  ========================================================
+
+Record writes and search
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ===================  =====================================================
+Signal                                         From, to             Meaning
+=============================================  ===================  =====================================================
+``wr_pre_valid, wr_pre_bank[2:0]``             builder, lanes       the record write of the next cycle
+``wr_valid, wr_bank, wr_row[7:0],``            builder, crossbar    record write in this cycle; it wins the bank
+``wr_data[127:0]``
+``phase[2:0]``                                 scheduler, all       cycle number modulo 8
+``req_valid[l], req_row[l][7:0]``              lane, crossbar       edge-0 request of lane ``l`` for bank ``(phase + l) mod 8``
+``ret_data[l][127:0]``                         crossbar, lane       edge-4 return register
+``search_start, search_ctx, search_w[11:0]``   rx, scheduler        a built report starts its search (pulse)
+``job_valid[l], job_*``                        scheduler, lane      a job: kind, prefix indices, first and last streamed index
+``job_ready[l]``                               lane, scheduler      the lane can take a job (up to three tests before its job ends)
+``stop``                                       scheduler, lanes     a zero was found: issue nothing more
+``res_valid[l], res_*``                        lane, scheduler      one scored combination: valid, weight, metric, key, events
+``search_done`` and result                     scheduler, flip_tx   status, weight, up to three (position, mask) pairs
+``rx_res_valid, rx_res_ctx, rx_res_status``    rx, flip_tx          expired, malformed or zero-weight result without search
+``flip_sent, flip_ctx``                        flip_tx, rx          a flip list went out; its context is free (pulse)
+=============================================  ===================  =====================================================
+
+Configuration
+~~~~~~~~~~~~~
+
+``config_sync`` gives every ``clk`` unit the configuration in use (``cfg_*``, static while a report is in the block) and ``cfg_valid``. It moves staging into use when ``decoder_rx`` reports ``idle`` (no report in the front end or search). It writes the shift table when ``builder_busy`` is low, and reads the status counters from ``flip_tx`` and the scheduler.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is 1.6 times as wide as it is tall, and the top-right quarter is a notch that holds the decoder's input-buffer macros at the level above. The logic forms one spine at mid-height, from the detector pins on the left edge to the flip pins under the notch, in data-flow order: ingest, sample read multiplexers, correlator bank, ranking, record builder, crossbar, tester lanes, scheduler and flip output.
+
+Every macro is R0 or MY, so its M4 supply stripes run horizontal under the M5 straps. Macros stand in column pairs whose pin edges face a shared 6 um channel, and each channel opens onto the spine.
+
+=========================  ==================================================================
+Macros                     Place
+=========================  ==================================================================
+Sample banks 0 to 15       top-left arm, four column pairs in two rows above the spine
+Shift table, syndrome map  one column at the right end of the top-left arm, beside the notch
+Sample banks 16 to 31      four column pairs in two rows below the spine, left of the corner
+Sample banks 32 to 35      the fifth pair, just right of the inner corner
+Candidate banks 0 to 7     four column pairs in the bottom-right arm, under the lane strip
+=========================  ==================================================================
+
+The size follows from the macros. The bottom arm holds nine column pairs side by side, each 41.4 um wide with its halos and 2 um from the next, and a gap at the inner corner that carries the bottom pins up to the spine. That sets the width at 414.7 um and, at the fixed aspect ratio, the height at 257.0 um. The plan's estimate of 380 by 238 um does not hold the nine pairs.
+
+================================  ===========
+Region                            Area (um2)
+================================  ===========
+Bounding box, 414.7 x 257.0 um    106,600
+L                                 79,950
+Macros (46)                       37,580
+Halos, pin channels, narrow gaps  11,432
+Rows                              30,938
+Cells after scan insertion        14,113
+================================  ===========
+
+Halos include the pin channels and every gap under 14 um beside a macro, because such rows get no tap cells. The cells fill 45.6% of the rows, short of the 62% target, because the macros and not the logic set the outline. 62% would need about 19,200 um2 of cells. The spine is 81 um tall in the left arm and the lane strip 41 um under the notch.
+
+Clocks and power
+----------------
+
+The ``clk`` tree is rooted at the spine's centre. The SRAM clock pins hang on the register tree, so the crossbar's SRAM stages see the same latency as their flops. Every gated unit has its own clock gate behind the root, and ``ring_clk`` has a tree of its own for the ring node. ``scan_en`` has its own buffer tree.
+
+Standard cells use M1 and M2 rails. M5 and M6 straps at a 5.4 um pitch cross them, and M7, M8 and M9 straps at a 16.2 um pitch carry the grid up to the block's supply pins, which are its M9 straps. The pitches are half those of the first grid, whose drop the flow's estimate put at 46%. Each macro has M5 straps across its M4 supply stripes. Signals route on M2 to M7. The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power, and is at most 2.5% on each rail for the block and the grid above it together.
