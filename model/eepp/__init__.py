@@ -1,0 +1,1 @@
+# Cooma-EEPP reference model

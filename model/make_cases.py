@@ -1,0 +1,824 @@
+#!/usr/bin/env python3
+# Bench case generator
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+from eepp import config as regs
+from eepp.bench import Run
+from eepp.block import search_bounds
+from eepp.code import BLOCK, BITS, SUB_BLOCK
+from eepp.frontend import symbols
+from eepp.report import BEST_EFFORT, CORRECTED, EXPIRED, MALFORMED, answer
+from eepp.scenario import Failure, Sector, make_config, make_table
+from eepp.timing import lane_schedule
+
+TAPS = (6, 14, 17, 10, 3)
+PLUS, PLUS_MINUS, PLUS_PLUS, PLUS_MINUS_PLUS, PLUS_GAP_PLUS, PLUS_GAP_MINUS, TRIPLE_PLUS, PLUS_MINUS_MINUS = range(8)
+EVENTS = [(0b001, 0b000), (0b011, 0b010), (0b011, 0b000), (0b111, 0b010),
+          (0b101, 0b000), (0b101, 0b100), (0b111, 0b000), (0b111, 0b110)]
+NOISE = 5.0
+LINE_PERIOD = 2.82
+# Schedule with the latest time from a header to its record builder finishing, and leave
+# GAP cycles between one report's answer and the next header.
+FRONT_END = 5000
+GAP = 500
+# Offer a header SETTLE cycles after its sector is held, and COPY_SETTLE cycles after the
+# slot of a configuration write, so that neither meets the header within the race margin.
+SETTLE = 700
+COPY_SETTLE = 1200
+# Largest pools whose pairs or triples fit the window of four lanes whole
+WHOLE_PAIRS = 175
+WHOLE_TRIPLES = 38
+# Energy added to every event so that all metrics are negative
+ENERGY_OFFSET = 6000
+# Groups of eight ones in the thinned sub-block, and the strength of its decoy events
+DECOY_GROUPS = (3, 9, 20, 41, 60)
+DECOY_GAIN = 4.0
+RUNS = ["workload", "zero_stop", "best_effort", "back_to_back", "expired", "malformed",
+        "backpressure", "reset_clk", "reset_ring", "ring_config", "triples"]
+
+
+def base_config(**changes):
+    settings = dict(metric_shift=4, pair_threshold=1, triple_threshold=20, pair_pool=WHOLE_PAIRS,
+                    triple_pool=WHOLE_TRIPLES)
+    settings.update(changes)
+    return make_config(TAPS, EVENTS, **settings)
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.run = Run(name)
+        self.rng = np.random.default_rng(seed)
+        self.table = make_table(self.rng)
+
+    def sector(self, number):
+        return Sector(number, self.rng, TAPS, NOISE)
+
+    def failure(self, sector, config, plan, want, attempts=40):
+        # Move errors until answer fits
+        for attempt in range(attempts):
+            errors = []
+            for event, start in plan(attempt):
+                mask, sign = config.masks[event], config.signs[event]
+                errors.append((event, sector.find(start if start + 3 <= BITS else start % (BITS - 8), mask, sign)))
+            failure = Failure(sector, self.table, errors, config)
+            result = answer(sector.samples, failure.beats(), self.table, config)
+            if want(failure, result):
+                failure.result = result
+                return failure
+        raise RuntimeError(f"{self.run.name}: no failure of the intended kind")
+
+    def boundary_failure(self, sector, config, event, first_column):
+        # Start on a column's last offset
+        mask, sign = config.masks[event], config.signs[event]
+        for column in range(first_column, 255):
+            position = column * BLOCK + BLOCK - 1
+            if not sector.matches(position, mask, sign):
+                continue
+            failure = Failure(sector, self.table, [(event, position)], config)
+            result = answer(sector.samples, failure.beats(), self.table, config)
+            if exact_zero(failure, result):
+                failure.result = result
+                return failure
+        raise RuntimeError("no boundary event")
+
+
+def exact_zero(failure, result):
+    return (result.status == CORRECTED and result.zeros == 1
+            and sorted(result.positions) == list(np.flatnonzero(failure.flipped)))
+
+
+def no_zero(failure, result):
+    return result.status == BEST_EFFORT and result.zeros == 0
+
+
+def spread(events, first_block, step=7):
+    # Spread events over sub-blocks
+    def plan(attempt):
+        return [(event, (first_block + step * place + 3 * attempt) * SUB_BLOCK + 37 + 61 * attempt)
+                for place, event in enumerate(events)]
+    return plan
+
+
+def last_fit(sector, config, event, position):
+    # Search back for a fit
+    while not sector.matches(position, config.masks[event], config.signs[event]):
+        position -= 1
+    return position
+
+
+def fit_on_residue(sector, config, event, start, residue):
+    # First fit at or after start on the given position modulo 8
+    position = start + (residue - start) % 8
+    while not sector.matches(position, config.masks[event], config.signs[event]):
+        position += 8
+    return position
+
+
+def resample(sector, truth, rng):
+    # Send real-valued symbols through the target with fresh noise
+    ideal = np.zeros(BITS)
+    for index, tap in enumerate(TAPS):
+        ideal[index:] += tap * truth[:BITS - index]
+    noisy = np.rint(ideal + rng.normal(0.0, NOISE, BITS))
+    sector.samples = np.clip(noisy, -128, 127).astype(np.int64)
+
+
+def record_at(failure, position):
+    return next(record for record in failure.result.records if not record.empty and record.position == position)
+
+
+def raised_energies(config):
+    return config.but(energies=tuple(energy + ENERGY_OFFSET if energy else 0 for energy in config.energies))
+
+
+def unsatisfied(case, sector, config):
+    # Mark every check unsatisfied
+    failure = Failure(sector, case.table, [], config)
+    failure.syndrome = np.ones_like(failure.syndrome)
+    failure.weight = int(failure.syndrome.sum())
+    failure.result = answer(sector.samples, failure.beats(), case.table, config)
+    return failure
+
+
+def tied_singles(case, sector, config):
+    # Two single errors leave the same weight, and the first must win by one metric step.
+    # The first is decided -1 like the four bits before it. The second lies 4 positions
+    # modulo 8 later and is decided +1 after four -1, so that a residual change at any
+    # position modulo 8 moves the two metrics apart.
+    def quiet(position, bit):
+        return sector.bits[position] == bit and not sector.bits[position - 4:position].any()
+
+    first = next(position for position in range(8 * SUB_BLOCK + 100, BITS) if quiet(position, 1))
+    start = 40 * SUB_BLOCK + 96 + (first + 4) % 8
+    second = next(position for position in range(start, BITS, 8) if quiet(position, 0))
+
+    def evaluate():
+        failure = Failure(sector, case.table, [(PLUS, first), (PLUS, second)], config)
+        failure.result = answer(sector.samples, failure.beats(), case.table, config)
+        return failure
+
+    # Trim the first metric with samples under taps 3 and 4 (10 and 3)
+    failure = evaluate()
+    gap = record_at(failure, first).metric - record_at(failure, second).metric - 1
+    steps = min((abs(third) + abs(fourth), third, fourth) for third in range(-12, 13) for fourth in range(-12, 13)
+                if 10 * third + 3 * fourth == -gap)
+    sector.samples[first + 3] += steps[1]
+    sector.samples[first + 4] += steps[2]
+    assert np.all(np.abs(sector.samples[first + 3:first + 5]) < 128)
+    failure = evaluate()
+    assert record_at(failure, first).metric == record_at(failure, second).metric + 1
+    assert failure.result.positions == (first,) and failure.result.weight == 4
+    return failure
+
+
+def thinned(case, sector, config, block):
+    # Leave twelve valid positions for the only event (+-) in an even sub-block and none in the
+    # next. Runs of eight ones that start on a group edge give transitions at positions 7 modulo 8,
+    # and decoys there outrank the real error, so its record follows ten records from one list.
+    base = block * SUB_BLOCK
+    decisions = sector.bits.copy()
+    decisions[base:base + 2 * SUB_BLOCK] = 0
+    decoys = []
+    for group in DECOY_GROUPS:
+        decisions[base + 8 * group:base + 8 * group + 8] = 1
+        decoys += [base + 8 * group - 1, base + 8 * group + 7]
+    error = base + 8 * 30 + 3
+    decisions[error + 1:error + 9] = 1
+
+    # Write the true bits and samples
+    truth = symbols(decisions).astype(float)
+    for decoy in decoys:
+        truth[decoy:decoy + 2] *= 1 - 2 * DECOY_GAIN
+    truth[error:error + 2] *= -1
+    bits = decisions.copy()
+    bits[error:error + 2] ^= 1
+    sector.bits = bits
+    resample(sector, truth, case.rng)
+
+    # Check the ranks of the sub-block
+    failure = Failure(sector, case.table, [(PLUS_MINUS, error)], config)
+    failure.result = answer(sector.samples, failure.beats(), case.table, config)
+    assert exact_zero(failure, failure.result)
+    ranked = [failure.result.records[64 * rank + block] for rank in range(16)]
+    assert all(record.position % 8 == 7 for record in ranked[:10]) and ranked[10].position == error
+    assert all(record.empty for record in ranked[12:])
+    return failure
+
+
+def overlapped_triple(case, sector, config, first, second, third):
+    # Triple whose second event (+-+) and third event (+) share a check in the block row of the
+    # second's run 0, at a start offset with bit 4 clear
+    event = PLUS_MINUS_PLUS
+    table = case.table
+    for shift in range(0, 300, 37):
+        for position in range(second * SUB_BLOCK + shift, (second + 1) * SUB_BLOCK):
+            column, offset = divmod(position, BLOCK)
+            if offset > BLOCK - 3 or not sector.matches(position, config.masks[event], config.signs[event]):
+                continue
+            row = table.rows[column, 0]
+            start = (offset + table.shifts[column, 0]) % BLOCK
+            if start & 16:
+                continue
+            for other in range(4 * third, 4 * third + 4):
+                entries = [entry for entry in range(4) if table.rows[other, entry] == row]
+                if not entries:
+                    continue
+                errors = [(PLUS, first * SUB_BLOCK + 50 + shift), (event, position),
+                          (PLUS, other * BLOCK + (start - table.shifts[other, entries[0]]) % BLOCK)]
+                failure = Failure(sector, table, errors, config)
+                result = answer(sector.samples, failure.beats(), table, config)
+                if exact_zero(failure, result):
+                    failure.result = result
+                    return failure
+    return None
+
+
+def zero_lanes(failure):
+    # Lane that tests the zero, for every bank phase at the search start
+    result = failure.result.result
+    return tuple(lane_schedule(result.jobs, phase, result.zero_place).zero_lane for phase in range(8))
+
+
+def search_time(result):
+    return search_bounds(result.result)[1] if result.searched else 0
+
+
+def answered(at, failure):
+    return int(at) + FRONT_END + search_time(failure.result) + 60
+
+
+def settled(at, failure):
+    return answered(at, failure) + 1200
+
+
+def transfer(at):
+    return int(at) + 5100
+
+
+def intent_of(failure):
+    result = failure.result
+    return {"status": result.status, "positions": tuple(sorted(result.positions)), "kind": "normal"}
+
+
+def differs(case, failure, other_config):
+    other = answer(failure.sector.samples, failure.beats(), case.table, other_config)
+    return (other.status, other.positions) != (failure.result.status, failure.result.positions)
+
+
+# Runs
+def workload(case):
+    run = case.run
+    first = base_config(pair_pool=192, triple_pool=48, triple_threshold=10)
+    second = first.but(triple_threshold=24)
+    done = run.configure(first, case.table)
+    sectors = [case.sector(0x60 + index) for index in range(5)]
+    start = done - 2 * 12995 + 2000
+    ends = run.stream(sectors, start, LINE_PERIOD)
+
+    # Search a full window
+    at = ends[1] + SETTLE
+    best = case.failure(sectors[1], first, spread([PLUS] * 4, 3), no_zero)
+    run.report(best.beats(), at, intent=intent_of(best))
+    finished = answered(at, best)
+
+    # Change thresholds between failures
+    run.write(regs.THRESHOLDS, (24 << 16) | 1, at=finished + 300)
+    at = max(ends[2] + SETTLE, run.ring_time + COPY_SETTLE)
+    pair = case.failure(sectors[2], second, spread([PLUS, PLUS_PLUS], 9), exact_zero)
+    assert differs(case, pair, first)
+    run.report(pair.beats(), at, intent=intent_of(pair))
+    finished = answered(at, pair)
+
+    # Correct a triple
+    at = max(ends[3] + SETTLE, finished + GAP)
+    triple = case.failure(sectors[3], second, spread([PLUS_PLUS, PLUS_MINUS, PLUS_PLUS], 2, step=11), exact_zero)
+    run.report(triple.beats(), at, intent=intent_of(triple))
+    finished = answered(at, triple)
+    run.read(regs.REPORTS, at=finished + 700)
+
+
+def zero_stop(case):
+    run = case.run
+    config = base_config(pair_pool=512)
+    done = run.configure(config, case.table)
+    sectors = [case.sector(0x11), case.sector(0x12)]
+    run.sector(sectors[0], 20000)
+    run.sector(sectors[1], 30000)
+    at = done + 1000
+    failures = [
+        case.failure(sectors[0], config, spread([PLUS], 5), exact_zero),
+        case.failure(sectors[1], config, spread([PLUS_MINUS_PLUS], 20), exact_zero),
+        case.boundary_failure(sectors[0], config, PLUS_MINUS, 30),
+        case.failure(sectors[1], config, lambda attempt: [
+            (PLUS, (12 + attempt) * SUB_BLOCK + 40), (PLUS_PLUS, (12 + attempt) * SUB_BLOCK + 300)], exact_zero),
+        case.failure(sectors[0], config, spread([PLUS_PLUS, PLUS_MINUS, PLUS_PLUS], 1, step=13), exact_zero),
+        case.failure(sectors[1], config, lambda attempt: [
+            (PLUS_GAP_PLUS, last_fit(sectors[1], config, PLUS_GAP_PLUS, BITS - 3 - 40 * attempt))], exact_zero),
+    ]
+    for failure in failures:
+        run.report(failure.beats(), at, intent=intent_of(failure))
+        at = answered(at, failure) + GAP
+
+    # Report no unsatisfied checks
+    clean = Failure(sectors[0], case.table, [], config)
+    run.report(clean.beats(), at, intent={"status": CORRECTED, "flips": 0, "weight": 0})
+    run.read(regs.REPORTS, at=transfer(at) + 1000)
+
+    # Pick events 4 to 7 over events 0 to 3 with negative metrics, on every position modulo 8
+    lowered = raised_energies(config).but(metric_shift=3, triple_threshold=4000)
+    run.write_config(lowered, at=transfer(at) + GAP)
+    at = run.ring_time + COPY_SETTLE
+    kinds = [PLUS_GAP_PLUS, PLUS_GAP_MINUS, TRIPLE_PLUS, PLUS_MINUS_MINUS]
+    for number in range(4):
+        # Put odd positions in even sub-blocks
+        plan = lambda attempt, number=number: [
+            (kinds[(number + place) % 4],
+             fit_on_residue(sectors[1], lowered, kinds[(number + place) % 4],
+                            (2 + 4 * number + 5 * place + 2 * attempt) * SUB_BLOCK + 200, 2 * number + 1 - place))
+            for place in range(2)]
+        pair = case.failure(sectors[1], lowered, plan, exact_zero)
+        assert all(record_at(pair, position).metric < 0 for _, position in pair.errors)
+        run.report(pair.beats(), at, intent=intent_of(pair))
+        at = answered(at, pair) + GAP
+
+    # Thin out one sub-block
+    thin = make_config(TAPS, [(0, 0), EVENTS[PLUS_MINUS]] + [(0, 0)] * 6, metric_shift=4, pair_threshold=1,
+                       triple_threshold=4000, pair_pool=WHOLE_PAIRS, triple_pool=WHOLE_TRIPLES)
+    sparse = thinned(case, case.sector(0x13), thin, 10)
+    held = run.sector(sparse.sector, at)
+    run.write_config(thin, at=at)
+    at = max(held + SETTLE, run.ring_time + COPY_SETTLE)
+    run.report(sparse.beats(), at, intent=intent_of(sparse))
+    run.read(regs.REPORTS, at=settled(at, sparse))
+
+
+def best_effort(case):
+    run = case.run
+    config = base_config()
+    done = run.configure(config, case.table)
+    sectors = [case.sector(0x21), case.sector(0x22)]
+    run.sector(sectors[0], 20000)
+    run.sector(sectors[1], 30000)
+    at = done + 1000
+
+    # Pick the best pair
+    four = case.failure(sectors[0], config, spread([PLUS] * 4, 4), no_zero)
+    run.report(four.beats(), at, intent=intent_of(four))
+    at = answered(at, four)
+    run.read(regs.LAST_TESTED, at=at + 700)
+
+    # Saturate metrics, cut pairs
+    saturated = config.but(metric_shift=0, pair_pool_raw=300, triple_threshold=4000)
+    run.write(regs.METRIC_SHIFT, 0)
+    run.write(regs.POOLS, (64 << 16) | 300)
+    run.write(regs.THRESHOLDS, (4000 << 16) | 1)
+    burst = case.failure(sectors[1], saturated, spread([TRIPLE_PLUS, PLUS_PLUS, PLUS_PLUS], 6), no_zero)
+    at = run.ring_time + COPY_SETTLE
+    run.report(burst.beats(), at, intent=intent_of(burst))
+    at = answered(at, burst)
+    run.read(regs.LAST_TESTED, at=at + 700)
+
+    # Reset the ring between reports, which clears the counters until the next list
+    reset_at = run.ring_time + 200
+    run.reset(reset_at, 2, 8)
+    run.read(regs.REPORTS, at=reset_at + 400)
+    run.read(regs.LAST_TESTED)
+
+    # Clamp pools to one pair, writing every register after the reset
+    clamped = saturated.but(pair_pool_raw=0, triple_pool_raw=1)
+    run.write_config(clamped)
+    two = case.failure(sectors[0], clamped, spread([PLUS, PLUS], 8), no_zero)
+    at = run.ring_time + COPY_SETTLE
+    run.report(two.beats(), at, intent={**intent_of(two), "tested": 1025})
+    at = answered(at, two)
+    run.read(regs.LAST_TESTED, at=at + 700)
+    run.read(regs.REPORTS)
+
+    # Test singles only
+    singles = clamped.but(pair_threshold=4000, triple_threshold=4000)
+    run.write(regs.THRESHOLDS, (4000 << 16) | 4000)
+    three = case.failure(sectors[1], singles, spread([PLUS_PLUS, PLUS, PLUS_GAP_MINUS], 10), no_zero)
+    at = run.ring_time + COPY_SETTLE
+    run.report(three.beats(), at, intent={**intent_of(three), "tested": 1024})
+    tied = tied_singles(case, case.sector(0x23), singles)
+    held = run.sector(tied.sector, at)
+    at = answered(at, three)
+    run.read(regs.LAST_TESTED, at=at + 700)
+    run.read(regs.REPORTS)
+
+    # Break a weight tie by one metric step
+    at = max(at + GAP, held + SETTLE)
+    run.report(tied.beats(), at, intent=intent_of(tied))
+    run.read(regs.REPORTS, at=settled(at, tied))
+
+
+def back_to_back(case):
+    run = case.run
+    config = base_config(pair_pool=300, triple_pool=32)
+    done = run.configure(config, case.table)
+    sectors = [case.sector(0x31), case.sector(0x32)]
+    run.sector(sectors[0], 20000)
+    run.sector(sectors[1], 30000)
+    at = done + 1000
+
+    # Offer three reports together. The first has every check unsatisfied, so its records,
+    # still in their context while the third report is built, would lower the weight of the
+    # second search by up to 12 wherever one of them is read in its place.
+    first = unsatisfied(case, sectors[0], config)
+    second = case.failure(sectors[1], config, spread([PLUS] * 4, 5), no_zero)
+    third = case.failure(sectors[0], config, spread([PLUS, PLUS_MINUS, PLUS, PLUS], 9), no_zero)
+    assert first.result.tested != second.result.tested
+    end = run.report(first.beats(), at, intent=intent_of(first))
+    end = run.report(second.beats(), end + 1, intent=intent_of(second))
+    run.report(third.beats(), end + 1, intent=intent_of(third))
+
+    # Read counts during and after
+    run.read(regs.LAST_TESTED, at=at + 11800)
+    run.read(regs.LAST_TESTED, at=at + 22000)
+    run.read(regs.REPORTS)
+
+
+def expired(case):
+    run = case.run
+    config = base_config()
+    done = run.configure(config, case.table)
+    sectors = {number: case.sector(number) for number in range(0x41, 0x48)}
+    run.sector(sectors[0x41], 20000)
+    run.sector(sectors[0x42], 30000)
+    single = lambda sector, block: case.failure(sector, config, spread([PLUS], block), exact_zero)
+
+    # Ask for an unknown sector
+    at = done + 1000
+    stranger = Failure(sectors[0x47], case.table, [], config)
+    beats = stranger.beats()
+    beats[0] = 0x7E
+    run.report(beats, at, intent={"kind": "expired", "status": EXPIRED})
+    at = transfer(at) + GAP
+
+    # Refill before correlation
+    late = single(sectors[0x41], 12)
+    run.sector(sectors[0x43], at + 900)
+    run.report(late.beats(), at, decision_at=at + 2000, intent={"kind": "aborted", "status": EXPIRED})
+    at = at + 2000 + 4700 + 800
+
+    # Refill behind the correlator
+    ahead = single(sectors[0x42], 30)
+    run.sector(sectors[0x44], at + 253 + 1500)
+    run.report(ahead.beats(), at, intent=intent_of(ahead))
+    later = answered(at, ahead)
+
+    # Send short and cut sectors
+    short_start = at + 253 + 1500 + 4608 + 200
+    run.sector(sectors[0x45], short_start, words=1000)
+    run.sector(sectors[0x46], short_start + 1100, words=2000, last=False)
+    held = run.sector(sectors[0x47], short_start + 3200)
+    at = max(later, short_start + 4000) + GAP
+    for number in (0x45, 0x46):
+        run.report(single(sectors[number], 40).beats(), at, intent={"kind": "expired", "status": EXPIRED})
+        at = transfer(at) + GAP
+    last = single(sectors[0x47], 50)
+    run.report(last.beats(), max(at, held + SETTLE), intent=intent_of(last))
+
+
+def malformed(case):
+    run = case.run
+    config = base_config()
+    done = run.configure(config, case.table)
+    sectors = [case.sector(0x51), case.sector(0x52)]
+    run.sector(sectors[0], 20000)
+    run.sector(sectors[1], 30000)
+    single = lambda sector, block: case.failure(sector, config, spread([PLUS], block), exact_zero)
+    bad = {"kind": "malformed", "status": MALFORMED}
+    at = done + 1000
+
+    # Send wrong lengths
+    end = run.report(single(sectors[0], 3).beats(), at, count=1000, intent=bad)
+    beats = single(sectors[1], 7).beats()
+    end = run.report(beats + [0x1234] * 44, end + 200, intent=bad)
+    end = run.report(single(sectors[0], 11).beats(), end + 200, count=1, intent=bad)
+
+    # Cut a transfer by a header
+    end = run.report(single(sectors[1], 15).beats(), end + 200, count=800, last_beat=-1, intent=bad)
+    cutter = single(sectors[0], 19)
+    end = run.report(cutter.beats(), end + 1, intent=intent_of(cutter))
+
+    # Drop a transfer without first
+    orphan = single(sectors[1], 23)
+    end = run.report(orphan.beats(), end + 200, first=False)
+    final = single(sectors[1], 27)
+    run.report(final.beats(), end + 300, intent=intent_of(final))
+    run.read(regs.REPORTS, at=settled(end + 300, final))
+
+
+def backpressure(case):
+    run = case.run
+    config = base_config(triple_threshold=30)
+    done = run.configure(config, case.table)
+    sectors = [case.sector(0x71), case.sector(0x72)]
+    run.sector(sectors[0], 20000)
+    run.sector(sectors[1], 30000)
+    at = done + 1000
+    rng = np.random.default_rng(17)
+
+    # Hold back nine flips
+    nine = case.failure(sectors[0], config, spread([PLUS_MINUS_PLUS, TRIPLE_PLUS, PLUS_MINUS_MINUS], 2, step=9),
+                        exact_zero)
+    end = run.report(nine.beats(), at, intent=intent_of(nine))
+    run.ready(at + 4000, 0)
+    stranger = Failure(sectors[1], case.table, [], config).beats()
+    stranger[0] = 0x5A
+    end = run.report(stranger, end + 1, intent={"kind": "expired", "status": EXPIRED})
+
+    # Toggle ready during a list
+    pair = case.failure(sectors[1], config, spread([PLUS, PLUS_GAP_PLUS], 13), exact_zero)
+    toggle_start = at + 8000
+    pair_at = end + 200
+    run.report(pair.beats(), pair_at, intent=intent_of(pair))
+    toggle_end = answered(pair_at, pair) + 1500
+    toggle(run, rng, toggle_start, toggle_end)
+
+    # Make a third report wait
+    at = toggle_end + GAP
+    single = case.failure(sectors[0], config, spread([PLUS_PLUS], 31), exact_zero)
+    end = run.report(single.beats(), at, intent=intent_of(single))
+    run.ready(at + 5000, 0)
+    run.ready(at + 10300, 1)
+    clean = Failure(sectors[1], case.table, [], config)
+    end = run.report(clean.beats(), end + 1, intent={"status": CORRECTED, "flips": 0})
+    last = case.failure(sectors[1], config, spread([PLUS_MINUS, PLUS], 41), exact_zero)
+    run.report(last.beats(), end + 1, intent=intent_of(last))
+    toggle(run, rng, at + 10400, answered(at + 10300, last) + 1000)
+
+
+def toggle(run, rng, start, stop):
+    time = start
+    level = 1
+    while time < stop:
+        run.ready(time, level)
+        time += int(rng.integers(1, 5))
+        level ^= 1
+    run.ready(time, 1)
+
+
+def reset_clk(case):
+    run = case.run
+    config = base_config()
+    done = run.configure(config, case.table)
+    sectors = {number: case.sector(number) for number in range(0x81, 0x87)}
+    run.sector(sectors[0x81], 20000)
+    run.sector(sectors[0x82], 30000)
+    single = lambda sector, block: case.failure(sector, config, spread([PLUS], block), exact_zero)
+
+    # Answer before any reset
+    at = done + 1000
+    first = single(sectors[0x81], 4)
+    run.report(first.beats(), at, intent=intent_of(first))
+    at = answered(at, first) + GAP
+
+    # Reset mid-sector and mid-report
+    cut = single(sectors[0x82], 8)
+    run.report(cut.beats(), at, count=600, last_beat=-1, intent={"lost": True})
+    run.sector(sectors[0x83], at + 200, words=1200, last=False)
+    reset_at = at + 1500
+    run.reset(reset_at, 1, 40)
+    after = reset_at + 40
+
+    # Offer both right after
+    run.sector(sectors[0x84], after)
+    stale = single(sectors[0x81], 12)
+    run.report(stale.beats(), after, intent={"kind": "expired", "status": EXPIRED})
+
+    # Reset during a search
+    at = max(transfer(after + 400), after + 4608) + GAP
+    searched = case.failure(sectors[0x84], config, spread([PLUS] * 4, 6), no_zero)
+    run.report(searched.beats(), at, intent={"lost": True})
+    reset_at = at + 7500
+    run.sector(sectors[0x85], reset_at - 1500)
+    run.reset(reset_at, 1, 40)
+    after = reset_at + 40
+    orphan = single(sectors[0x85], 16)
+    end = run.report(orphan.beats(), after, intent={"kind": "expired", "status": EXPIRED})
+
+    # Answer a complete report
+    held = run.sector(sectors[0x86], reset_at + 3300)
+    final = single(sectors[0x86], 20)
+    at = max(end + 200, held + SETTLE)
+    run.report(final.beats(), at, intent=intent_of(final))
+    run.read(regs.REPORTS, at=settled(at, final))
+
+
+def reset_ring(case):
+    run = case.run
+    first_config = base_config(pair_pool=300)
+    second_config = first_config.but(triple_threshold=8, metric_shift=3)
+    third_config = second_config.but(triple_threshold=20)
+    done = run.configure(first_config, case.table)
+    sectors = {number: case.sector(number) for number in range(0x91, 0x94)}
+    run.sector(sectors[0x91], 20000)
+    run.sector(sectors[0x92], 30000)
+
+    # Hold and drop table writes
+    at = done + 1000
+    first = case.failure(sectors[0x91], first_config, spread([PLUS] * 4, 3), no_zero)
+    run.report(first.beats(), at, intent=intent_of(first))
+    column = 77
+    word = case.table.word(column)
+    run.write(regs.SHIFT_ADDR, column, at=at + 1500)
+    run.write(regs.SHIFT_DATA_LO, word & 0xFFFFFFFF)
+    run.write(regs.SHIFT_DATA_HI, word >> 32)
+    run.write(regs.SHIFT_DATA_HI, word >> 32)
+    run.read(regs.STATUS, mask=0x6)
+    run.read(regs.STATUS, mask=0x7, at=at + 6200)
+    run.read(regs.SHIFT_ADDR)
+
+    # Reset the ring mid-search
+    reset_at = run.ring_time + 300
+    run.reset(reset_at, 2, 8)
+    run.read(regs.STATUS, mask=0x7, at=reset_at + 400)
+    run.read(regs.TARGET)
+    run.read(regs.THRESHOLDS)
+    at = answered(at, first) + GAP
+
+    # Rewrite during the next search
+    second = case.failure(sectors[0x92], first_config, spread([PLUS, PLUS, PLUS_PLUS, PLUS], 7), no_zero)
+    run.report(second.beats(), at, intent=intent_of(second))
+    run.write_config(second_config, at=at + 6000)
+    at = answered(at, second) + GAP
+    pair = case.failure(sectors[0x91], first_config, spread([PLUS, PLUS_PLUS], 11), exact_zero)
+    pair_second = Failure(pair.sector, case.table, pair.errors, second_config)
+    pair_second.result = answer(pair.sector.samples, pair_second.beats(), case.table, second_config)
+    assert differs(case, pair_second, first_config)
+    run.report(pair_second.beats(), at, intent=intent_of(pair_second))
+    at = answered(at, pair_second) + GAP
+
+    # Keep a request across reset
+    run.reset(at, 1, 3000)
+    run.write(regs.THRESHOLDS, (20 << 16) | 1, at=at + 500)
+    held = run.sector(sectors[0x93], at + 3100)
+    final = case.failure(sectors[0x93], third_config, spread([PLUS, PLUS_PLUS], 15), exact_zero)
+    assert differs(case, final, second_config)
+    at = held + 500
+    run.report(final.beats(), at, intent=intent_of(final))
+    run.read(regs.REPORTS, at=settled(at, final))
+
+
+def ring_config(case):
+    run = case.run
+
+    # Read reset values
+    run.read(regs.ID)
+    readable = list(regs.RESET_VALUES) + [regs.STATUS, regs.REPORTS, regs.LAST_TESTED]
+    for address in readable:
+        run.read(address)
+
+    # Write and read patterns
+    for pattern in (0xFFFFFFFF, 0x5A5A5A5A, 0x00000000):
+        for address in regs.RESET_VALUES:
+            value = pattern
+            if address == regs.POOLS:
+                value = {0xFFFFFFFF: 0x03FF0400, 0x5A5A5A5A: 0x015A025A, 0: 0x00030002}[pattern]
+            run.write(address, value)
+        for address in regs.RESET_VALUES:
+            run.read(address)
+
+    # Write a different value to every register
+    for address in regs.RESET_VALUES:
+        run.write(address, 0x00780097 if address == regs.POOLS else (0x9E3779B9 * address) & 0xFFFFFFFF)
+    for address in regs.RESET_VALUES:
+        run.read(address)
+
+    # Try unknown addresses
+    for address in (0x0F, 0x13, 0x14, 0x17, 0x1B, 0x20, 0x55, 0x7F):
+        run.write(address, 0xFFFFFFFF)
+        run.read(address, mask=0xFFFFFFFF)
+
+    # Pass frames along
+    run.write(regs.METRIC_SHIFT, 0x9)
+    for hop in (1, 2, 17, 31):
+        run.pass_through(regs.METRIC_SHIFT, 0x3, hop)
+    run.read(regs.METRIC_SHIFT)
+
+    # Cut frames by start bytes
+    for count in (1, 3, 6):
+        run.cut(regs.METRIC_SHIFT, 0x5, count)
+        run.read(regs.METRIC_SHIFT)
+    run.cut(regs.TARGET, 0x12345, 4)
+    run.write(regs.TARGET, 0x2ABCDEF)
+    run.read(regs.TARGET)
+
+    # Write the table idle and wrap the address, with another write between the halves
+    run.write(regs.SHIFT_ADDR, 254)
+    for place in range(3):
+        run.write(regs.SHIFT_DATA_LO, 0x01020304 + place)
+        run.write(regs.ENERGY + place, 0x1A5A5 - place)
+        run.write(regs.SHIFT_DATA_HI, 0x00506 + place)
+        run.read(regs.SHIFT_ADDR)
+        run.read(regs.SHIFT_DATA_LO)
+    run.read(regs.STATUS, mask=0x4)
+    run.read(regs.SHIFT_DATA_HI)
+    run.read(regs.ID)
+    run.read(regs.STATUS, mask=0x7)
+    run.read(regs.REPORTS)
+    run.read(regs.LAST_TESTED)
+
+    # Reset the ring
+    reset_at = run.ring_time + 200
+    run.reset(reset_at, 2, 6)
+    run.read(regs.METRIC_SHIFT, at=reset_at + 400)
+    run.read(regs.TARGET)
+    run.read(regs.POOLS)
+    run.read(regs.STATUS)
+
+
+def triples(case):
+    run = case.run
+    config = base_config(triple_threshold=16, triple_pool=48)
+    done = run.configure(config, case.table)
+    sectors = [case.sector(0xA1), case.sector(0xA2)]
+    run.sector(sectors[0], 20000)
+    run.sector(sectors[1], 30000)
+    at = done + 1000
+
+    # Correct a triple
+    triple = case.failure(sectors[0], config, spread([PLUS, PLUS_PLUS, PLUS_MINUS], 3, step=10), exact_zero)
+    run.report(triple.beats(), at, intent=intent_of(triple))
+    at = answered(at, triple) + GAP
+
+    # Search a pair as triples
+    pair = case.failure(sectors[1], config, spread([PLUS_MINUS_PLUS, TRIPLE_PLUS], 6, step=17), no_zero)
+    run.report(pair.beats(), at, intent=intent_of(pair))
+    at = answered(at, pair)
+    run.read(regs.LAST_TESTED, at=at + 700)
+    at += GAP
+
+    # Cancel a shared check between the second and third events. Keep four triples whose
+    # zeros fall on four different lanes in every bank phase.
+    chosen = []
+    for first, second in ((first, second) for first in (1, 2, 3) for second in range(first + 3, first + 11)):
+        triple = overlapped_triple(case, sectors[len(chosen) % 2], config, first, second, second + 18)
+        if triple is None:
+            continue
+        lanes = zero_lanes(triple)
+        if all(lane != other for _, others in chosen for lane, other in zip(lanes, others)):
+            chosen.append((triple, lanes))
+        if len(chosen) == 4:
+            break
+    assert len(chosen) == 4
+    for triple, _ in chosen:
+        run.report(triple.beats(), at, intent=intent_of(triple))
+        at = answered(at, triple) + GAP
+    run.read(regs.REPORTS, at=at + 200)
+
+    # Enlarge the triple pool
+    deep = config.but(triple_pool_raw=192)
+    run.write(regs.POOLS, (192 << 16) | config.pair_pool_raw)
+    plan = lambda attempt: [(PLUS, (1 + 2 * attempt) * SUB_BLOCK + 100), (PLUS, (1 + 2 * attempt) * SUB_BLOCK + 400),
+                            (PLUS_PLUS, (40 + attempt) * SUB_BLOCK + 200)]
+    grouped = case.failure(sectors[0], deep, plan, exact_zero)
+    assert max(grouped.result.combination) >= 64
+    at = run.ring_time + COPY_SETTLE
+    run.report(grouped.beats(), at, intent=intent_of(grouped))
+    run.read(regs.REPORTS, at=settled(at, grouped))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the bench case folders")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+    parser.add_argument("runs", nargs="*", default=RUNS)
+    arguments = parser.parse_args()
+    total_start = time.time()
+    rows = []
+    for seed, name in enumerate(RUNS):
+        if name not in arguments.runs:
+            continue
+        start = time.time()
+        print(f"{name}: building", flush=True)
+        case = Case(name, 1000 + seed)
+        globals()[name](case)
+        reports = case.run.evaluate()
+        failures = case.run.check_intents()
+        if failures:
+            for line in failures:
+                print(f"{name}: {line}")
+            sys.exit(f"{name}: outcome differs from the intended one")
+        size = case.run.write_files(os.path.join(arguments.out, name))
+        answered_count = len([report for report in reports if not report.lost])
+        latency = max([report.latency for report in reports if not report.lost] + [0])
+        rows.append((name, len(reports), answered_count, case.run.end_cycle(), latency, size))
+        print(f"{name}: {len(reports)} reports, {answered_count} answered, {case.run.end_cycle()} cycles, "
+              f"latency bound {latency}, {size / 1e6:.2f} MB, {time.time() - start:.1f} s", flush=True)
+    print()
+    print(f"{'run':14} {'reports':>7} {'answered':>8} {'cycles':>8} {'latency':>8} {'MB':>6}")
+    for name, count, answered_count, cycles, latency, size in rows:
+        print(f"{name:14} {count:7} {answered_count:8} {cycles:8} {latency:8} {size / 1e6:6.2f}")
+    print(f"total {sum(row[5] for row in rows) / 1e6:.2f} MB, {sum(row[3] for row in rows)} cycles, "
+          f"{time.time() - total_start:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
