@@ -1,0 +1,6 @@
+// Testbench file list
+-y rtl
+-y models
++libext+.sv+.v
+tb/ring_player.sv
+tb/cooma_eepp_tb.sv
