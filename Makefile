@@ -1,0 +1,205 @@
+# Cooma-EEPP build
+
+include tools/tools.mk
+
+BUILD ?= build
+FILE_LIST ?= rtl/files.f
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+RTL_FILES := $(shell grep -v '^\#' $(FILE_LIST))
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/cooma_eepp.v
+FLOORPLAN_DIR := $(BUILD)/floorplan
+FLOW_DIR := $(CURDIR)/$(BUILD)/flow
+RESULTS := $(FLOW_DIR)/results/asap7/cooma_eepp/base
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Keep repair buffers and inverters LVT, because placement had made nearly all of its 11,000 new buffers SLVT
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL
+
+# Mark both synthesis results old with -o, or the flow synthesizes again
+FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(FLOW_DIR) BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
+  DONT_USE_CELLS='$(DONT_USE)' -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks clean-flow FORCE
+
+synth: $(NETLIST)
+
+$(NETLIST): $(FILE_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $(FILE_LIST) $(SYNTH_DIR) > $(BUILD)/synth.log 2>&1 || (tail -20 $(BUILD)/synth.log; false)
+	cat $(SYNTH_DIR)/unit_counts.txt
+
+plan: $(FLOORPLAN_DIR)/plan.tcl
+
+$(FLOORPLAN_DIR)/plan.tcl: $(NETLIST) flow/floorplan.py
+	python3 flow/floorplan.py $(NETLIST) $(FLOORPLAN_DIR) --lef $(CELL_LEFS)
+
+# Layout stages. Each stage is redone when the content of its own inputs, or an earlier stage, changes.
+STAMPS := $(BUILD)/stamps
+STAGES := floorplan place cts groute route final
+INPUTS_floorplan := $(NETLIST) $(FLOORPLAN_DIR)/plan.tcl constraints/func.sdc \
+  $(addprefix flow/,config.mk pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
+INPUTS_place := $(addprefix flow/,scan_stitch.tcl place_repair.tcl)
+INPUTS_cts := $(addprefix flow/,clock_prepare.tcl post_cts.tcl)
+INPUTS_groute := flow/groute_prepare.tcl
+INPUTS_route :=
+INPUTS_final := constraints/scan_shift.sdc $(addprefix flow/,final_report.tcl final_timing.tcl)
+
+# Build generated inputs first, without letting their dates count
+$(STAMPS)/floorplan.hash: | $(NETLIST) $(FLOORPLAN_DIR)/plan.tcl
+
+# Rewrite a stage's hash only when the content of its inputs differs, so that make sees the change and nothing else
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(INPUTS_$*) /dev/null; echo '$(DONT_USE)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
+
+# Remove a stage's results and all later ones, so that the flow starts again there
+clear_from = rm -f $(foreach stage,$(wordlist $(1),6,2 3 4 5 6),$(RESULTS)/$(stage)_* $(FLOW_DIR)/logs/asap7/cooma_eepp/base/$(stage)_*) $(RESULTS)/route.guide
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
+	rm -rf $(FLOW_DIR) $(STAMPS)/*.done
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) floorplan
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
+	$(call clear_from,2)
+	$(FLOW) place
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
+	$(call clear_from,3)
+	$(FLOW) cts
+	touch $@
+
+$(STAMPS)/groute.done: $(STAMPS)/cts.done $(STAMPS)/groute.hash
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(RESULTS)/route.guide
+	$(FLOW) $(RESULTS)/5_1_grt.odb
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/groute.done $(STAMPS)/route.hash
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route* $(RESULTS)/6_*
+	$(FLOW) route
+	touch $@
+
+# Time both modes at both corners on the extracted layout
+FINAL_REPORTS := $(BUILD)/reports/final
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
+	rm -f $(RESULTS)/6_*
+	$(FLOW) finish
+	mkdir -p $(FINAL_REPORTS)
+	for mode in func scan_shift; do \
+	  LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef TIMING_MODE=$$mode \
+	    REPORT_DIR=$(CURDIR)/$(FINAL_REPORTS)/$$mode $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl \
+	    > $(FINAL_REPORTS)-$$mode.log 2>&1 || { tail -20 $(FINAL_REPORTS)-$$mode.log; exit 1; }; \
+	  cat $(FINAL_REPORTS)/$$mode/summary.txt; \
+	done
+	touch $@
+
+floorplan place cts groute route final: %: $(STAMPS)/%.done
+gds: final
+
+# Repair the placed timing with ideal clocks to judge the placement. The clock tree still starts from the unrepaired placement.
+place-repair: place
+	$(FLOW) $(RESULTS)/3_6_place_repair_timing.odb
+
+# Hand-off views. Each corner's Liberty is written in a session of its own, from constraints without the driving cell,
+# because a session with both corners gives the fast view the slow clock-to-output.
+HANDOFF := $(BUILD)/handoff
+handoff: final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/cooma_eepp.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/cooma_eepp.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/cooma_eepp.spef
+	cp constraints/func.sdc $(HANDOFF)/cooma_eepp_func.sdc
+	cp constraints/scan_shift.sdc $(HANDOFF)/cooma_eepp_scan_shift.sdc
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/abstract.sdc
+	for corner in slow fast; do \
+	  LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_SDC=$(CURDIR)/$(HANDOFF)/abstract.sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF) \
+	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl > $(HANDOFF)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/abstract_$$corner.log; exit 1; }; \
+	done
+	rm $(HANDOFF)/abstract.sdc
+	ls -l $(HANDOFF)
+
+# Flow checks for CI, against the rows of signoff/pending
+check-flow: final
+	python3 scripts/check_flow.py --results $(RESULTS) --reports $(FINAL_REPORTS) --pending signoff/pending \
+	  --lef $(filter $(PLATFORM_DIR)/lef/fakeram%,$(LAYOUT_LEFS))
+
+# Sign-off from a clean checkout: the whole layout again, the sign-off command, then the project's own checks
+CHECKOUT := $(BUILD)/checkout
+signoff:
+	rm -rf $(CHECKOUT)
+	git clone --quiet $(CURDIR) $(CHECKOUT)
+	$(MAKE) -C $(CHECKOUT) final signoff-checks
+
+SIGNOFF_RESULTS = $(RESULTS)
+signoff-checks:
+	signoff run signoff/cooma_eepp.toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/cooma_eepp -j 4
+	python3 scripts/check_floorplan.py $(SIGNOFF_RESULTS)/6_final.def --lef $(LAYOUT_LEFS)
+	python3 scripts/check_pin_order.py $(SIGNOFF_RESULTS)/6_final.def
+	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.def
+	python3 scripts/count_read_stages.py $(SIGNOFF_RESULTS)/6_final.v --lanes 4
+	$(SCAN_SHIFT_CMD) $(SIGNOFF_RESULTS)/6_final.odb
+	$(RESET_X_CMD) --netlist $(SIGNOFF_RESULTS)/6_final.v
+
+clean-flow:
+	rm -rf $(FLOW_DIR) $(STAMPS)
+
+picture-%:
+	mkdir -p $(BUILD)/reports/$*
+	LAYOUT_ODB=$(RESULTS)/$*.odb LAYOUT_DEF=$(CURDIR)/$(BUILD)/reports/$*/$*.def $(PNR_EXE) -exit flow/write_def.tcl
+	LAYOUT_DEF=$(CURDIR)/$(BUILD)/reports/$*/$*.def LAYOUT_PNG=$(CURDIR)/$(BUILD)/reports/$*/$*.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+report-%:
+	LAYOUT_ODB=$(RESULTS)/$*.odb REPORT_DIR=$(BUILD)/reports/$* $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl
+
+# Continuous integration
+CI_FLOW_STAGE ?= final
+CI_DEF := $(BUILD)/reports/ci/placed.def
+LAYOUT_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+
+.PHONY: ci ci-model ci-function ci-netlist ci-layout
+
+ci: ci-model ci-function ci-netlist ci-layout
+	@echo "CI PASS"
+
+ci-model:
+	python3 model/check_model.py
+	rm -rf $(BUILD)/ci/cases
+	python3 model/make_cases.py --out $(BUILD)/ci/cases
+	diff -r -x checks -x README.rst $(BUILD)/ci/cases tests/cases
+
+ci-function:
+	signoff run signoff/cooma_eepp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 4
+
+ci-netlist: synth
+	python3 scripts/check_vt.py $(NETLIST)
+	python3 scripts/count_read_stages.py $(NETLIST) --lanes 4
+	$(RESET_X_CMD) --netlist $(NETLIST)
+
+ci-layout: $(CI_FLOW_STAGE)
+	mkdir -p $(dir $(CI_DEF))
+	LAYOUT_ODB=$(RESULTS)/3_place.odb LAYOUT_DEF=$(CURDIR)/$(CI_DEF) $(PNR_EXE) -exit flow/write_def.tcl
+	python3 scripts/check_floorplan.py $(CI_DEF) --lef $(LAYOUT_LEFS)
+	python3 scripts/check_pin_order.py $(CI_DEF)
+	$(MAKE) check-flow
+	$(SCAN_SHIFT_CMD) $(RESULTS)
+	$(EQUIV_CMD) $(RESULTS)
+	signoff run signoff/cooma_eepp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci-early
+
+# Agreed notch-edge pin order, generated from the plan
+doc/notch_pins.rst: $(FLOORPLAN_DIR)/plan.tcl
+	printf '.. Generated by flow/floorplan.py through make plan; do not edit.\n\n' > $@
+	cat $(FLOORPLAN_DIR)/notch_pins.rst >> $@
