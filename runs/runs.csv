@@ -1,0 +1,18 @@
+run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),DRC,area (um2),notes
+1,01-first-synthesis,4 lanes,synthesis,-,-,-,-,-,11639,"89,249 cells; SLVT 26.8%; estimate met by 4 ps"
+2,02-slvt-price,SLVT at 4%,detailed placement,-240.3,-14944,-11.7,-,-,14484,"ideal clocks; SLVT 22.8% placed"
+3,02-slvt-price,SLVT at 20%,detailed placement,-550.7,-31595,-12.2,-,-,14650,"ideal clocks; SLVT 18.7% placed"
+4,02-slvt-price,SLVT at 10%,detailed placement,-328.2,-41618,-11.7,-,-,14411,"ideal clocks; SLVT 22.3% placed"
+5,04-first-placement,SLVT at 10%,detailed placement,-527.9,-32851,-8.6,-,-,14508,"worst paths by unit; outline set by the macro rows, 44% of rows"
+6,03-scan-port-constraints,SLVT at 10%,global route,-4050.2,-139206,-36.1,1351,-,-,"flow's repair after the tree; scan_in timed at 709 ps; early sign-off failed constrained and exceptions"
+7,05-clock-tree-and-global-route,SLVT at 10%,global route,-375.3,-87165,0.3,1736,-,15759,"flow's repair after the tree; hold buffers on port paths; SLVT 24.8%"
+8,05-clock-tree-and-global-route,SLVT buffers barred,global route,-33.7,-165,3.4,2240,-,16113,"own repair after the tree; placement repaired to +16.1 ps; SLVT 20.7%"
+9,06-scan-chain-order,last snapshot,global route,-22.1,-87,1.9,666,-,16498,"pins fixed; chains ordered by position only; placement -225.6 ps, repaired -42.6 ps; early sign-off partial, all five checks pass"
+10,05-clock-tree-and-global-route,last snapshot,global route,-32.8,-82,-0.6,947,-,15658,"chains ordered in bands; placement -418.6 ps, repaired -23.9 ps; flow's own view +7.4 ps, hold +5.5 ps; SLVT 18.4%; wire 1.43 m"
+11,07-clock-tree-and-routing,last snapshot,detailed route,11.5,0,6.6,654,110,15424,"flow's route on run 10's global route; 110 violations at the notch-edge pins; scan_shift hold -6.5 ps on the reset synchronizers"
+12,07-clock-tree-and-routing,last snapshot,clock tree,-203.7,-39909,-,-,-,-,"every SRAM clock on the register tree; tree skew 12.5 ps; sample read 200 ps short after repair; stopped"
+13,07-clock-tree-and-routing,last snapshot,GDS,14.0,0,8.0,735,0,15814,"candidate banks, syndrome map and shift table on the register tree; notch obstruction off M4 and M5; reset buffers; scan_shift hold 8.0 ps; SLVT 16.3%; wire 1.19 m"
+14,07-clock-tree-and-routing,last snapshot,GDS,11.0,0,8.6,732,0,15809,"grid straps at half pitch (M5 and M6 5.4 um, M7 to M9 16.2 um); flow's drop estimate 12.2% from 45.8%; SLVT 17.5%; scan_shift hold 8.6 ps"
+15,07-clock-tree-and-routing,last snapshot,GDS,9.7,0,5.5,525,0,15829,"clk root fixed at the spine's centre (203.5, 124.2 um); overflow on 515 edges; SLVT 18.0%; flow's drop estimate 12.0%"
+16,07-clock-tree-and-routing,last snapshot,GDS,9.7,0,5.5,525,110,15829,"notch obstruction kept for detailed routing after sign-off failed 13 wires at the notch edge; the 110 markers are the notch-edge pins; timing as run 15"
+17,08-first-signoff,run 15 layout,sign-off,15.3,0,6.6,-,15 (sign-off routing),15809,"whole sign-off at SS/TT/FF, both modes; IR 1.91%; clock slew 60.2 ps at TT on one pin; DRC, gatesim and mutants unfinished"
