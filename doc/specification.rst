@@ -373,7 +373,7 @@ Units
 Unit                          Module                  Function
 ============================  ======================  ========================================================
 Sample ingest                 ``sample_ingest``       registers the detector port, tracks the two slots, writes words
-Sample memory                 ``sample_banks``        36 sample banks, ingest write first, correlator read otherwise
+Sample memory                 ``sample_banks``        36 sample banks, ingest write first, correlator read otherwise, read word selected in two register stages
 Decoder input                 ``decoder_rx``          parses reports, writes the syndrome map, counts ``W``, feeds decisions, runs the two report contexts
 Correlator bank               ``correlator_bank``     residual, matched filter and 64 event metrics a cycle
 Ranking                       ``event_ranking``       comparison tree, eight interleaved best-16 lists, merge
@@ -408,7 +408,7 @@ Signal                                     From, to        Meaning
 ``smp_rd_row[7:0]``                        banks           bank and row kept by counters
 ``smp_rd_gnt``                             banks, corr.    combinational: the request is taken (no ingest write to
                                                            that bank)
-``smp_rd_valid, smp_rd_data[63:0]``        banks, corr.    data of a granted request, three cycles after it
+``smp_rd_valid, smp_rd_data[63:0]``        banks, corr.    data of a granted request, four cycles after it
 =========================================  ==============  ========================================================
 
 Front end
@@ -497,6 +497,6 @@ Halos include the pin channels and every gap under 14 um beside a macro, because
 Clocks and power
 ----------------
 
-The ``clk`` tree is rooted at the spine's centre. The SRAM clock pins hang on the register tree, so the crossbar's SRAM stages see the same latency as their flops. Every gated unit has its own clock gate behind the root, and ``ring_clk`` has a tree of its own for the ring node. ``scan_en`` has its own buffer tree.
+The ``clk`` tree is rooted at the spine's centre. All 46 SRAM clock pins hang on the register tree, each on a buffer of its own beside the leaf buffer of its nearest register, so the SRAM stages see the same latency as their flops. The sample read selects its word in two register stages, first among the four banks of a column pair beside them and then among the nine pairs at the spine, so that no macro output crosses the die in the macro's own cycle. Every gated unit has its own clock gate behind the root, and ``ring_clk`` has a tree of its own for the ring node. ``scan_en`` has its own buffer tree.
 
 Standard cells use M1 and M2 rails. M5 and M6 straps at a 5.4 um pitch cross them, and M7, M8 and M9 straps at a 16.2 um pitch carry the grid up to the block's supply pins, which are its M9 straps. The pitches are half those of the first grid, whose drop the flow's estimate put at 46%. Each macro has M5 straps across its M4 supply stripes. Signals route on M2 to M7. The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power, and is at most 2.5% on each rail for the block and the grid above it together.

@@ -104,21 +104,21 @@ module correlator_bank (
   end
 
   // Delay the decisions to meet the sample data
-  logic [2:0]      read_valid;
-  logic [2:0]      read_flush;
-  logic [2:0]      read_first;
-  logic [2:0][7:0] read_bits;
+  logic [3:0]      read_valid;
+  logic [3:0]      read_flush;
+  logic [3:0]      read_first;
+  logic [3:0][7:0] read_bits;
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop) begin
       read_valid <= '0;
       read_flush <= '0;
     end else begin
-      read_valid <= {read_valid[1:0], dec_bits_ready};
-      read_flush <= {read_flush[1:0], flush_issue};
+      read_valid <= {read_valid[2:0], dec_bits_ready};
+      read_flush <= {read_flush[2:0], flush_issue};
     end
-    read_first <= {read_first[1:0], word == 13'd0};
-    read_bits <= {read_bits[1:0], dec_bits};
+    read_first <= {read_first[2:0], word == 13'd0};
+    read_bits <= {read_bits[2:0], dec_bits};
   end
 
   // Residual
@@ -138,11 +138,11 @@ module correlator_bank (
         logic bit_value;
         logic present;
         if (q >= i) begin
-          bit_value = read_bits[2][q - i];
+          bit_value = read_bits[3][q - i];
           present = 1'b1;
         end else begin
           bit_value = bits_before[4 + q - i];
-          present = !read_first[2];
+          present = !read_first[3];
         end
         if (present) begin
           if (bit_value) begin
@@ -160,21 +160,21 @@ module correlator_bank (
     if (!rst_n || stop) begin
       valid1 <= 1'b0;
     end else begin
-      valid1 <= read_valid[2] || read_flush[2];
+      valid1 <= read_valid[3] || read_flush[3];
     end
-    if (read_valid[2]) begin
-      bits_before <= read_bits[2][7:4];
+    if (read_valid[3]) begin
+      bits_before <= read_bits[3][7:4];
     end
-    first1 <= read_first[2];
-    flush1 <= read_flush[2];
+    first1 <= read_first[3];
+    flush1 <= read_flush[3];
 
     // Flush with zero residual so the last group leaves the window
-    if (read_flush[2]) begin
+    if (read_flush[3]) begin
       e1 <= '0;
       a1 <= '0;
     end else begin
       e1 <= residual;
-      a1 <= read_bits[2];
+      a1 <= read_bits[3];
     end
   end
 
@@ -354,9 +354,9 @@ module correlator_bank (
     ev_metric <= event_metric;
   end
 
-  // Sample data arrives exactly three cycles after its grant
+  // Sample data arrives exactly four cycles after its grant
   always_ff @(posedge clk) begin
-    if (rst_n && read_valid[2]) begin
+    if (rst_n && read_valid[3]) begin
       assert (smp_rd_valid) else $error("sample data missing");
     end
   end

@@ -62,26 +62,47 @@ module sample_banks (
   // Track the bank being read, one-hot
   logic [BANKS-1:0] read_select;
   logic             read_pending;
+  logic             group_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_select <= '0;
       read_pending <= 1'b0;
+      group_pending <= 1'b0;
       smp_rd_valid <= 1'b0;
     end else begin
       read_select <= bank_ce & ~bank_we;
       read_pending <= |(bank_ce & ~bank_we);
-      smp_rd_valid <= read_pending;
+      group_pending <= read_pending;
+      smp_rd_valid <= group_pending;
     end
   end
 
-  // Select the read word by AND-OR, so that no bank number is decoded after the macros
+  // Select the read word in two register stages. The first ANDs and ORs the four banks of each column pair beside
+  // them, so that the macros' read data crosses no more than a pin channel in their own cycle. The second ORs the
+  // nine column pairs at the spine. No bank number is decoded after the macros.
+  localparam int GROUP = 4;
+  localparam int GROUPS = BANKS / GROUP;
+
+  logic [GROUPS-1:0][63:0] group_word;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [63:0] word;
+      word = '0;
+      for (int member = 0; member < GROUP; member++) begin
+        word = word | (bank_rdata[GROUP * group + member] & {64{read_select[GROUP * group + member]}});
+      end
+      group_word[group] <= word;
+    end
+  end
+
   logic [63:0] read_word;
 
   always_comb begin
     read_word = '0;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      read_word = read_word | (bank_rdata[bank] & {64{read_select[bank]}});
+    for (int group = 0; group < GROUPS; group++) begin
+      read_word = read_word | group_word[group];
     end
   end
 
