@@ -5,16 +5,13 @@ set block [ord::get_db_block]
 # Estimate clock wires on M5, where the trunks are routed
 set_wire_rc -clock -layer M5
 
-# Take the clock pins of the candidate banks, the syndrome map and the shift table off their nets, and remember the
-# registers beside them. The tree builder would otherwise give these macros a tree of their own, clocked well ahead of
-# the flops that feed them. The sample banks stay on the builder's macro tree, because the sample read select runs
-# across the die in the cycle after the macro and needs the earlier clock (200 ps short on the register tree).
+# Take the clock pins of all 46 SRAMs off their nets, and remember the registers beside them. The tree builder would
+# otherwise give these macros a tree of their own, clocked well ahead of the flops that feed them.
 set ::sram_clock_pins {}
 set registers_of {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match fakeram* $master]} continue
-  if {$master eq "fakeram_256x64" && ![string match *shift_table* [$inst getName]]} continue
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   set name [$net getName]
