@@ -6,13 +6,7 @@ The layout now runs through detailed routing, fill, extraction and the GDS. Thre
 First route
 -----------
 
-The global route of the last snapshot was routed in detail with the flow's defaults. The router finished in 25 seconds but left 110 violations, every one between a notch-edge pin and the notch:
-
-.. code-block:: text
-
-   [WARNING DRT-9950] 110 violations lie between ports or fixed metal and a notch of the die,
-   which counts as an obstruction (first: dec_in_data[0]). No wire mends them.
-   Violations left: 35 Lef58SpacingEndOfLine on M5, 35 Short on M5, 20 Lef58SpacingEndOfLine on M4, 20 Short on M4.
+The global route of the last snapshot was routed in detail with the flow's defaults. The router finished in 25 seconds but left 110 violations, every one between a notch-edge pin and the notch: 35 end-of-line spacing and 35 shorts on M5, 20 and 20 on M4. The router's own lines stand in the tool notes (``tools/logs/router_notch.txt``).
 
 The floorplan leaves an obstruction over the notch on every layer, and the decoder pins stand flush with it. With the obstruction removed on M4 and M5 before detailed routing, the same database routed with no violation by the router's count, and no wire of the DEF has an end inside the notch. Sign-off's router check then failed that layout on 13 wires that run within the spacing of the notch edge, because it reads the L outline as an obstruction too:
 
