@@ -1,14 +1,16 @@
 # Cooma-EEPP global routing preparation
 
-# Delay each raw reset into its synchronizer by two buffers, and keep them. In scan_shift the reset is a timed input
-# whose removal check at the synchronizer flops the functional repair never sees, since the functional constraints
-# drop hold on it, and it missed by 6.5 ps at the fast corner without them.
-foreach synchronizer {u_main_reset u_ring_reset} {
+# Delay each raw reset into its synchronizer by a chain of buffers, and keep them. In scan_shift the reset is a timed
+# input whose removal check at the synchronizer flops the functional repair never sees, since the functional constraints
+# drop hold on it. Without buffers rst_n missed by 6.5 ps at the fast corner. With two, ring_rst_n still missed by
+# 0.6 ps at sign-off on flow run 18, because the ring synchronizer sits on a leaf 14 ps later than the ring tree's
+# mean arrival, to which the port budget is referred; it gets a third buffer (about 11 ps at the fast corner).
+foreach {synchronizer stages} {u_main_reset 2 u_ring_reset 3} {
   set pins [get_pins "$synchronizer.first_stage*/RESETN $synchronizer.second_stage*/RESETN"]
   if {[llength $pins] != 2} {
     utl::error FLW 941 "found [llength $pins] reset pins in $synchronizer"
   }
-  foreach stage {1 2} {
+  for {set stage 1} {$stage <= $stages} {incr stage} {
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
       -buffer_name ${synchronizer}_hold -net_name ${synchronizer}_hold]
     set_dont_touch $buffer
