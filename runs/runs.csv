@@ -16,3 +16,5 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 15,07-clock-tree-and-routing,last snapshot,GDS,9.7,0,5.5,525,0,15829,"clk root fixed at the spine's centre (203.5, 124.2 um); overflow on 515 edges; SLVT 18.0%; flow's drop estimate 12.0%"
 16,07-clock-tree-and-routing,last snapshot,GDS,9.7,0,5.5,525,110,15829,"notch obstruction kept for detailed routing after sign-off failed 13 wires at the notch edge; the 110 markers are the notch-edge pins; timing as run 15"
 17,08-first-signoff,run 15 layout,sign-off,15.3,0,6.6,-,15 (sign-off routing),15809,"whole sign-off at SS/TT/FF, both modes; IR 1.91%; clock slew 60.2 ps at TT on one pin; DRC, gatesim and mutants unfinished"
+18,09-sram-register-tree,"92,314 cells",GDS,20.7,0,8.2,680,110,16149,"all 46 SRAM clock pins on the register tree, each on its own leaf buffer; two-stage sample read select; scan_shift hold 3.9 ps; SLVT 17.4%; five-cycle read worst stage +106.0 ps"
+19,09-sram-register-tree,"92,314 cells",GDS,10.8,0,8.2,596,110,16132,"run 18 with a third delay buffer on ring_rst_n into its synchronizer after sign-off found removal -0.6 ps at FF in scan_shift; identical to run 18 up to the clock tree; sign-off slack alone: setup +15.8 ps, hold +7.8 ps; SLVT 18.5%"
