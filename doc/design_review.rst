@@ -39,12 +39,12 @@ First review
      - The outline counted pin channels and gaps under 14 um as placeable, which left 85,000 cells at about 92% density.
      - serious
      - Halos include pin channels and such gaps. The outline is computed from the measured cell area at 62%.
-     - Region area table in the specification's Floorplan section; the floorplan check's utilization figure (45.6% at the floorplan, 49.2% placed, short of 62% because the macros set the outline)
+     - Region area table in the specification's Floorplan section; the floorplan check's utilization figure (45.6% at the floorplan, 53.3% in the final layout of flow run 19, short of 62% because the macros and the aspect ratio set the outline)
    * - 6
      - R90 sample banks turned their M4 supply stripes parallel to the M5 straps, so most macros had no grid connection.
      - serious
      - Every macro is R0 or MY, in column pairs with shared vertical pin channels.
-     - Floorplan check (every macro R0 or MY); sign-off ``grid`` and ``ir`` in the first whole run (1.91% drop)
+     - Floorplan check (every macro R0 or MY); sign-off ``grid`` and ``ir`` in every whole run (1.91% drop on flow run 18)
    * - 7
      - A second report's syndrome writes fell inside the first report's record-builder reads of the single-port syndrome map.
      - minor

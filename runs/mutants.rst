@@ -9,7 +9,7 @@ New reports were shaped so that each change shows: a singles-only report whose a
 Draw                          Before       After
 ============================  ===========  ===========
 all modules (bar 26 of 30)    20           27
-control logic (bar 18 of 20)  18 or more   20
+control logic (bar 14 of 20)  18 or more   20
 ============================  ===========  ===========
 
 Three survivors remain. A stuck job-kind bit in the pair branch of the job order is read only by triple jobs. A candidate bank enable stuck at 1 adds reads that no lane takes. The record builder's clock gate forced on runs an idle unit. The proofs that would set them aside did not finish on this design.

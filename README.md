@@ -8,40 +8,37 @@ The specification, with the floorplan and clocking, is in [doc/specification.rst
 
 ## Status
 
-**The block is not signed off.** The figures below come from the first whole sign-off run, made before the history of this repository starts (those commits were not kept, and the run is being repeated on this history), on the routed layout of flow run 15 ([runs/08-first-signoff.rst](runs/08-first-signoff.rst)). The committed flow differs from run 15 in one setting, the notch obstruction on M4 and M5, and its layout (run 16) passed sign-off's routing check in a run of its own. The open items, with their figures, stand in [signoff/pending](signoff/pending):
+**The block is not signed off.** The figures below come from flow run 19 at commit 1382f42 and from the whole sign-off runs on flow runs 18 and 19 ([runs/10-second-signoff.rst](runs/10-second-signoff.rst)); the flow runs are recorded in [runs/09-sram-register-tree.rst](runs/09-sram-register-tree.rst). The run on flow run 18 failed one timing item, the removal of `ring_rst_n` at its synchronizer in `scan_shift` at FF by 0.6 ps, which run 19 mends; the whole run on flow run 19 had not finished when these figures were written, so its timing figures come from sign-off's `slack` check run alone on that layout, and the other sign-off figures from the whole run on flow run 18. The open items, with their figures, stand in [signoff/pending](signoff/pending):
 
-- clock-pin slew at TT is 60.246 ps (60.058 ps on the committed flow's layout) on one of 16,407 clock pins, against 60 ps;
-- the run's figures are not yet recorded in `runs/signoff.csv`, which the `record` check needs;
-- utilization is 45.6% against 62%, because nine macro column pairs set the outline;
-- the 36 sample banks are clocked from the tree builder's macro tree, not the register tree;
-- the router leaves 110 markers between the notch-edge pins and the notch, which sign-off does not count.
-
-The locked planned size of 170,000 cells is twice the requirements' estimate of about 85,000, so the size check binds nothing; it stands as an open item too.
+- utilization is 53.3% of the rows in the final layout (45.6% at the floorplan) against 62%: nine macro column pairs set the width, and the specification's aspect ratio of 1.6 the height; the same plan at 1.8 would reach 63.4%, but the outline is fixed at RTL freeze;
+- the router leaves 110 markers between the notch-edge pins and the notch, which sign-off does not count;
+- the locked planned size of 170,000 cells is twice the requirements' estimate of about 85,000, so the size check binds nothing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, setup | 709 ps | +15.3 ps | sign-off `slack`, `func` |
-| Hold at FF | 0 ps | +6.6 ps | sign-off `slack`, both modes |
-| Scan shift at 100 MHz | 10 ns | +455 ps setup, +6.6 ps hold | sign-off `slack`, `scan_shift` |
-| Flip list latency | 11,000 cycles | 10,254 cycles | sign-off `bench` and `goals`, longest over all runs |
-| Cells | about 85,000 | 92,615 synthesized | `make synth` on a clean checkout |
-| Utilization of the area left by macros and halos | 62% | 45.6% at the floorplan | `make plan` |
-| SLVT share | at most 25% | 18.0% | flow run 15, final stage |
-| Static IR drop per rail | 2.5% | 1.85% VDD, 1.91% VSS | sign-off `ir` |
-| Five-cycle candidate read | 5 stages, every lane and bank | 5 on all 32 pairs, worst stage +72.1 ps at SS | `scripts/count_read_stages.py`, `scripts/read_timing.tcl`, lane assertion in every bench run |
-| Notch-edge pin order | as agreed | 55 of 55 pins | `scripts/check_pin_order.py` |
-| Scan shift through every chain | 16 chains | 16 pass | scan shift simulation on the stitched netlist |
-| No control output unknown after reset | none | none | four-state reset check, RTL and synthesized netlist |
-| Coverage, lines and branches | 90% | 98.8% and 98.6% | sign-off `coverage` |
-| DRC, LVS, gate-level simulation, equivalence | clean | pass | sign-off `drc`, `lvs`, `gatesim`, `equiv`, `rtl` |
-| Power at the workload | | 267.9 mW, 253.7 mW of it SRAM (estimate) | sign-off `power` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 27 and 20 | sign-off `mutants` |
+| Main clock at SS, 0.63 V, 100 C, setup | 709 ps | +15.8 ps | sign-off `slack`, `func`, flow run 19 (+29.5 ps on run 18) |
+| Hold at FF | 0 ps | +7.8 ps | sign-off `slack`, both modes, flow run 19 |
+| Scan shift at 100 MHz | 10 ns | +438 ps setup at SS, +7.8 ps hold at FF | sign-off `slack`, `scan_shift`, flow run 19 |
+| Flip list latency | 11,000 cycles | 10,256 cycles | sign-off `bench` and `goals`, longest over all runs |
+| Cells | about 85,000 | 92,268 synthesized (sign-off's count; 92,314 in synthesis's unit table) | sign-off `size` |
+| Utilization of the area left by macros and halos | 62% | 45.6% at the floorplan, 53.3% in the final layout | `make plan`; `scripts/check_floorplan.py`, flow run 19 |
+| SLVT share | at most 25% | 18.5% | `scripts/check_vt.py`, flow run 19 |
+| Static IR drop per rail | 2.5% | 1.85% VDD, 1.91% VSS | sign-off `ir`, flow run 18 |
+| Clock-pin slew at TT | 60 ps | 30.3 ps | sign-off `clocks`, flow run 18 (same clock tree as run 19) |
+| Five-cycle candidate read | 5 stages, every lane and bank | 5 on all 32 pairs, worst stage +99.0 ps at SS | `scripts/count_read_stages.py`, `scripts/read_timing.tcl`, flow run 19; lane assertion in every bench run |
+| Notch-edge pin order | as agreed | 55 of 55 pins | `scripts/check_pin_order.py`, flow run 19 |
+| Scan shift through every chain | 16 chains | 16 pass | scan shift simulation on the stitched netlist, flow run 19 |
+| No control output unknown after reset | none | none | four-state reset check, RTL and the final netlist of flow run 19 |
+| Coverage, lines and branches | 90% | 99.4% and 99.1% | sign-off `coverage`, RTL of commit 2cd92fd |
+| DRC, LVS, gate-level simulation, equivalence | clean | pass | sign-off `drc`, `lvs`, `gatesim`, `equiv`, `rtl`, flow run 18 |
+| Power at the workload | | 268.7 mW, 253.7 mW of it SRAM (estimate) | sign-off `power`, flow run 18 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 27 and 20 | sign-off `mutants`, RTL of commit 2cd92fd |
 
-The block is one flat level, so flat timing across a hierarchy does not apply. Figures of paths through the SRAMs rest on the kit's typical-only SRAM views and are estimates.
+The block is one flat level, so flat timing across a hierarchy does not apply. Figures of paths through the SRAMs rest on the kit's typical-only SRAM views and are estimates, and so do the power and IR-drop figures, which take the SRAMs' power from the limits.
 
 ## RTL freeze
 
-The RTL is frozen at commit 48afec7, which holds the RTL as frozen. From then on an RTL change needs a reason from a report, a review or a failing test. At freeze the synthesized cells took 12,144 um2 and, counted at the size of their scan twins, 14,113 um2. The outline is 414.72 by 257.04 um (bounding box 106,600 um2, L 79,950 um2), set by the macro rows. At 62% utilization the same cells would need 22,760 um2 of rows against the 30,938 um2 that the macros leave.
+The RTL is frozen at commit 48afec7, which holds the RTL as frozen. From then on an RTL change needs a reason from a report, a review or a failing test. One change has been made since: commit 6e68aca selects the sample read word in two register stages, so that the sample banks can join the register tree (the 204 ps miss in the record of the clock tree and routing). At freeze the synthesized cells took 12,144 um2 and, counted at the size of their scan twins, 14,113 um2. The outline is 414.72 by 257.04 um (bounding box 106,600 um2, L 79,950 um2), set by the macro rows. At 62% utilization the same cells would need 22,760 um2 of rows against the 30,938 um2 that the macros leave.
 
 ## Tools this project needs
 
