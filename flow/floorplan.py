@@ -3,6 +3,7 @@
 
 import argparse
 import math
+import os
 import re
 from pathlib import Path
 
@@ -29,7 +30,8 @@ PAIR_GAP = 2 * HALO
 CORE_MARGIN = 1.08
 MIN_ROW_RUN = 14.0
 TARGET_UTIL = 0.62
-ASPECT = 1.6
+# Bounding box width over height, as the specification gives it; FLOORPLAN_ASPECT overrides it for a probe
+ASPECT = float(os.environ.get("FLOORPLAN_ASPECT", "1.6"))
 TOP_SAMPLE_PAIRS = 4
 BOTTOM_SAMPLE_PAIRS = 5
 CANDIDATE_PAIRS = 4
