@@ -10,7 +10,7 @@ The specification, with the floorplan and clocking, is in [doc/specification.rst
 
 **The block is not signed off.** The figures below come from flow run 19 at commit 1382f42 and from the whole sign-off runs on flow runs 18 and 19 ([runs/10-second-signoff.rst](runs/10-second-signoff.rst)); the flow runs are recorded in [runs/09-sram-register-tree.rst](runs/09-sram-register-tree.rst). The run on flow run 18 failed one timing item, the removal of `ring_rst_n` at its synchronizer in `scan_shift` at FF by 0.6 ps, which run 19 mends; the whole run on flow run 19 had not finished when these figures were written, so its timing figures come from sign-off's `slack` check run alone on that layout, and the other sign-off figures from the whole run on flow run 18. The open items, with their figures, stand in [signoff/pending](signoff/pending):
 
-- utilization is 53.3% of the rows in the final layout (45.6% at the floorplan) against 62%: nine macro column pairs set the width, and the specification's aspect ratio of 1.6 the height; the same plan at 1.8 would reach 63.4%, but the outline is fixed at RTL freeze;
+- utilization is 53.3% of the rows in the final layout (45.6% at the floorplan) against 62%: nine macro column pairs set the width, and the specification's aspect ratio of 1.6 the height; a probe at 1.8 reached 60.0% at the floorplan and met setup at global route ([runs/11-aspect-probe.rst](runs/11-aspect-probe.rst)), but the outline is fixed at RTL freeze;
 - the router leaves 110 markers between the notch-edge pins and the notch, which sign-off does not count;
 - the locked planned size of 170,000 cells is twice the requirements' estimate of about 85,000, so the size check binds nothing.
 
@@ -55,4 +55,4 @@ The RTL is frozen at commit 48afec7, which holds the RTL as frozen. From then on
 make ci
 ```
 
-It runs the reference model's own checks and a fresh generation of the bench cases, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design. `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and the project's own checks.
+It runs the reference model's own checks and a fresh generation of the bench cases, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design. `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and the project's own checks. It has not been run end to end: the whole sign-off runs above were started by hand on the layouts in the working build, and the own checks were run one by one on them. `make handoff` writes the GDS, netlist, SPEF, constraints, LEF abstract and one Liberty view for each corner, each corner in a session of its own; it was run on flow run 18.
