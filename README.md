@@ -55,4 +55,4 @@ The RTL is frozen at commit 48afec7, which holds the RTL as frozen. From then on
 make ci
 ```
 
-It runs the reference model's own checks and a fresh generation of the bench cases, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design. `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and the project's own checks. It has not been run end to end: the whole sign-off runs above were started by hand on the layouts in the working build, and the own checks were run one by one on them. `make handoff` writes the GDS, netlist, SPEF, constraints, LEF abstract and one Liberty view for each corner, each corner in a session of its own; it was run on flow run 18.
+It runs the reference model's own checks and a fresh generation of the bench cases, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design. `make signoff` rebuilds everything from a clean checkout and runs the whole sign-off and the project's own checks. It has not been run end to end: the whole sign-off runs above were started by hand on the layouts in the working build, and the own checks were run one by one on them. `make handoff` writes the GDS, netlist, SPEF, constraints, LEF abstract and one Liberty view for each corner, each corner in a session of its own; it was run on flow run 19.
