@@ -51,10 +51,11 @@ INPUTS_final := constraints/scan_shift.sdc $(addprefix flow/,final_report.tcl fi
 # Build generated inputs first, without letting their dates count
 $(STAMPS)/floorplan.hash: | $(NETLIST) $(FLOORPLAN_DIR)/plan.tcl
 
-# Rewrite a stage's hash only when the content of its inputs differs, so that make sees the change and nothing else
+# Rewrite a stage's hash only when the content of its inputs differs, so that make sees the change and nothing else.
+# Generated inputs are named without the build folder, so that a build moved or renamed is not redone.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(INPUTS_$*) /dev/null; echo '$(DONT_USE)'; } > $@.new
+	@{ sha256sum $(INPUTS_$*) /dev/null | sed 's| $(BUILD)/| BUILD/|'; echo '$(DONT_USE)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
 
 # Remove a stage's results and all later ones, so that the flow starts again there
