@@ -1,12 +1,12 @@
 Whole sign-off runs on flow runs 18 and 19
 ==========================================
 
-Two whole sign-off runs were made on this repository's history, each on four cores with both modes at SS, TT and FF, with ``--record`` so that the run writes its main figures to ``runs/signoff.csv``:
+Two whole sign-off runs were made on this repository's history, on four and six cores, with both modes at SS, TT and FF, with ``--record`` so that the run writes its main figures to ``runs/signoff.csv``:
 
 .. code-block:: text
 
    signoff run signoff/cooma_eepp.toml --record --out build/signoff/full2 -j 4   # flow run 18, commit 2cd92fd
-   signoff run signoff/cooma_eepp.toml --record --out build/signoff/full3 -j 4   # flow run 19, commit 1382f42
+   signoff run signoff/cooma_eepp.toml --record --out build/signoff/full4 -j 6   # flow run 19, commit 2911d69
 
 Run on flow run 18
 ------------------
@@ -72,4 +72,57 @@ The removal miss led to flow run 19 (record of all SRAMs on the register tree). 
 Run on flow run 19
 ------------------
 
-The run on flow run 19 had not finished when this record was written. Sign-off's ``slack`` check, run alone on that layout, passed all 45 items: ``func`` setup +15.8 ps at SS and hold +8.0 ps at FF, ``scan_shift`` setup +438 ps at SS and hold +7.8 ps at FF.
+The sources that sign-off reads were those of commit 2911d69, and the layout was flow run 19. A first attempt on run 19 (``full3``) was stopped, because a hand-off build rewrote the flow's results while it ran and its DRC and LVS found no GDS; the run below started after the results were rebuilt, identical to run 19 up to the clock tree's database and in every final figure. It took 1 hour 25 minutes on six cores.
+
+============  ========  ==================================================================
+Check         Verdict   Figures and notes
+============  ========  ==================================================================
+lock          pass
+design        pass
+bench         pass      11 runs on the RTL; longest flip latency 10,256 cycles
+coverage      pass      99.4% of lines, 99.1% of branches
+size          pass      92,268 synthesized cells
+structure     pass
+equiv         pass      scan held off; scan outputs not compared
+rtl           pass      16,603 of 16,995 registers' next states proved; 392 of 54,988
+                        compare points rest on 20,000 random cycles
+crossings     pass      9 of 9; the reset assertion is listed as "other" and not verified
+placement     pass      112,760 placed cells, 51.1% of the core less macros by sign-off's count
+macros        pass
+grid          pass
+parasitics    pass
+corners       pass      one set of RC rules serves the slow and the fast corner
+slack         pass      func: setup +15.8 ps at SS, hold +8.0 ps at FF; scan_shift: setup
+                        +438 ps at SS, hold +7.8 ps at FF
+electrical    pass
+sdc           pass
+constrained   pass
+exceptions    pass      18 exceptions over 4,538 endpoints
+clocks        pass      worst clock-pin slew at TT 29.1 ps against 60; clock skew 34 ps;
+                        port skew 9.1 ps at SS against 35.5
+power         pass      268.8 mW, of which 253.7 mW is the SRAM power that the limits state
+                        (estimate)
+ir            pass      1.85% (11.7 mV) on VDD and 1.91% (12.1 mV) on VSS, at the syndrome
+                        map, fed over the 26 M9 pin straps of each rail
+lvs           pass      the SRAMs are black boxes; ASAP7 has no LVS deck, so metal and vias
+                        were traced to the cells' pins
+routing       pass      no router violation by sign-off's count
+drc           pass      219 of the die's 1,092 windows; 128,656 markers in 17 rules that
+                        stock blocks break too are not judged
+gatesim       pass
+mutants       pass      27 of 30 over all modules (90%) and 20 of 20 in control logic; the
+                        same three survivors as on run 18
+goals         pass      longest flip latency 10,256 against 11,000
+record        n/a       15 figures written to ``runs/signoff.csv``
+============  ========  ==================================================================
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 1168 s
+   PASS  clocks       16 of 16 items passed, 2490 s
+   PASS  drc          3 of 3 items passed, 4597 s
+           note: the deck ran on 219 of the die's 1092 windows; --seed draws others
+   figures: ... setup_slack_ns=0.015841 hold_slack_ns=0.007774 ...
+   SIGNOFF PASS cooma_eepp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The verdict was SIGNOFF PASS. Sign-off does not judge the project's own targets; of those, utilization (53.3% against 62%) stays open, with the router's 110 notch-edge markers and the locked cell count, in the pending list.

@@ -20,3 +20,4 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 19,09-sram-register-tree,"92,314 cells",GDS,10.8,0,8.2,596,110,16132,"run 18 with a third delay buffer on ring_rst_n into its synchronizer after sign-off found removal -0.6 ps at FF in scan_shift; identical to run 18 up to the clock tree; sign-off slack alone: setup +15.8 ps, hold +7.8 ps; SLVT 18.5%"
 20,10-second-signoff,run 18 layout,sign-off,29.5,0,-0.6,-,0,16033,"whole sign-off at SS/TT/FF, both modes: 26 pass; slack failed on ring_rst_n removal at FF in scan_shift; clock slew 30.3 ps; IR 1.91%; power 268.7 mW; mutants 27/30 and 20/20; coverage 99.4/99.1%"
 21,11-aspect-probe,"92,314 cells, ratio 1.8",global route,5.3,0,10.0,920,-,-,"probe with FLOORPLAN_ASPECT=1.8: outline 419.04 x 231.12 um, 60.0% at the floorplan; not the committed outline"
+22,10-second-signoff,run 19 layout,sign-off,15.8,0,7.8,-,0,16016,"whole sign-off at SS/TT/FF, both modes: SIGNOFF PASS, 28 pass; clock slew 29.1 ps; skew 34 ps; IR 1.91%; power 268.8 mW; mutants 27/30 and 20/20; coverage 99.4/99.1%"
