@@ -21,6 +21,7 @@ Samples                        8-bit signed, 8 per 64-bit word, 4,608 words
 Candidates                     16 per sub-block, 1,024 per sector
 Tester lanes                   parameter ``LANES`` (4 to 8), set to 4
 Search window                  4,608 x ``LANES`` combinations (18,432)
+Planned size                   about 92,300 cells at ``LANES`` = 4
 =============================  ==========================================
 
 Bit ``p`` (0 to 36,863) lies in block column ``c = p / 144`` at offset ``o = p mod 144``. Entry ``e`` (0 to 3) of the shift table word of column ``c`` holds a block row ``r_e`` and a shift ``s_e``, and connects bit ``p`` to check ``144 r_e + (o + s_e) mod 144``. The four block rows of one column must differ. The block does not check this, and the result is undefined if they don't.

@@ -69,3 +69,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_max_flip_latency_cycles"
 max = 11000
+
+# Outline fixed at RTL freeze
+# The bounding box at which the frozen netlist's cells, at the size of their
+# scan twins (14,113 um2), fill 62% of the rows that the L leaves beside the
+# 46 macros and their halos (49,012 um2), with the notch a quarter of the box
+[[goal]]
+figure = "die_area_um2"
+max = 96000

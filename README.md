@@ -12,7 +12,7 @@ The specification, with the floorplan and clocking, is in [doc/specification.rst
 
 - utilization is 53.3% of the rows in the final layout (45.6% at the floorplan) against 62%: nine macro column pairs set the width, and the specification's aspect ratio of 1.6 the height; a probe at 1.8 reached 60.0% at the floorplan and met setup at global route ([runs/11-aspect-probe.rst](runs/11-aspect-probe.rst)), but the outline is fixed at RTL freeze;
 - the router leaves 110 markers between the notch-edge pins and the notch, which sign-off does not count;
-- the locked planned size of 170,000 cells is twice the requirements' estimate of about 85,000, so the size check binds nothing.
+- the bounding box of 106,600 um2 exceeds the outline fixed at RTL freeze, at most 96,000 um2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
