@@ -107,10 +107,10 @@ Later changes
      - Decision
      - Covered by
    * - 14
-     - With more than eight lanes, two lanes meet on one bank in a cycle, and the plan needs them to read the same row, which the job order cannot promise.
+     - With more than eight lanes, lane ``l`` is given the same bank as lane ``l - 8`` in every cycle. The crossbar gives the bank to the higher lane and returns its record to both.
      - minor
-     - ``LANES`` is supported from 4 to 8. The value is set from the trial synthesis cell count.
-     - Cell count per lane count in the run records
+     - ``LANES`` is supported from 4 to 8, because eight single-port banks serve at most eight reads a cycle. The value is set from the trial synthesis cell count. Nothing in the RTL stops a value above 8 at elaboration.
+     - Cell count per lane count in the run records; a probe of the crossbar at nine lanes, in which lane 0 received lane 8's record
    * - 15
      - If a window holds several zero-weight combinations, the one found first depends on lane timing.
      - minor
@@ -126,3 +126,53 @@ Later changes
      - minor
      - A write to ``SHIFT_DATA_HI`` stores the word and advances ``SHIFT_ADDR``, so a load takes 512 frames without polls.
      - ``ring_config`` and every run that loads the table
+
+Review of the floorplan for the fixed outline
+---------------------------------------------
+
+The macro plan was redrawn for the outline fixed at RTL freeze (at most 96,000 um2 at an aspect ratio of 1.6). Before the layout flow ran it, the new floorplan section, with the candidate read stages and the clock and power plan, was reviewed against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - 19
+     - The plan gave no strap widths or vias, only the first grid's 46% drop, so a drop of 2.5% could not be checked from it. The macros alone draw 99.2 mW, or 157 mA on each rail.
+     - serious
+     - The specification now gives every strap's layer, width and pitch and the via arrays, and the drop measured on the outline before this one (1.91%).
+     - Sign-off ``ir`` on the final layout
+   * - 20
+     - The IR-drop limit covers the block and the level above together, and the plan gave the block no share of it.
+     - major
+     - The block takes at most 2.0% on each rail, fed at its M9 straps, and leaves 0.5% to the level above. The integration notes give the same split.
+     - Sign-off ``ir`` (block's drop, fed at the M9 straps)
+   * - 21
+     - The rows counted for utilization leave out pin channels and runs under 14 um, which the requirements do not name, and the plan's area for macros and halos (49,000 um2) differed from its own sum (49,720 um2).
+     - major
+     - Pin channels and runs under 14 um count as halos, because no tap cell and so no logic can stand there. The specification states the definition and the sum, and holds 62% as a lower bound, since the outline may not grow.
+     - ``make plan`` (fails under 62% or over 96,000 um2); ``scripts/check_floorplan.py``
+   * - 22
+     - With four lanes and records written to consecutive banks in consecutive cycles, every write takes the slot of the same lane, which loses up to 1,024 read cycles.
+     - minor
+     - No change. The lane is told of the write a cycle ahead (``wr_pre_valid``, ``wr_pre_bank``) and issues no request in that slot, so no record reaches it at edge ``t + 5``. The lost cycles lengthen the search and are within the measured latency.
+     - ``workload``, ``back_to_back``, ``triples`` (latency at most 11,000); the lane assertion in every run
+   * - 23
+     - A candidate channel was said to take the pins of four macros. A candidate column holds one 84 um macro, so its channel takes two (534 pins).
+     - minor
+     - Corrected.
+     - Specification, floorplan section
+   * - 24
+     - The area table's halo row included the 1.08 um core margin, and the shift table's place in its column was not given.
+     - minor
+     - The margin (1,372 um2) has its own row, and the column's placement is stated.
+     - ``make plan`` area report
+   * - 25
+     - The clock root was given only as the spine's centre, which could be read as the middle of the left arm, 200 um from the clock pin.
+     - minor
+     - The root's coordinates are given: 4 um inside the inner corner, 118 um above the clock pin, with the farthest registers about 320 um away.
+     - Sign-off ``clocks`` (skew and slew) on the final layout

@@ -1,7 +1,7 @@
 Cooma-EEPP interface
 ====================
 
-This document describes what you see at the ports and the ring registers of ``cooma_eepp``. The field layouts, formulas and register map are in the specification (``doc/specification.rst``). Here you find the cycle behaviour of each interface and the outcome wherever two requests can meet on one address or resource.
+This document describes what you see at the ports and the ring registers of ``cooma_eepp``. The field layouts, formulas and register map are in the Cooma-EEPP specification. Here you find the cycle behaviour of each interface and the outcome wherever two requests can meet on one address or resource.
 
 Streams
 -------

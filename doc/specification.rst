@@ -3,7 +3,7 @@ Cooma-EEPP specification
 
 Cooma-EEPP is the error-event post-processor of the read channel. The SoC has one per actuator. It keeps the equalized samples of the last two sectors from the detector. When the LDPC decoder fails a sector, the decoder sends a failure report with the unsatisfied checks and its hard decisions. The block correlates the error signal with eight programmable error events, keeps the best 16 events of each of the 64 sub-blocks, builds a record with each event's check footprint, and tests singles, pairs and triples of those records against the syndrome. It returns the flip list of the first combination that reaches zero syndrome weight, or else of the best one found, and the decoder decodes again with those bits flipped.
 
-The block is one flat level named ``cooma_eepp`` in ASAP7. The main clock ``clk`` runs at 1.41 GHz (0.709 ns) and the configuration ring runs on its own 100 MHz clock ``ring_clk``. The requirements are in the Cooma-EEPP requirements document, and the plan it was built from is in the Cooma-EEPP architecture document. Where this specification differs from the plan, this specification holds and the design review table (``doc/design_review.rst``) gives the reason.
+The block is one flat level named ``cooma_eepp`` in ASAP7. The main clock ``clk`` runs at 1.41 GHz (0.709 ns), and the configuration ring runs on its own 100 MHz clock ``ring_clk``, which is asynchronous to ``clk``.
 
 The selection of candidates by sub-block with a comparison tree, the number of flipped events chosen by syndrome weight, the early stop at zero weight and the breaking of trapping sets follow *LDPC codes: fast and low error-floor decoding algorithms* (thesis abstract), sections "parallel bit selection", "multiple-bit flipping" and "stable trapping sets".
 
@@ -318,7 +318,7 @@ Port                   Dir  Width  Function
 ``scan_out``           out  16     scan chain outputs
 =====================  ===  =====  ======================================================
 
-Every port is driven by or registered in a flip-flop beside its pin. ``det_first`` and ``dec_in_first`` are not in the architecture document. They were added so that the first complete transfer after a reset is taken, which dropping up to the next last beat would lose.
+Every port is driven by or registered in a flip-flop beside its pin. ``det_first`` and ``dec_in_first`` mark the start of a sector and of a report. With them the block takes the first complete transfer after a reset, which it would lose if it had to drop its input up to the next ``det_last`` or ``dec_in_last``.
 
 Clocks and modes
 ----------------
@@ -351,7 +351,9 @@ Edge  Register                               Placed
 5     lane record register                   in the lane
 ====  =====================================  ==========================
 
-Lane ``l`` may read only bank ``(t + l) mod 8`` in cycle ``t``, so no two lanes meet on one bank. A record write for bank ``b`` in cycle ``t`` takes the slot of the lane that would read ``b`` then. The RTL asserts in every lane that the index and context in the record that reaches the lane at edge ``t + 5`` equal those requested at edge ``t``.
+Lane ``l`` may read only bank ``(t + l) mod 8`` in cycle ``t``, so no two lanes meet on one bank. ``LANES`` cannot exceed 8, because the eight single-port banks serve at most eight reads a cycle. A ninth lane would be given the same bank as lane 0 in every cycle.
+
+A record write for bank ``b`` in cycle ``t`` takes the slot of the lane that would read ``b`` then. The RTL asserts in every lane that the index and context in the record that reaches the lane at edge ``t + 5`` equal those requested at edge ``t``.
 
 Memories
 --------
@@ -466,38 +468,98 @@ Configuration
 Floorplan
 ---------
 
-The outline is an L. Its bounding box is 1.6 times as wide as it is tall, and the top-right quarter is a notch that holds the decoder's input-buffer macros at the level above. The logic forms one spine at mid-height, from the detector pins on the left edge to the flip pins under the notch, in data-flow order: ingest, sample read multiplexers, correlator bank, ranking, record builder, crossbar, tester lanes, scheduler and flip output.
+The outline is an L. Its bounding box is 393.12 by 244.08 um (95,953 um2, aspect ratio 1.61), and the top-right quarter, above and right of the inner corner at (196.56, 122.04), is a notch that holds the decoder's input-buffer macros at the level above. The logic forms one spine at mid-height, from the detector pins on the left edge to the flip pins under the notch, in data-flow order: ingest, sample read multiplexers, correlator bank, ranking, record builder, crossbar, tester lanes, scheduler and flip output. The spine runs across the left arm between the upper and lower sample banks and goes on to the right as the lane strip, between the candidate banks and the notch.
 
-Every macro is R0 or MY, so its M4 supply stripes run horizontal under the M5 straps. Macros stand in column pairs whose pin edges face a shared 6 um channel, and each channel opens onto the spine.
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze from the frozen netlist. Its cells take about 14,100 um2 when every flop is counted at the size of its scan twin, so 62% utilization needs about 22,760 um2 of rows. The macros with their halos, pin channels and gaps took 49,012 um2 in the plan at freeze. The L is three quarters of the bounding box and must hold both, which limits the box to 96,000 um2, or 391.9 by 244.9 um at an aspect ratio of 1.6. The plan below takes 49,720 um2 of that for macros, halos, channels, gaps and the core margin, so its utilization comes out above 62%. The height is a whole number of 2.16 um steps (eight rows), and the width a whole number of 4.32 um steps, so that the inner corner lies on the row and site grid. The largest such box under the limit is 393.12 by 244.08 um.
+
+Macro plan
+~~~~~~~~~~
+
+The sample banks and the shift table are 16.72 by 42 um, the candidate banks 16.72 by 84 um and the syndrome map 16.72 by 21.6 um. Every macro is R0 or MY, so its M4 supply stripes run horizontal under the M5 straps. A macro has all its signal pins on one long edge on M4, at a pitch of 0.288 um (0.144 um on the syndrome map). Macros stand in column pairs whose pin edges face a shared channel 6 um wide. A sample channel takes the pins of four macros (556), and a candidate channel those of two (534). A pin leaves on M4 into the channel and rises there to M5, and most wires then cross the macros on M6 and M7, because a macro blocks only M1 to M4. Each channel opens onto the spine or the lane strip, where the registers of its macros are placed. A macro has a 1 um halo on every side, so two pairs stand 2 um apart.
 
 =========================  ==================================================================
 Macros                     Place
 =========================  ==================================================================
-Sample banks 0 to 15       top-left arm, four column pairs in two rows above the spine
-Shift table, syndrome map  one column at the right end of the top-left arm, beside the notch
-Sample banks 16 to 31      four column pairs in two rows below the spine, left of the corner
-Sample banks 32 to 35      the fifth pair, just right of the inner corner
+Sample banks 0 to 15       four column pairs in two rows above the spine, in the left arm
+Shift table, syndrome map  one column at the right end of the left arm's upper half, against the notch
+Sample banks 16 to 31      four column pairs in two rows below the spine, left of the corner gap
+Sample banks 32 to 35      the fifth pair in two rows, under the inner corner, against the candidate banks
 Candidate banks 0 to 7     four column pairs in the bottom-right arm, under the lane strip
 =========================  ==================================================================
 
-The size follows from the macros. The bottom arm holds nine column pairs side by side, each 41.4 um wide with its halos and 2 um from the next, and a gap at the inner corner that carries the bottom pins up to the spine. That sets the width at 414.7 um and, at the fixed aspect ratio, the height at 257.0 um. The plan's estimate of 380 by 238 um does not hold the nine pairs.
+The sizes below follow from the macros. A column pair is 39.44 um wide (two 16.72 um macros and the channel), and 41.44 um with its halos. A sample column is 86 um tall (two 42 um macros 2 um apart), and a candidate column 84 um.
 
-================================  ===========
-Region                            Area (um2)
-================================  ===========
-Bounding box, 414.7 x 257.0 um    106,600
-L                                 79,950
-Macros (46)                       37,580
-Halos, pin channels, narrow gaps  11,432
-Rows                              30,938
-Cells after scan insertion        14,113
-================================  ===========
+==================================  ==========  =================================================================
+Dimension                           Size (um)   Made of
+==================================  ==========  =================================================================
+Bottom arm, left to right           393.12      1.08 margin, four sample pairs (163.76), corner gap (22.00),
+                                                fifth sample pair and four candidate pairs (205.20), 1.08 margin
+Left arm, upper half                196.56      1.08 margin, four sample pairs (163.76), shift table channel
+                                                (13.92), shift table column (16.72), 1.08 margin
+Left arm, bottom to top             244.08      1.08 margin, sample rows (86.00), halos (2.00), spine (67.92),
+                                                sample rows (86.00), 1.08 margin
+Lane strip, candidate banks to      34.88       between the candidate banks' halo and the notch, less the
+notch                                           1.08 margin
+==================================  ==========  =================================================================
 
-Halos include the pin channels and every gap under 14 um beside a macro, because such rows get no tap cells. The cells fill 45.6% of the rows, short of the 62% target, because the macros and not the logic set the outline. 62% would need about 19,200 um2 of cells. The spine is 81 um tall in the left arm and the lane strip 41 um under the notch.
+The corner gap between the fourth and fifth lower sample pairs is 22 um wide and carries the ring, scan, clock and reset pins from the bottom edge up to the spine. The fifth pair straddles the inner corner. Its channel opens onto both the spine and the lane strip, and its read registers sit where the two meet.
+
+Pins
+~~~~
+
+============================  ===================================  ========  ========================================
+Pins                          Edge                                 Layer     Place
+============================  ===================================  ========  ========================================
+``det_*`` (76)                left                                 M4        across the spine's height
+``dec_in_*`` (20)             notch, vertical inner edge           M4        as the notch pin table gives
+``dec_out_*`` (35)            notch, horizontal inner edge         M5        as the notch pin table gives
+``scan_*``, ``ring_*``,       bottom                               M5        in the corner gap
+``clk``, ``rst_n`` (54)
+============================  ===================================  ========  ========================================
+
+The notch pins are placed from the table in *Notch-edge pins*, which gives each pin's offset from the inner corner.
+
+Area
+~~~~
+
+The rows are what the L leaves after the 1.08 um core margin, the macros and a 1 um halo around each macro. The shift table stands in the top 42 um of its column, 1.08 um below the top edge, and the syndrome map 2 um below it. A run of rows under 14 um beside a macro is taken out as well, because such a run gets no tap cells. Every pin channel and every gap between pairs falls under that rule.
+
+==================================  ===========
+Region                              Area (um2)
+==================================  ===========
+Bounding box, 393.12 x 244.08 um    95,953
+Notch                               23,988
+L                                   71,965
+Macros (46)                         37,580
+Core margin, 1.08 um                1,372
+Halos, pin channels, narrow gaps    10,769
+Rows                                22,244
+Cells after scan insertion          14,103
+==================================  ===========
+
+Utilization is the cells' area over the rows' area. The cells after scan insertion fill 63.4% of the rows at the floorplan, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
 
 Clocks and power
 ----------------
 
-The ``clk`` tree is rooted at the spine's centre. All 46 SRAM clock pins hang on the register tree, each on a buffer of its own beside the leaf buffer of its nearest register, so the SRAM stages see the same latency as their flops. The sample read selects its word in two register stages, first among the four banks of a column pair beside them and then among the nine pairs at the spine, so that no macro output crosses the die in the macro's own cycle. Every gated unit has its own clock gate behind the root, and ``ring_clk`` has a tree of its own for the ring node. ``scan_en`` has its own buffer tree.
+The ``clk`` tree is rooted at (192.56, 118.04), 4 um inside the inner corner, where the left arm's spine, the lane strip and the corner gap meet. The clock pin lies 118 um below it in the corner gap, and the farthest registers, in the top-left corner and at the right end of the lane strip, are about 320 um and 230 um away. All 46 SRAM clock pins hang on the register tree, each on a buffer of its own beside the leaf buffer of its nearest register, so the SRAM stages see the same latency as their flops. The sample read selects its word in two register stages, first among the four banks of a column pair beside them and then among the nine pairs at the spine, so that no macro output crosses the die in the macro's own cycle. Every gated unit has its own clock gate behind the root, and ``ring_clk`` has a tree of its own for the ring node. ``scan_en`` has its own buffer tree.
 
-Standard cells use M1 and M2 rails. M5 and M6 straps at a 5.4 um pitch cross them, and M7, M8 and M9 straps at a 16.2 um pitch carry the grid up to the block's supply pins, which are its M9 straps. The pitches are half those of the first grid, whose drop the flow's estimate put at 46%. Each macro has M5 straps across its M4 supply stripes. Signals route on M2 to M7. The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power, and is at most 2.5% on each rail for the block and the grid above it together.
+Standard cells use M1 and M2 rails. Signals route on M2 to M7, and M8 and M9 carry only the supplies.
+
+======  ==========  ==========  ==========  ====================================================================
+Layer   Width (um)  Pitch (um)  Direction   Use
+======  ==========  ==========  ==========  ====================================================================
+M1, M2  0.018       0.27        horizontal  rails of the standard cells
+M5      0.12        5.4         vertical    straps over the rows, and over every macro across its M4 supply stripes
+M6      0.288       5.4         horizontal  straps over the whole core
+M7      0.544       16.2        vertical    straps over the whole core
+M8      1.6         16.2        horizontal  straps over the whole core
+M9      1.6         16.2        vertical    straps over the whole core, the block's supply pins
+======  ==========  ==========  ==========  ====================================================================
+
+Every crossing of two straps is joined by a via array. The arrays between M6 and M7 and between M7 and M8 have a cut pitch of 78 nm, and those between M8 and M9 of 114 nm, because the default arrays break the deck's cut spacing. A macro's supply reaches the M9 straps through its own M5 straps and the M6 to M9 mesh above it, so the macro corners are no farther from a strap than any row.
+
+The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power. Its limit is 2.5% on each rail for the block and the level above together. The block takes at most 2.0%, measured with the supply fed at its M9 straps, and leaves 0.5% (3.2 mV) to the level above. The first grid, at twice these pitches, dropped 46% in the flow's estimate. On the outline before this one, the grid above dropped 1.85% on VDD and 1.91% on VSS at sign-off.

@@ -3,7 +3,6 @@
 
 import argparse
 import math
-import os
 import re
 from pathlib import Path
 
@@ -14,7 +13,6 @@ SITE_W = 0.054
 ROW_H = 0.27
 TRACK = 0.048
 TRACK_OFFSET = 0.012
-OUTLINE_STEP = 2.16
 
 # Macro sizes (um)
 MACRO_W = 16.72
@@ -30,8 +28,13 @@ PAIR_GAP = 2 * HALO
 CORE_MARGIN = 1.08
 MIN_ROW_RUN = 14.0
 TARGET_UTIL = 0.62
-# Bounding box width over height, as the specification gives it; FLOORPLAN_ASPECT overrides it for a probe
-ASPECT = float(os.environ.get("FLOORPLAN_ASPECT", "1.6"))
+MAX_BOX_AREA = 96000.0
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.02
+
+# Outline fixed at RTL freeze
+OUTLINE_WIDTH = 393.12
+OUTLINE_HEIGHT = 244.08
 TOP_SAMPLE_PAIRS = 4
 BOTTOM_SAMPLE_PAIRS = 5
 CANDIDATE_PAIRS = 4
@@ -41,6 +44,9 @@ MIN_PIN_GAP = 14.0
 CLOCK_ROOT_INSET = 4.0
 PIN_WIDTH = 0.024
 PIN_LENGTH = 0.192
+# Keep notch pins 72 nm inside the notch edges, because the router reads the notch as wide metal on every layer
+# and a pin closer than the M4 and M5 spacing to it is marked
+NOTCH_SETBACK = 0.072
 
 # Flops swapped for scan twins after the floorplan
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
@@ -99,13 +105,13 @@ def cell_area(counts, sizes):
 
 
 class Plan:
-    """Outline, macro slots and rows for one height of the bounding box"""
+    """Outline, macro slots and rows"""
 
-    def __init__(self, height):
-        self.height = snap_up(height, OUTLINE_STEP)
-        self.width = snap_up(ASPECT * self.height, 2 * OUTLINE_STEP)
-        self.notch_x = self.width / 2
-        self.notch_y = self.height / 2
+    def __init__(self, width, height):
+        self.width = width
+        self.height = height
+        self.notch_x = snap(width / 2, SITE_W)
+        self.notch_y = snap(height / 2, ROW_H)
         self.macros = []
         self.problems = []
         self.place_macros()
@@ -141,21 +147,24 @@ class Plan:
         if column_x - top_end < CHANNEL:
             self.problems.append("shift table column has no pin channel")
 
-        # Sample banks 16 to 35 below the spine, the fifth pair right of the inner corner
+        # Sample banks 16 to 31 below the spine, left of the corner gap
         for pair in range(BOTTOM_SAMPLE_PAIRS - 1):
             self.add_pair("sample", 16 + 4 * pair, m + pair * pitch, bottom_rows, SAMPLE_H)
-        if self.notch_x - top_end < MIN_PIN_GAP:
-            self.problems.append("no room for the bottom pins at the centre")
-        fifth_x = self.notch_x + HALO
-        self.add_pair("sample", 16 + 4 * (BOTTOM_SAMPLE_PAIRS - 1), fifth_x, bottom_rows, SAMPLE_H)
 
         # Candidate banks flush right in the bottom arm
         for pair in range(CANDIDATE_PAIRS):
             x = self.width - m - (CANDIDATE_PAIRS - pair) * pitch + PAIR_GAP
             self.add_pair("candidate", 2 * pair, x, [m], CANDIDATE_H)
         first_candidate = self.width - m - CANDIDATE_PAIRS * pitch + PAIR_GAP
-        if first_candidate - (fifth_x + PAIR_W) < PAIR_GAP:
-            self.problems.append("candidate banks overlap the fifth sample pair")
+
+        # Sample banks 32 to 35 against the candidate banks, under the inner corner
+        fifth_x = first_candidate - PAIR_GAP - PAIR_W
+        self.add_pair("sample", 16 + 4 * (BOTTOM_SAMPLE_PAIRS - 1), fifth_x, bottom_rows, SAMPLE_H)
+        self.gap = (top_end + HALO, fifth_x - HALO)
+        if fifth_x - top_end < MIN_PIN_GAP:
+            self.problems.append("no room for the bottom pins in the corner gap")
+        if fifth_x > self.notch_x:
+            self.problems.append("the corner gap does not reach the spine")
 
         # Spine and lane strip heights
         self.spine = top_rows[1] - (bottom_rows[0] + SAMPLE_H) - 2 * HALO
@@ -255,7 +264,22 @@ def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
 
-def pin_plan(plan):
+def read_notch_pins(path):
+    """Rows of the notch pin table: name, edge, offset from the inner corner, layer"""
+    rows = []
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or not words[0].startswith("dec_"):
+            continue
+        if len(words) != 5 or words[1] not in ("vertical", "horizontal"):
+            raise SystemExit(f"FAIL: unparsed notch pin row: {line}")
+        rows.append((words[0], words[1], float(words[2]), words[3]))
+    if not rows:
+        raise SystemExit(f"FAIL: no notch pin rows in {path}")
+    return rows
+
+
+def pin_plan(plan, notch_rows):
     """Pin centres, each pin lying wholly inside the die against its edge"""
     m = CORE_MARGIN
     pins = []
@@ -267,21 +291,20 @@ def pin_plan(plan):
     for name, y in spread(detector, spine_low + 4, spine_high - 4):
         pins.append((name, "left", "M4", PIN_LENGTH / 2, y))
 
-    # Decoder input on the notch's vertical edge, just above the inner corner
-    decoder_in = bus("dec_in_data", 16) + ["dec_in_first", "dec_in_last", "dec_in_valid", "dec_in_ready"]
-    syndrome_bottom = min(macro["y"] for macro in plan.macros if macro["role"] == "syndrome") - HALO
-    for name, y in spread(decoder_in, plan.notch_y + 4, min(plan.notch_y + 4 + 0.8 * len(decoder_in), syndrome_bottom - 4)):
-        pins.append((name, "notch_vertical", "M4", plan.notch_x - PIN_LENGTH / 2, y))
+    # Decoder streams on the notch's inner edges, at their offsets from the inner corner
+    for name, edge, offset, layer in notch_rows:
+        if edge == "vertical":
+            pins.append((name, "notch_vertical", layer, plan.notch_x - NOTCH_SETBACK - PIN_LENGTH / 2, plan.notch_y + offset))
+        else:
+            pins.append((name, "notch_horizontal", layer, plan.notch_x + offset, plan.notch_y - NOTCH_SETBACK - PIN_LENGTH / 2))
+    for name, edge, layer, x, y in pins:
+        if edge == "notch_vertical" and on_track(y) != round(y, 4):
+            raise SystemExit(f"FAIL: {name} at y = {y:.3f} is off the M4 tracks")
+        if edge == "notch_horizontal" and on_track(x) != round(x, 4):
+            raise SystemExit(f"FAIL: {name} at x = {x:.3f} is off the M5 tracks")
 
-    # Decoder flips on the notch's horizontal edge, above the lane strip
-    flips = ["dec_out_ready", "dec_out_valid", "dec_out_last"] + bus("dec_out_data", 32)
-    middle = (plan.notch_x + plan.width) / 2
-    for name, x in spread(flips, middle - 20, middle + 20):
-        pins.append((name, "notch_horizontal", "M5", x, plan.notch_y - PIN_LENGTH / 2))
-
-    # Ring, scan, clock and reset on the bottom edge, in the gap left of the inner corner
-    gap_left = m + TOP_SAMPLE_PAIRS * (PAIR_W + PAIR_GAP) - PAIR_GAP + HALO + 1
-    gap_right = plan.notch_x - 1
+    # Ring, scan, clock and reset on the bottom edge, in the corner gap
+    gap_left, gap_right = plan.gap[0] + 1, plan.gap[1] - 1
     centre = ["rst_n", "clk"]
     left = bus("scan_in", 16) + bus("scan_out", 16) + ["scan_en", "scan_mode"]
     right = ["ring_clk", "ring_rst_n"] + bus("ring_in", 8) + bus("ring_out", 8)
@@ -293,16 +316,22 @@ def pin_plan(plan):
     return pins
 
 
-def choose(cell_area_um2):
-    """Lowest outline on the step grid whose rows hold the cells at the target utilization"""
-    height = 2 * (CORE_MARGIN + 2 * SAMPLE_H + PAIR_GAP + HALO) + MIN_SPINE
-    while True:
-        plan = Plan(height)
-        if not plan.problems:
-            plan.runs = plan.rows()
-            if cell_area_um2 <= TARGET_UTIL * plan.free_area():
-                return plan
-        height = plan.height + OUTLINE_STEP
+def check_plan(plan, cell_area_um2):
+    """Outline, aspect ratio and utilization against the specification's targets"""
+    failures = list(plan.problems)
+    box = plan.width * plan.height
+    if box > MAX_BOX_AREA:
+        failures.append(f"bounding box {box:.0f} um2 over {MAX_BOX_AREA:.0f} um2")
+    if abs(plan.width / plan.height - ASPECT) > ASPECT_TOLERANCE:
+        failures.append(f"aspect ratio {plan.width / plan.height:.3f}, planned {ASPECT}")
+    utilization = cell_area_um2 / plan.free_area()
+    if utilization < TARGET_UTIL:
+        failures.append(f"utilization {100 * utilization:.1f}% under {100 * TARGET_UTIL:.0f}%")
+    return failures
+
+
+def polygon_area(points):
+    return abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))) / 2
 
 
 def tcl_list(points):
@@ -340,28 +369,14 @@ def write_outputs(plan, pins, cell_area_um2, flops, out_dir):
     lines.append("}")
     (out_dir / "plan.tcl").write_text("\n".join(lines) + "\n")
 
-    # Notch pin order for the integration notes
-    table = [("Pin", "Edge", "Layer", "Position (um)")]
-    for name, edge, layer, x, y in pins:
-        if edge == "notch_vertical":
-            table.append((name, "vertical inner edge", layer, f"y = {y:.3f}"))
-    for name, edge, layer, x, y in pins:
-        if edge == "notch_horizontal":
-            table.append((name, "horizontal inner edge", layer, f"x = {x:.3f}"))
-    widths = [max(len(row[col]) for row in table) for col in range(4)]
-    rule = "  ".join("=" * width for width in widths)
-    text = [rule, "  ".join(cell.ljust(width) for cell, width in zip(table[0], widths)).rstrip(), rule]
-    text += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in table[1:]]
-    text.append(rule)
-    (out_dir / "notch_pins.rst").write_text("\n".join(text) + "\n")
-
     # Area table
     report = [
         f"outline            {plan.width:.2f} x {plan.height:.2f} um, notch from ({plan.notch_x:.2f}, {plan.notch_y:.2f})",
         f"bounding box       {plan.width * plan.height:10.0f} um2",
         f"L                  {plan.l_area():10.0f} um2",
         f"macros             {plan.macro_area():10.0f} um2 ({len(plan.macros)})",
-        f"halos and gaps     {plan.l_area() - plan.macro_area() - plan.free_area():10.0f} um2",
+        f"core margin        {plan.l_area() - polygon_area(plan.core_polygon()):10.0f} um2",
+        f"halos and gaps     {polygon_area(plan.core_polygon()) - plan.macro_area() - plan.free_area():10.0f} um2",
         f"rows               {plan.free_area():10.0f} um2",
         f"cells after scan   {cell_area_um2:10.0f} um2 ({flops} flops swapped)",
         f"utilization        {100 * cell_area_um2 / plan.free_area():10.1f} %",
@@ -377,6 +392,7 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("out_dir", type=Path)
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
+    parser.add_argument("--notch-pins", type=Path, default=Path("doc/notch_pins.rst"))
     args = parser.parse_args()
 
     # Measure the cells
@@ -385,10 +401,19 @@ def main():
     area, flops = cell_area(counts, sizes)
     print(f"floorplan: {sum(counts.values())} instances, {area:.0f} um2 of cells after scan")
 
-    # Size the outline and place pins
-    plan = choose(area)
-    pins = pin_plan(plan)
+    # Lay out the fixed outline and place pins
+    plan = Plan(OUTLINE_WIDTH, OUTLINE_HEIGHT)
+    plan.runs = plan.rows()
+    pins = pin_plan(plan, read_notch_pins(args.notch_pins))
     write_outputs(plan, pins, area, flops, args.out_dir)
+
+    # Hold the plan to its targets
+    failures = check_plan(plan, area)
+    for text in failures:
+        print(f"FAIL  {text}")
+    if failures:
+        raise SystemExit(f"FAIL: the floorplan misses {len(failures)} targets")
+    print("PASS: outline, aspect ratio and utilization meet their targets")
 
 
 if __name__ == "__main__":
