@@ -54,6 +54,7 @@
   "bench": {
     "top": "cooma_eepp_tb",
     "files": [
+      "tb/bench_activity.sv",
       "tb/ring_player.sv",
       "tb/cooma_eepp_tb.sv"
     ],

@@ -335,6 +335,22 @@ In ``scan_shift`` both ``scan_en`` and ``scan_mode`` are 1, both clocks run at 1
 
 The correlator, ranking, record builder, crossbar, lanes, scheduler and flip output each sit behind a clock gate that is open while a report is in that unit. The ingest, the decoder input and the configuration copy are never gated, because sectors, headers and configuration arrive between failures.
 
+Each gate is open in the cycles below, and throughout a ``clk`` reset, because the units behind it reset synchronously.
+
+================  ============================  ==============================================================
+Gate              Unit                          Open
+================  ============================  ==============================================================
+``u_corr_gate``   correlator                    from ``front_start`` until ``builder_done`` or ``front_abort``
+``u_rank_gate``   ranking                       as ``u_corr_gate``
+``u_build_gate``  record builder                as ``u_corr_gate``
+``u_xbar_gate``   candidate crossbar and banks  while ``u_corr_gate`` or ``u_lane_gate`` is open
+``u_lane_gate``   tester lanes                  from ``search_start`` until ``search_done``
+``u_sched_gate``  search scheduler              as ``u_lane_gate``
+``u_flip_gate``   flip output                   from ``search_done`` or ``rx_res_valid`` until ``flip_sent``
+================  ============================  ==============================================================
+
+No gated clock therefore makes an edge while the block is idle. The block is idle from eight ``clk`` cycles after a reset ends, or after the last beat of a flip list is taken with no other report outstanding, until the next header is taken.
+
 Candidate read
 --------------
 
@@ -354,6 +370,8 @@ Edge  Register                               Placed
 Lane ``l`` may read only bank ``(t + l) mod 8`` in cycle ``t``, so no two lanes meet on one bank. ``LANES`` cannot exceed 8, because the eight single-port banks serve at most eight reads a cycle. A ninth lane would be given the same bank as lane 0 in every cycle.
 
 A record write for bank ``b`` in cycle ``t`` takes the slot of the lane that would read ``b`` then. The RTL asserts in every lane that the index and context in the record that reaches the lane at edge ``t + 5`` equal those requested at edge ``t``.
+
+A candidate bank is enabled at edge 1 only for a record write to that bank or a read request of the lane whose turn it is on that bank. In any other cycle its enable is low, so it makes no access that no lane takes. The enable is also low in reset from the second ``clk`` edge on, and the crossbar clock stops while the block is idle (see Clocks and modes).
 
 Memories
 --------

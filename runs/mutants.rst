@@ -12,4 +12,36 @@ all modules (bar 26 of 30)    20           27
 control logic (bar 14 of 20)  18 or more   20
 ============================  ===========  ===========
 
-Three survivors remain. A stuck job-kind bit in the pair branch of the job order is read only by triple jobs. A candidate bank enable stuck at 1 adds reads that no lane takes. The record builder's clock gate forced on runs an idle unit. The proofs that would set them aside did not finish on this design.
+Survivors of the whole sign-off run
+-----------------------------------
+
+The whole sign-off run on flow run 19 left three survivors in the draw over all modules. Mutant 7 sticks a job-kind bit in the pair branch of the job order, and the bit is read only by triple jobs. Mutant 18 holds the enable of candidate bank 3 at 1, which adds reads that no lane takes. Mutant 22 forces the record builder's clock gate on, so the builder's clock runs while the block is idle. The proofs that would set them aside did not finish on this design.
+
+Mutants 18 and 22 change power and no port, so the bench now checks the power rules that the specification gives in its sections "Clocks and modes" and "Candidate read". A watch bound to every clock gate fails the run when a gated clock makes an edge while the block is idle. A watch bound to every candidate bank fails it when the bank is clocked while the block is idle, or enabled in reset from the third edge on. The testbench marks reset and idle from what it sees at the ports, on the falling clock edge. Sign-off does not let the main testbench reach inside the design, so the watches are bound by a second bench, ``cooma_eepp_power_tb``, which wraps the main one. It runs the ``back_to_back`` and ``reset_clk`` cases, about a second each, and counts for coverage and mutants. Each of its runs also fails unless it watched 7 gates and 8 banks and saw at least one idle cycle and one bank edge in reset.
+
+Mutant 7 is not caught, and no bench can catch it. The stuck bit makes a pair job step the second prefix index as a triple job would. That index goes out with every pair job, but a lane reads its second prefix only in the second load of a triple job. A search follows its singles with pairs or with triples, never both, and both the search start and the switch to triples set the index afresh. The mutant therefore changes no port, no macro pin and no clock-gate pin. In the mutant simulation the design is flattened, so a watch cannot see the index either. It stays a survivor until the sign-off's proof decides it.
+
+You can repeat the run below with ``signoff run signoff/cooma_eepp.toml --only bench,coverage,mutants``. It used the RTL and cases of the whole sign-off run, with the watch bench added.
+
+::
+
+   PASS  bench        15 of 15 items passed, 130 s
+   PASS  coverage     3 of 3 items passed, 147 s
+   PASS  mutants      2 of 2 items passed, 566 s
+   all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   18,all,caught,cooma_eepp_power_tb.test=reset_clk,... bank_request_enable[3] stuck at 1 at pin ce_in ...
+   22,all,caught,cooma_eepp_power_tb.test=reset_clk,... u_build_gate.enable stuck at 1 at pin ENA ...
+   [2000] %Error: ... g_bank[3].u_sram.u_macro.u_bank_watch: candidate bank enabled in reset
+   [76000] %Error: ... u_build_gate.u_cell.u_gate_watch: gated clock ran while no report was in the block
+
+============================  ===============================  =================================
+Draw                          Whole sign-off run, flow run 19  With the watch bench
+============================  ===============================  =================================
+all modules (bar 26 of 30)    27                               29
+control logic (bar 14 of 20)  20                               20
+lines covered                 99.4%                            99.4%
+branches covered              99.1%                            99.1%
+============================  ===============================  =================================
+
+All 11 runs of the main bench pass. Mutants 18 and 22 fail both runs of the watch bench, and a copy of the watch bench without its bind statements fails on its own count of watches. At a release, sign-off counts only the design's own bench, and by that bench the draw over all modules stays at 27 of 30. The netlist simulations run the main bench alone, so the watches were not run on the synthesized or final netlist. The whole sign-off run was not repeated.

@@ -33,6 +33,12 @@ model = ["models/fakeram7_128x64.v"]
 [power]
 workload = "test=workload"
 
+# Bench with the clock-gate and candidate-bank watches bound in
+[[extra_bench]]
+top = "cooma_eepp_power_tb"
+files = ["tb/bench_activity.sv", "tb/ring_player.sv", "tb/cooma_eepp_tb.sv", "tb/cooma_eepp_power_tb.sv"]
+plusargs = ["+test=back_to_back", "+test=reset_clk"]
+
 # Scan, added by the layout flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -135,6 +135,11 @@ module cooma_eepp_tb;
   int    rst_high_edges = 0;
   int    expect_index = 1;
 
+  // Quiet state for the watches
+  int          reset_edges = 0;
+  int          quiet_edges = 0;
+  int          idle_cycles = 0;
+
   // Flip list state
   report_t     pending [$];
   logic [31:0] list_beats [$];
@@ -534,6 +539,19 @@ module cooma_eepp_tb;
     end
   endtask
 
+  // Report the watches and fail any that checked nothing
+  task automatic check_watches();
+    if (!bench_activity::watched) return;
+    $display("power watch: %0d clock gates, %0d candidate banks, %0d idle cycles, %0d bank edges in reset",
+             bench_activity::gate_watches, bench_activity::bank_watches, idle_cycles, bench_activity::bank_reset_edges);
+    if (bench_activity::bank_watches != 8)
+      report_error($sformatf("%0d candidate banks watched, expected 8", bench_activity::bank_watches));
+    if (bench_activity::gate_watches != 7)
+      report_error($sformatf("%0d clock gates watched, expected 7", bench_activity::gate_watches));
+    if (idle_cycles == 0) report_error("no idle cycle in which to watch the clock gates");
+    if (bench_activity::bank_reset_edges == 0) report_error("no candidate bank edge in reset to watch");
+  endtask
+
   // Run the closing checks and print the verdict
   task automatic finish_run();
     int total;
@@ -547,6 +565,7 @@ module cooma_eepp_tb;
       if (expect_index <= expect_last)
         report_error($sformatf("%0d expected beats never seen, from expect.hex line %0d",
                                expect_last - expect_index + 1, expect_index));
+      check_watches();
       if (answered > 0) $display("FIGURE flip_latency_cycles %0d", max_latency);
       if (test_name == "workload") $display("FIGURE cycles %0d", work_end);
       $display("%s: %0d sectors, %0d reports, %0d lists, %0d ring frames, %0d stalled output cycles",
@@ -580,6 +599,18 @@ module cooma_eepp_tb;
         check_end();
       end
     end
+  end
+
+  // Mark reset and idle for the watches on the falling edge, so that they read settled flags
+  // on the rising one. A gate may stay open for a few edges after a reset ends or a flip list
+  // goes out, so idle starts eight edges later.
+  always @(negedge clk) begin
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+    if (!rst_n || pending.size() > 0 || list_beats.size() > 0) quiet_edges = 0;
+    else quiet_edges++;
+    bench_activity::in_reset = reset_edges >= 3;
+    bench_activity::idle = quiet_edges >= 8 && !finished;
+    if (bench_activity::idle) idle_cycles++;
   end
 
   // Release each ring reset after its length in ring_clk cycles
