@@ -491,7 +491,7 @@ The outline is an L. Its bounding box is 393.12 by 244.08 um (95,953 um2, aspect
 Outline
 ~~~~~~~
 
-The outline was fixed at RTL freeze from the frozen netlist. Its cells take about 14,100 um2 when every flop is counted at the size of its scan twin, so 62% utilization needs about 22,760 um2 of rows. The macros with their halos, pin channels and gaps took 49,012 um2 in the plan at freeze. The L is three quarters of the bounding box and must hold both, which limits the box to 96,000 um2, or 391.9 by 244.9 um at an aspect ratio of 1.6. The plan below takes 49,720 um2 of that for macros, halos, channels, gaps and the core margin, so its utilization comes out above 62%. The height is a whole number of 2.16 um steps (eight rows), and the width a whole number of 4.32 um steps, so that the inner corner lies on the row and site grid. The largest such box under the limit is 393.12 by 244.08 um.
+The outline was fixed at RTL freeze from the frozen netlist. Its cells take about 14,100 um2 when every flop is counted at the size of its scan twin, so 62% utilization needs about 22,760 um2 of rows. The macros with their halos, pin channels and gaps took 49,012 um2 in the plan at freeze. The L is three quarters of the bounding box and must hold both, which limits the box to 96,000 um2, or 391.9 by 244.9 um at an aspect ratio of 1.6. The plan below takes 50,535 um2 of that for macros, halos, channels, gaps, the channel mouths, the corner gap's floor and the core margin, so its utilization comes out above 62%. The height is a whole number of 2.16 um steps (eight rows), and the width a whole number of 4.32 um steps, so that the inner corner lies on the row and site grid. The largest such box under the limit is 393.12 by 244.08 um.
 
 Macro plan
 ~~~~~~~~~~
@@ -523,7 +523,7 @@ Lane strip, candidate banks to      34.88       between the candidate banks' hal
 notch                                           1.08 margin
 ==================================  ==========  =================================================================
 
-The corner gap between the fourth and fifth lower sample pairs is 22 um wide and carries the ring, scan, clock and reset pins from the bottom edge up to the spine. The fifth pair straddles the inner corner. Its channel opens onto both the spine and the lane strip, and its read registers sit where the two meet.
+The corner gap between the fourth and fifth lower sample pairs is 22 um wide and carries the ring, scan, clock and reset pins from the bottom edge up to the spine. It has no rows below 30 um. Cells lower in the gap would reach the candidate banks along the bottom margin and over the fifth pair, where M6 is the only horizontal layer, and in the first layout of this plan they crowded those tracks. The fifth pair straddles the inner corner. Its channel opens onto both the spine and the lane strip, and its read registers sit where the two meet.
 
 Pins
 ~~~~
@@ -543,7 +543,7 @@ The notch pins are placed from the table in *Notch-edge pins*, which gives each 
 Area
 ~~~~
 
-The rows are what the L leaves after the 1.08 um core margin, the macros and a 1 um halo around each macro. The shift table stands in the top 42 um of its column, 1.08 um below the top edge, and the syndrome map 2 um below it. A run of rows under 14 um beside a macro is taken out as well, because such a run gets no tap cells. Every pin channel and every gap between pairs falls under that rule.
+The rows are what the L leaves after the 1.08 um core margin, the macros, a 1 um halo around each macro, the floor of the corner gap and the mouth of every pin channel. A mouth is as wide as its channel and 3 um deep, and holds no cells, so that the wires leaving the channel have the vertical tracks there. The shift table stands in the top 42 um of its column, 1.08 um below the top edge, and the syndrome map 2 um below it. A run of rows under 14 um beside a macro is taken out as well, because such a run gets no tap cells. Every pin channel and every gap between pairs falls under that rule.
 
 ==================================  ===========
 Region                              Area (um2)
@@ -553,12 +553,13 @@ Notch                               23,988
 L                                   71,965
 Macros (46)                         37,580
 Core margin, 1.08 um                1,372
-Halos, pin channels, narrow gaps    10,769
-Rows                                22,244
+Halos, pin channels, narrow gaps,   11,583
+channel mouths, corner gap floor
+Rows                                21,430
 Cells after scan insertion          14,103
 ==================================  ===========
 
-Utilization is the cells' area over the rows' area. The cells after scan insertion fill 63.4% of the rows at the floorplan, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
+Utilization is the cells' area over the rows' area. The cells after scan insertion fill 65.8% of the rows at the floorplan, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
 
 Clocks and power
 ----------------

@@ -39,6 +39,12 @@ TOP_SAMPLE_PAIRS = 4
 BOTTOM_SAMPLE_PAIRS = 5
 CANDIDATE_PAIRS = 4
 MIN_SPINE = 40.0
+# Leave the mouth of each pin channel free of cells, so that the wires leaving it have the vertical tracks there
+MOUTH_DEPTH = 3.0
+MOUTH_MARGIN = 0.0
+# Start the corner gap's rows 30 um up, because cells lower down reach the candidate banks along the bottom margin
+# and over the fifth sample pair, where M6 is the only horizontal layer
+GAP_FLOOR = 30.0
 MIN_LANE_STRIP = 20.0
 MIN_PIN_GAP = 14.0
 CLOCK_ROOT_INSET = 4.0
@@ -113,6 +119,7 @@ class Plan:
         self.notch_x = snap(width / 2, SITE_W)
         self.notch_y = snap(height / 2, ROW_H)
         self.macros = []
+        self.mouths = []
         self.problems = []
         self.place_macros()
 
@@ -127,6 +134,13 @@ class Plan:
         for row, y in enumerate(rows):
             self.add(role, first + 2 * row, x, y, height, "MY")
             self.add(role, first + 2 * row + 1, x + MACRO_W + CHANNEL, y, height, "R0")
+
+        # Note where the channel opens, above the pair in the lower arm and below it in the upper one
+        if min(rows) > self.height / 2:
+            mouth = (min(rows) - HALO - MOUTH_DEPTH, min(rows) - HALO)
+        else:
+            mouth = (max(rows) + height + HALO, max(rows) + height + HALO + MOUTH_DEPTH)
+        self.mouths.append((x + MACRO_W - MOUTH_MARGIN, x + MACRO_W + CHANNEL + MOUTH_MARGIN) + mouth)
 
     def place_macros(self):
         m = CORE_MARGIN
@@ -206,6 +220,15 @@ class Plan:
             r1 = min(row_count, int(math.ceil(y1 / ROW_H - 1e-9)))
             s0 = max(0, int(math.floor(x0 / SITE_W + 1e-9)))
             s1 = min(site_count, int(math.ceil(x1 / SITE_W - 1e-9)))
+            free[r0:r1, s0:s1] = False
+
+        # Take out the mouth of every pin channel and the floor of the corner gap
+        keep_out = list(self.mouths) + [(self.gap[0], self.gap[1], m, GAP_FLOOR)]
+        for x0, x1, y0, y1 in keep_out:
+            r0 = max(0, int(math.floor((y0 - m) / ROW_H + 1e-9)))
+            r1 = min(row_count, int(math.ceil((y1 - m) / ROW_H - 1e-9)))
+            s0 = max(0, int(math.floor((x0 - m) / SITE_W + 1e-9)))
+            s1 = min(site_count, int(math.ceil((x1 - m) / SITE_W - 1e-9)))
             free[r0:r1, s0:s1] = False
 
         # Take out short runs both ways until none is left

@@ -10,10 +10,18 @@ foreach {synchronizer stages} {u_main_reset 2 u_ring_reset 3} {
   if {[llength $pins] != 2} {
     utl::error FLW 941 "found [llength $pins] reset pins in $synchronizer"
   }
-  for {set stage 1} {$stage <= $stages} {incr stage} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
-      -buffer_name ${synchronizer}_hold -net_name ${synchronizer}_hold]
-    set_dont_touch $buffer
+
+  # Delay each net's pins, since placement repair may have split the reset between two buffers
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net loads} $groups {
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+        -buffer_name ${synchronizer}_hold -net_name ${synchronizer}_hold]
+      set_dont_touch $buffer
+    }
   }
 }
 detailed_placement

@@ -1,0 +1,51 @@
+Macro plan for the fixed outline
+================================
+
+The outline is limited to 96,000 um2 at an aspect ratio of 1.6, and flow run 19's outline of 414.72 by 257.04 um (106,600 um2) did not fit it. Its bottom arm held nine column pairs, a 26 um corner gap for the bottom pins and the fifth sample pair right of the inner corner. At 393.12 by 244.08 um (95,953 um2), the largest outline on the 2.16 um and 4.32 um steps under the limit, the nine pairs still fit with 2 um between them, and 22 um are left for the corner gap if the fifth pair stands against the candidate banks instead of at the inner corner. The spine is then 67.9 um tall and the lane strip 34.9 um.
+
+Each probe below ran the flow of the working tree through global routing on the frozen netlist, in a build folder of its own, on four or six threads. The floorplan of each probe was written by ``flow/floorplan.py`` with the change named, and the probes that were taken are now the script's defaults. The figures are the flow's own, after its repair at global routing.
+
+First plan and the target density
+---------------------------------
+
+The first plan (run 23) reached global routing with setup met and 124 overflowed tracks, all in one place:
+
+.. code-block:: text
+
+   [INFO GRT-9011] Tightest area (344.3, 93.5) (346.6, 95.8) um: 105% of what detailed routing can fill
+   [INFO GRT-9010] 124 gcell edges exceed the adjusted capacity by 124 tracks; all have free tracks.
+   violation type: Horizontal congestion
+        srcs: net:u_crossbar._02489_ net:u_crossbar._02493_ ... net:u_samples._2320_ ...
+        comment: capacity:22 usage:29 congestion:7
+        bbox = (207.4800, 0.5700) - (208.0500, 1.1400) on Layer -
+
+115 of the 124 tracks lay at the left edge of the fifth sample pair, below 30 um. The nets there joined candidate bank outputs at x = 228 to 375 um with bank read registers placed at the bottom of the corner gap, x = 170 to 184 um, and fifth-pair outputs with their read multiplexers beside them. Under a macro only M6 runs horizontal, so these nets crowded the 1.08 um margin under the macros and the M6 tracks over the fifth pair. The lane strip holds the crossbar, lanes, scheduler and flip output at about 70% of its rows, so the placer had moved the registers out to the nearest free rows. A higher target density (runs 24 and 25) packed more cells into the corner gap and made the overflow worse.
+
+Two ways of keeping the crossbar's registers next to their banks failed. Regions that held each bank's request and read registers over its pair (run 26) put every record bit on horizontal tracks through the lane strip to the crossbar centre, and global routing failed with 180,000 overflowed tracks. Moving the corner gap to stand next to the candidate banks (run 28) only moved the crowding there (365 tracks).
+
+Corner gap floor and channel mouths
+-----------------------------------
+
+Run 29 kept the first plan and left the corner gap without rows below 30 um, so the cells in the gap sit next to the spine and reach the candidate banks through the lane strip. The overflow fell to 36 tracks, on the vertical edges just above the pin channels of sample pairs 0 and 1, where the wires leaving a channel meet the spine's first rows, and in the middle of the spine. Run 31 also left the mouth of every pin channel without rows, 3 um deep and as wide as the channel, and the overflow fell to 18 tracks, none of them at a channel. A wider and deeper mouth (run 30, 10 by 4 um) raised utilization to 66.7% and the overflow to 52 tracks.
+
+==========  ===========================================  ===========  ===========  ========  =========
+Run         Change                                       Floorplan    Overflow     Setup     Hold
+                                                         utilization  (tracks)     (ps)      (ps)
+==========  ===========================================  ===========  ===========  ========  =========
+23          first plan, target density 0.70              63.4%        124          +9.2      +10.0
+24          target density 0.78                          63.4%        322          +11.8     +10.0
+25          target density 0.86                          63.4%        516          +8.1      +10.0
+26          regions for the bank registers               63.4%        failed       -         -
+27          regions, corner gap next to candidates       63.4%        failed       -         -
+28          corner gap next to candidates                63.4%        365          +10.6     +10.0
+29          no rows below 30 um in the corner gap        65.1%        36           +9.2      +10.0
+30          run 29, channel mouths 10 x 4 um             66.7%        52           +9.2      +10.0
+31          run 29, channel mouths 6 x 3 um              65.8%        18           +8.5      +10.0
+==========  ===========================================  ===========  ===========  ========  =========
+
+Run 29 first stopped at global routing: placement repair had split ``rst_n`` between two buffers, so the two reset pins of the main synchronizer were on different nets and the script that delays them could not take both at once. It now delays each net's pins on their own.
+
+Not run
+-------
+
+The floorplan check of the script itself was seen to fail on an outline of 397.44 by 244.08 um (box, ratio and utilization) and 393.12 by 248.4 um (box and utilization).
