@@ -144,8 +144,10 @@ signoff:
 	$(MAKE) -C $(CHECKOUT) final signoff-checks
 
 SIGNOFF_RESULTS = $(RESULTS)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 signoff-checks:
-	signoff run signoff/cooma_eepp.toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/cooma_eepp -j 4
+	signoff run signoff/cooma_eepp.toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/cooma_eepp -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py $(SIGNOFF_RESULTS)/6_final.def --lef $(LAYOUT_LEFS)
 	python3 scripts/check_pin_order.py $(SIGNOFF_RESULTS)/6_final.def
 	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.def

@@ -3,7 +3,7 @@ Outline probe at an aspect ratio of 1.8
 
 The floorplan check puts utilization at 45.6% at the floorplan and 53.3% in the final layout of flow run 19, against the specification's 62%. The width is set by the nine column pairs that the bottom arm holds side by side (414.7 um), and the specification's aspect ratio of 1.6 then sets the height at 257.0 um, which leaves a spine 80.9 um tall in the left arm where about 55 um would hold the cells. The outline is fixed at RTL freeze, so the committed floorplan keeps 1.6. This probe measures what the specification would gain from a wider ratio; it decides nothing in the committed layout.
 
-The probe ran the flow of commit 2911d69 in a separate checkout and build folder, through global routing, on the same synthesized netlist, with the ratio set to 1.8 in the floorplan script. Since commit 20fac5b the script takes the ratio from ``FLOORPLAN_ASPECT`` (default 1.6), which gives the probe's plan unchanged (its ``plan.tcl`` compared equal), so the probe repeats in a separate build folder with:
+The probe ran the flow of commit 2911d69 in a separate checkout and build folder, through global routing, on the same synthesized netlist, with the ratio set to 1.8 in the floorplan script. Since commit 20fac5b the script takes the ratio from ``FLOORPLAN_ASPECT`` (default 1.6), which gives the probe's plan unchanged (its ``plan.tcl`` compared equal), so the probe repeats in a separate build folder, at a commit from 20fac5b up to 941f1a8 (the script has laid out the fixed outline since d4dc8c0), with:
 
 .. code-block:: text
 

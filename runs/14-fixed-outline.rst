@@ -41,7 +41,11 @@ Run         Change                                       Floorplan    Overflow  
 29          no rows below 30 um in the corner gap        65.1%        36           +9.2      +10.0
 30          run 29, channel mouths 10 x 4 um             66.7%        52           +9.2      +10.0
 31          run 29, channel mouths 6 x 3 um              65.8%        18           +8.5      +10.0
+32          run 31, target density 0.65                  65.8%        34           +9.5      +10.0
+33          run 31, layer derating by use                65.8%        31           +9.5      +10.0
 ==========  ===========================================  ===========  ===========  ========  =========
+
+The 18 tracks left after run 31 lie one track over the adjusted capacity on 18 gcell edges, 11 of them in the correlator's part of the spine (x = 50 to 90 um) and 7 in the crossbar's part of the lane strip, each with free tracks. Two more attempts did not remove them. A lower target density (run 32) spread the cells into the channel mouths' neighbours and gave 34 tracks. Derating each layer by its use in the rows (run 33: 0.40 on M2, 0.30 on M3, 0.25 on M4 and 0.15 on M5 to M7, in place of 0.25 on all) gave 31, mostly on M2. Detailed routing of run 31 ended with no violation, and run 31's settings were kept.
 
 Run 29 first stopped at global routing: placement repair had split ``rst_n`` between two buffers, so the two reset pins of the main synchronizer were on different nets and the script that delays them could not take both at once. It now delays each net's pins on their own.
 

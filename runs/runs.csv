@@ -21,3 +21,14 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 20,10-second-signoff,run 18 layout,sign-off,29.5,0,-0.6,-,0,16033,"whole sign-off at SS/TT/FF, both modes: 26 pass; slack failed on ring_rst_n removal at FF in scan_shift; clock slew 30.3 ps; IR 1.91%; power 268.7 mW; mutants 27/30 and 20/20; coverage 99.4/99.1%"
 21,11-aspect-probe,"92,314 cells, ratio 1.8",global route,5.3,0,10.0,920,-,-,"probe with FLOORPLAN_ASPECT=1.8: outline 419.04 x 231.12 um, 60.0% at the floorplan; not the committed outline"
 22,10-second-signoff,run 19 layout,sign-off,15.8,0,7.8,-,0,16016,"whole sign-off at SS/TT/FF, both modes: SIGNOFF PASS, 28 pass; clock slew 29.1 ps; skew 34 ps; IR 1.91%; power 268.8 mW; mutants 27/30 and 20/20; coverage 99.4/99.1%"
+23,14-fixed-outline,"92,314 cells",global route,9.2,0,10.0,124,-,-,"first plan for the fixed outline, 393.12 x 244.08 um, 63.4% at the floorplan; overflow at the left edge of the fifth sample pair, below 30 um"
+24,14-fixed-outline,"92,314 cells",global route,11.8,0,10.0,322,-,-,"run 23 with a target density of 0.78"
+25,14-fixed-outline,"92,314 cells",global route,8.1,0,10.0,516,-,-,"run 23 with a target density of 0.86"
+26,14-fixed-outline,"92,314 cells",global route,-,-,-,"180,000",-,-,"regions holding each candidate bank's request and read registers over its pair; global routing failed"
+27,14-fixed-outline,"92,314 cells",global route,-,-,-,"180,000",-,-,"run 26 with the corner gap next to the candidate banks; global routing failed"
+28,14-fixed-outline,"92,314 cells",global route,10.6,0,10.0,365,-,-,"corner gap next to the candidate banks, no regions"
+29,14-fixed-outline,"92,314 cells",global route,9.2,0,10.0,36,-,-,"run 23 with no rows below 30 um in the corner gap, 65.1%; first stopped at the reset delay, which now takes each net on its own"
+30,14-fixed-outline,"92,314 cells",global route,9.2,0,10.0,52,-,-,"run 29 with channel mouths of 10 x 4 um, 66.7%"
+31,14-fixed-outline,"92,314 cells",GDS,12.1,0,6.2,18,0,-,"run 29 with channel mouths of 6 x 3 um, 65.8%; routed to GDS as a probe"
+32,14-fixed-outline,"92,314 cells",global route,9.5,0,10.0,34,-,-,"run 31 with a target density of 0.65"
+33,14-fixed-outline,"92,314 cells",global route,9.5,0,10.0,31,-,-,"run 31 with global-route derating of 0.40 on M2, 0.30 on M3, 0.25 on M4 and 0.15 on M5 to M7"

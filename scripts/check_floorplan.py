@@ -83,8 +83,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--halo", type=float, default=1.0)
-    parser.add_argument("--max-utilization", type=float, default=70.0,
-                        help="placed cell area over row area, in percent")
+    parser.add_argument("--max-utilization", type=float, default=80.0,
+                        help="placed cell area over row area, in percent; a guard against runaway repair")
     parser.add_argument("--target-utilization", type=float, default=62.0)
     args = parser.parse_args()
     findings = Findings()
