@@ -113,22 +113,50 @@ place-repair: place
 # Hand-off views. Each corner's Liberty is written in a session of its own, from constraints without the driving cell,
 # because a session with both corners gives the fast view the slow clock-to-output.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_REPORTS := $(BUILD)/reports/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func scan_shift
+COMPARE_PORTS := det_data[0] det_valid dec_in_data[0] dec_out_ready ring_in[0] det_ready dec_in_ready dec_out_data[0] dec_out_valid ring_out[0]
+
+# Run every hand-off session on four threads
+HANDOFF_FLOW = $(FLOW) NUM_CORES=4
+HANDOFF_ENV = HANDOFF_DIR=$(CURDIR)/$(HANDOFF) REPORT_DIR=$(CURDIR)/$(HANDOFF_REPORTS) COMPARE_PORTS='$(COMPARE_PORTS)'
+
+# Read the netlist and SPEF back in OpenROAD itself, which cannot read the router's database
+READ_BACK = $(HANDOFF_FLOW) OPENROAD_EXE=$(shell command -v openroad)
+
+# Run one hand-off script with its log in the reports: flow, script, log name
+handoff_run = $(1) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl > $(HANDOFF_REPORTS)/$(3).log 2>&1 \
+  || { tail -20 $(HANDOFF_REPORTS)/$(3).log; exit 1; }
+
 handoff: final
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	rm -rf $(HANDOFF) $(HANDOFF_REPORTS)
+	mkdir -p $(HANDOFF) $(HANDOFF_REPORTS)
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/cooma_eepp.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/cooma_eepp.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/cooma_eepp.spef
-	cp constraints/func.sdc $(HANDOFF)/cooma_eepp_func.sdc
-	cp constraints/scan_shift.sdc $(HANDOFF)/cooma_eepp_scan_shift.sdc
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF)/abstract.sdc
-	for corner in slow fast; do \
+	python3 scripts/scan_chains.py $(HANDOFF)/cooma_eepp.v --out $(HANDOFF)/cooma_eepp_scan_chains.txt
+	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_REPORTS)/abstract.sdc
+	for corner in $(HANDOFF_CORNERS); do \
 	  LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_CORNER=$$corner \
-	    ABSTRACT_SDC=$(CURDIR)/$(HANDOFF)/abstract.sdc HANDOFF_DIR=$(CURDIR)/$(HANDOFF) \
-	    $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl > $(HANDOFF)/abstract_$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/abstract_$$corner.log; exit 1; }; \
+	    ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_REPORTS)/abstract.sdc $(HANDOFF_ENV) \
+	    $(call handoff_run,$(HANDOFF_FLOW),abstract,abstract_$$corner); \
 	done
-	rm $(HANDOFF)/abstract.sdc
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) \
+	    LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF)/cooma_eepp.v LAYOUT_SPEF=$(CURDIR)/$(HANDOFF)/cooma_eepp.spef \
+	    $(call handoff_run,$(READ_BACK),handoff_sdc,sdc_$${mode}_$$corner); \
+	done; done
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  CHECK_SDC=$(CURDIR)/$(HANDOFF)/cooma_eepp_$${mode}_$$corner.sdc CHECK_NETLIST=$(CURDIR)/$(HANDOFF)/cooma_eepp.v \
+	    CHECK_SPEF=$(CURDIR)/$(HANDOFF)/cooma_eepp.spef HANDOFF_CORNER=$$corner $(HANDOFF_ENV) \
+	    $(call handoff_run,$(READ_BACK),handoff_check,check_$${mode}_$$corner); \
+	done; done
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_model,model_$$corner); \
+	done
+	$(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_lef,lef)
+	python3 scripts/handoff_gds.py $(HANDOFF)/cooma_eepp.gds --lef $(HANDOFF)/cooma_eepp.lef
 	ls -l $(HANDOFF)
 
 # Flow checks for CI, against the rows of signoff/pending

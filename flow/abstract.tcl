@@ -21,6 +21,79 @@ puts "Wrote $out_dir/cooma_eepp_$corner.lib"
 
 # Write the LEF abstract once, from the slow session
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/cooma_eepp.lef
-  puts "Wrote $out_dir/cooma_eepp.lef"
+  set lef_file $out_dir/cooma_eepp.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Split the outline into rectangles, one slab between each pair of corner heights
+  set block [ord::get_db_block]
+  set scale [$block getDbUnitsPerMicron]
+  set points [[$block getDieAreaPolygon] getPoints]
+  set heights [lsort -integer -unique [lmap point $points { lindex $point 1 }]]
+  set rects {}
+  foreach low [lrange $heights 0 end-1] high [lrange $heights 1 end] {
+    set middle [expr {($low + $high) / 2.0}]
+    set crossings {}
+    foreach from $points to [concat [lrange $points 1 end] [lrange $points 0 0]] {
+      lassign $from x y0
+      lassign $to x1 y1
+      if {$x == $x1 && $middle > min($y0, $y1) && $middle < max($y0, $y1)} {
+        lappend crossings $x
+      }
+    }
+    foreach {left right} [lsort -integer $crossings] {
+      set merged 0
+      for {set i 0} {$i < [llength $rects]} {incr i} {
+        lassign [lindex $rects $i] x0 y0 x1 y1
+        if {$x0 == $left && $x1 == $right && $y1 == $low} {
+          lset rects $i 3 $high
+          set merged 1
+        }
+      }
+      if {!$merged} {
+        lappend rects [list $left $low $right $high]
+      }
+    }
+  }
+  set rect_lines [lmap rect $rects {
+    format "     RECT  %s ;" [join [lmap value $rect { expr {$value / double($scale)} }]]
+  }]
+  puts "Outline in [llength $rects] rectangles: $rects"
+
+  # Replace every full-box obstruction by the outline and add the OVERLAP shape last
+  # The writer obstructs the whole bounding box on each layer, which hides the notch from the level above.
+  # A reader whose technology lacks the OVERLAP layer, as the kit's does, drops the rest of the section after it.
+  set box [$block getDieArea]
+  set box_values [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($scale)} }]
+  set input [open $lef_file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set written {}
+  set in_obstruction 0
+  set replaced 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set in_obstruction 1
+    }
+    if {$in_obstruction && [lindex $words 0] eq "RECT" && [llength $words] == 6} {
+      set values [lrange $words 1 4]
+      if {[lmap value $values { expr {double($value)} }] eq $box_values} {
+        lappend written {*}$rect_lines
+        incr replaced
+        continue
+      }
+    }
+    if {$in_obstruction && [lindex $words 0] eq "END" && [llength $words] == 1} {
+      lappend written "    LAYER OVERLAP ;" {*}$rect_lines
+      set in_obstruction 0
+    }
+    lappend written $line
+  }
+  if {$replaced == 0} {
+    utl::error FLW 921 "no full-box obstruction found in $lef_file"
+  }
+  set output [open $lef_file w]
+  puts -nonewline $output [join $written "\n"]
+  close $output
+  puts "Wrote $lef_file with the outline on $replaced obstruction layers"
 }
