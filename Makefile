@@ -165,7 +165,7 @@ check-flow: final
 	  --lef $(filter $(PLATFORM_DIR)/lef/fakeram%,$(LAYOUT_LEFS))
 
 # Sign-off from a clean checkout: the whole layout again, the sign-off command, then the project's own checks
-CHECKOUT := $(BUILD)/checkout
+CHECKOUT ?= $(BUILD)/checkout
 signoff:
 	rm -rf $(CHECKOUT)
 	git clone --quiet $(CURDIR) $(CHECKOUT)
@@ -180,6 +180,11 @@ signoff-checks:
 	python3 scripts/check_pin_order.py $(SIGNOFF_RESULTS)/6_final.def
 	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.def
 	python3 scripts/count_read_stages.py $(SIGNOFF_RESULTS)/6_final.v --lanes 4
+	mkdir -p $(BUILD)/reports
+	LAYOUT_DEF=$(SIGNOFF_RESULTS)/6_final.def LAYOUT_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
+	  openroad -no_init -exit scripts/read_timing.tcl > $(BUILD)/reports/read_timing.log 2>&1 \
+	  || { tail -20 $(BUILD)/reports/read_timing.log; exit 1; }
+	grep -E '^(lane|[0-9]+ +[0-9]+ |worst|PASS|FAIL)' $(BUILD)/reports/read_timing.log
 	$(SCAN_SHIFT_CMD) $(SIGNOFF_RESULTS)/6_final.odb
 	$(RESET_X_CMD) --netlist $(SIGNOFF_RESULTS)/6_final.v
 

@@ -318,7 +318,7 @@ Port                   Dir  Width  Function
 ``scan_out``           out  16     scan chain outputs
 =====================  ===  =====  ======================================================
 
-Every port is driven by or registered in a flip-flop beside its pin. ``det_first`` and ``dec_in_first`` mark the start of a sector and of a report. With them the block takes the first complete transfer after a reset, which it would lose if it had to drop its input up to the next ``det_last`` or ``dec_in_last``.
+Every output is driven by a flip-flop beside its pin. Every input but two goes straight into a flip-flop beside its pin. The handshake inputs ``dec_in_valid`` and ``dec_out_ready`` enter the enable logic of 21 flops of the decoder input and 203 flops of the flip output in the same cycle, so their input budget covers that logic too. ``det_first`` and ``dec_in_first`` mark the start of a sector and of a report. With them the block takes the first complete transfer after a reset, which it would lose if it had to drop its input up to the next ``det_last`` or ``dec_in_last``.
 
 Clocks and modes
 ----------------

@@ -41,6 +41,8 @@ set returns [group u_crossbar.lane_return* 128]
 # Report each stage of each lane and bank pair
 puts [format "%-5s %-5s %8s %8s %8s %8s %8s" lane bank edge1 edge2 edge3 edge4 edge5]
 set failures 0
+set worst_slack ""
+set worst_place ""
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set request [get_cells "g_lane?$lane?.u_lane.req_row*"]
   set record [get_cells "g_lane?$lane?.u_lane.record_*"]
@@ -55,12 +57,19 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     lappend row [worst $macro $read]
     lappend row [worst $read $returned]
     lappend row [worst $returned $record]
+    set edge 0
     foreach value $row {
+      incr edge
       if {$value eq "none" || $value < 0} { incr failures }
+      if {$value ne "none" && ($worst_slack eq "" || $value < $worst_slack)} {
+        set worst_slack $value
+        set worst_place "lane $lane, bank $bank, edge $edge"
+      }
     }
     puts [format "%-5d %-5d %8s %8s %8s %8s %8s" $lane $bank {*}$row]
   }
 }
+puts "worst stage: $worst_slack ps at $worst_place"
 if {$failures} {
   puts "FAIL: $failures stages without a path or with negative slack"
   exit 1
