@@ -197,6 +197,10 @@ picture-%:
 	LAYOUT_DEF=$(CURDIR)/$(BUILD)/reports/$*/$*.def LAYOUT_PNG=$(CURDIR)/$(BUILD)/reports/$*/$*.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
+# Small picture of the final layout for the README
+layout-picture: picture-6_final
+	convert $(BUILD)/reports/6_final/6_final.png -resize 720x -colors 128 doc/layout.png
+
 report-%:
 	LAYOUT_ODB=$(RESULTS)/$*.odb REPORT_DIR=$(BUILD)/reports/$* $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl
 
