@@ -149,7 +149,7 @@ The macro plan was redrawn for the outline fixed at RTL freeze (at most 96,000 u
    * - 20
      - The IR-drop limit covers the block and the level above together, and the plan gave the block no share of it.
      - major
-     - The block takes at most 2.0% on each rail, fed at its M9 straps, and leaves 0.5% to the level above. The integration notes give the same split.
+     - The block takes at most 2.0% on each rail, fed at its M9 straps, and leaves 0.5% to the level above. The integration notes give the same split. Flow run 34 misses the block's share (2.36% on VDD, 2.20% on VSS), which stays open.
      - Sign-off ``ir`` (block's drop, fed at the M9 straps)
    * - 21
      - The rows counted for utilization leave out pin channels and runs under 14 um, which the requirements do not name, and the plan's area for macros and halos (49,000 um2) differed from its own sum (49,720 um2).

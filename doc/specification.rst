@@ -581,4 +581,4 @@ M9      1.6         16.2        vertical    straps over the whole core, the bloc
 
 Every crossing of two straps is joined by a via array. The arrays between M6 and M7 and between M7 and M8 have a cut pitch of 78 nm, and those between M8 and M9 of 114 nm, because the default arrays break the deck's cut spacing. A macro's supply reaches the M9 straps through its own M5 straps and the M6 to M9 mesh above it, so the macro corners are no farther from a strap than any row.
 
-The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power. Its limit is 2.5% on each rail for the block and the level above together. The block takes at most 2.0%, measured with the supply fed at its M9 straps, and leaves 0.5% (3.2 mV) to the level above. The first grid, at twice these pitches, dropped 46% in the flow's estimate. On the outline before this one, the grid above dropped 1.85% on VDD and 1.91% on VSS at sign-off.
+The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power. Its limit is 2.5% on each rail for the block and the level above together. The block takes at most 2.0%, measured with the supply fed at its M9 straps, and leaves 0.5% (3.2 mV) to the level above. The first grid, at twice these pitches, dropped 46% in the flow's estimate. On the outline before this one the block dropped 1.85% on VDD and 1.91% on VSS at sign-off. On the fixed outline (flow run 34) it drops 2.36% on VDD and 2.20% on VSS, worst at the SRAM clock buffers in the corner gap and at the syndrome map. That is within the limit of 2.5% but over the block's share, and leaves the level above 0.14% on VDD, so the grid over the corner gap and the macro columns must be strengthened.

@@ -13,4 +13,4 @@ cooma_eepp,power_mw,268.708
 cooma_eepp,setup_slack_ns,0.020351
 cooma_eepp,synth_cells,92268
 cooma_eepp,timed_endpoints,75882
-cooma_eepp,wire_length_um,1.1872e+06
+cooma_eepp,wire_length_um,1.04173e+06
