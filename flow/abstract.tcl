@@ -59,10 +59,43 @@ if {$corner eq "slow"} {
   }]
   puts "Outline in [llength $rects] rectangles: $rects"
 
+  # Find the inner corner and how far the notch pins stand inside the notch edges
+  set xs [lsort -integer -unique [lmap point $points { lindex $point 0 }]]
+  set notch_x [lindex $xs 1]
+  set notch_y [lindex $heights 1]
+  set setback ""
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set gaps {}
+        if {[$box yMin] >= $notch_y && $notch_x - [$box xMax] >= 0 && $notch_x - [$box xMax] < $scale / 2} {
+          lappend gaps [expr {$notch_x - [$box xMax]}]
+        }
+        if {[$box xMin] >= $notch_x && $notch_y - [$box yMax] >= 0 && $notch_y - [$box yMax] < $scale / 2} {
+          lappend gaps [expr {$notch_y - [$box yMax]}]
+        }
+        foreach gap $gaps {
+          if {$setback eq "" || $gap < $setback} { set setback $gap }
+        }
+      }
+    }
+  }
+  if {$setback eq ""} { set setback 0 }
+
+  # Leave the strip between the notch pins and the notch edges open on the notch pins' layers,
+  # because the decoder's wires cross it to reach the pins
+  set box [$block getDieArea]
+  set open_rects [list [list [$box xMin] [$box yMin] [$box xMax] [expr {$notch_y - $setback}]] \
+    [list [$box xMin] [expr {$notch_y - $setback}] [expr {$notch_x - $setback}] [$box yMax]]]
+  set open_lines [lmap rect $open_rects {
+    format "     RECT  %s ;" [join [lmap value $rect { expr {$value / double($scale)} }]]
+  }]
+  set open_layers {M4 M5}
+  puts "Notch pins stand [expr {$setback / double($scale)}] um inside the notch, left open on $open_layers"
+
   # Replace every full-box obstruction by the outline and add the OVERLAP shape last
   # The writer obstructs the whole bounding box on each layer, which hides the notch from the level above.
   # A reader whose technology lacks the OVERLAP layer, as the kit's does, drops the rest of the section after it.
-  set box [$block getDieArea]
   set box_values [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($scale)} }]
   set input [open $lef_file]
   set lines [split [read $input] "\n"]
@@ -75,10 +108,13 @@ if {$corner eq "slow"} {
     if {[lindex $words 0] eq "OBS"} {
       set in_obstruction 1
     }
+    if {$in_obstruction && [lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+    }
     if {$in_obstruction && [lindex $words 0] eq "RECT" && [llength $words] == 6} {
       set values [lrange $words 1 4]
       if {[lmap value $values { expr {double($value)} }] eq $box_values} {
-        lappend written {*}$rect_lines
+        lappend written {*}[expr {$layer in $open_layers ? $open_lines : $rect_lines}]
         incr replaced
         continue
       }

@@ -89,7 +89,31 @@ foreach line [split [string trim [read $input]] "\n"] {
 close $input
 
 # Check each signal pin's layer and place on the outline edge
-# A pin is on the edge when a point just outside one of its sides lies outside the outline.
+# A pin is on the edge when a point just outside one of its sides lies outside the outline, or when an open strip
+# on its layer, at most 0.1 um long, leads from that side to the outside.
+set layer_obstructions [dict create]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} { dict set layer_obstructions $layer {} }
+foreach box [$master getObstructions] {
+  dict lappend layer_obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc reach {outline obstructions x y dx dy} {
+  set limit [expr {round(0.1 * $::scale)}]
+  set step [expr {max(1, $limit / 100)}]
+  for {set distance 0} {$distance <= $limit} {incr distance $step} {
+    set px [expr {$x + $dx * $distance}]
+    set py [expr {$y + $dy * $distance}]
+    if {![inside $outline $px $py]} {
+      return $distance
+    }
+    foreach box $obstructions {
+      lassign $box bx0 by0 bx1 by1
+      if {$px > $bx0 && $px < $bx1 && $py > $by0 && $py < $by1} {
+        return ""
+      }
+    }
+  }
+  return ""
+}
 set edges {}
 set supplies {}
 foreach term [$master getMTerms] {
@@ -121,10 +145,15 @@ foreach term [$master getMTerms] {
     set xm [expr {($x0 + $x1) / 2}]
     set ym [expr {($y0 + $y1) / 2}]
     set side ""
-    foreach {direction x y} [list W [expr {$x0 - 1}] $ym E [expr {$x1 + 1}] $ym S $xm [expr {$y0 - 1}] N $xm [expr {$y1 + 1}]] {
-      if {![inside $outline $x $y]} {
+    foreach {direction dx dy x y} [list W -1 0 [expr {$x0 - 1}] $ym E 1 0 [expr {$x1 + 1}] $ym \
+                                      S 0 -1 $xm [expr {$y0 - 1}] N 0 1 $xm [expr {$y1 + 1}]] {
+      set gap [reach $outline [dict get $layer_obstructions $layer] $x $y $dx $dy]
+      if {$gap ne ""} {
         set side [expr {$direction in {W E} ? "$direction x=[expr {($direction eq "W" ? $x0 : $x1) / double($scale)}]" \
           : "$direction y=[expr {($direction eq "S" ? $y0 : $y1) / double($scale)}]"}]
+        if {$gap > 0} {
+          append side " [format %.3f [expr {$gap / double($scale)}]] um in"
+        }
         break
       }
     }
