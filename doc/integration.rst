@@ -1,75 +1,180 @@
 Cooma-EEPP integration notes
 ============================
 
-The SoC holds two copies of ``cooma_eepp``, one for each actuator. Each copy is a hard block with an L-shaped outline whose notch holds the decoder's input-buffer macros. This document tells you what you need to place, connect, time and test the block at the level above. The behaviour at the ports is in the interface document (``doc/interface.rst``).
+The SoC holds two copies of ``cooma_eepp``, one for each actuator. Each copy is a hard block with an L-shaped outline. The top-right quarter of its bounding box is a notch that holds the decoder's input-buffer macros, and the decoder's two streams cross into the block at the notch's two inner edges. The behaviour at the ports is given in *Cooma-EEPP interface*, and the reasons for the floorplan in the Floorplan section of *Cooma-EEPP specification*.
 
-Views
------
+The figures below were measured on the routed layout of flow run 34, the layout that was signed off, and the reports of ``make handoff`` give them again for any layout (see Views).
 
-``make handoff`` writes the views under ``build/handoff/`` from the last routed database.
-
-================================  ======================================================================
-View                              Contents
-================================  ======================================================================
-``cooma_eepp.gds``                layout; the SRAM macros are left as references to the kit's cells
-``cooma_eepp.lef``                abstract with the L outline, the pins and the M9 supply straps
-``cooma_eepp_slow.lib``           timing model at the slow corner, written in a session of its own
-``cooma_eepp_fast.lib``           timing model at the fast corner, written in a session of its own
-``cooma_eepp.v``                  final netlist with the scan chains stitched
-``cooma_eepp.spef``               extracted parasitics of the one RC set that ASAP7 has
-``cooma_eepp_func.sdc``           constraints of the functional mode
-``cooma_eepp_scan_shift.sdc``     constraints of the scan shift mode
-================================  ======================================================================
-
-Clocks and resets
+Placing the block
 -----------------
 
-=============  ========================  ==================================================
-Clock          Period                    Notes
-=============  ========================  ==================================================
-``clk``        0.709 ns (``func``),      everything but the ring node
-               10 ns (``scan_shift``)
-``ring_clk``   10 ns                     ring node; asynchronous to ``clk``
-=============  ========================  ==================================================
+The block is placed as one macro of class ``BLOCK``, with its origin at the lower-left corner of the bounding box. The L is described in the LEF abstract by an ``OVERLAP`` obstruction and by obstructions on every layer that cover the L and leave the notch free.
 
-Each clock has its own active-low reset. Assert a reset asynchronously and release it while its clock runs: the logic behind each reset synchronizer resets on a clock edge, and the clock gates stay open during reset so that every unit sees that edge. Release ``ring_rst_n`` no later than ``rst_n`` at power-up, so that the ring can answer the ``clk`` domain's request for its configuration.
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Bounding box                           393.12 x 244.08 um (95,953 um2)
+Notch, above and right of              (196.56, 122.04) um, 196.56 x 122.04 um
+L                                      71,965 um2, as two rectangles
+Obstructions                           M1 to M9, ``Pad`` and the base layers, over the L
+=====================================  ==========================================
 
-Port budgets
-------------
-
-The budgets count from the mean arrival of the block's clock at its port registers, so the SoC must meet them against its own clock tree's arrival at the block's clock pin.
-
-=====================================  =============  ===============  ==============
-Ports                                  Input delay    Output delay     Mode
-=====================================  =============  ===============  ==============
-``det_*``                              320 ps         320 ps           ``func``
-``dec_in_*``, ``dec_out_*``            250 ps         250 ps           ``func``
-``ring_in``, ``ring_out``              4.5 ns         4.5 ns           both
-every port                             4.5 ns         4.5 ns           ``scan_shift``
-=====================================  =============  ===============  ==============
-
-Every port is driven or taken by a flip-flop beside its pin. The timing models assume a ``BUFx4_ASAP7_75t_L`` driver on each input and 5 fF on each output.
-
-Configuration ring
-------------------
-
-The two copies sit on one 8-bit ring on ``ring_clk``. Connect the controller's output to the first copy's ``ring_in``, its ``ring_out`` to the second copy's ``ring_in``, and the second copy's ``ring_out`` back to the controller. A frame with hop count 0 is taken by the first copy and a frame with hop count 1 by the second. Each copy adds two ``ring_clk`` cycles to the loop.
+Your placer sees the notch only if your technology LEF defines a layer of type ``OVERLAP``. The kit's technology LEF has that layer commented out. A reader without it warns (``ODB-0176`` in OpenROAD) and drops the ``OVERLAP`` shapes, so the abstract writes them last in the obstruction section, and the layer obstructions ahead of them are still read. The block keeps all of its own M4 and M5 metal at least 0.072 um inside the notch edges.
 
 Pins
 ----
 
-The detector stream enters on the left edge across the spine. Ring, scan, clock and reset pins are on the bottom edge, with ``clk`` and ``rst_n`` nearest the centre line. The decoder input enters on the notch's vertical inner edge just above the inner corner, and the flips leave on the notch's horizontal inner edge. The decoder's input-buffer macros in the notch must match the order below, which the layout check compares with the placed pins.
+Every signal pin sits on the outline edge on one of the signal layers, except that the notch pins stand 0.072 um inside the notch edges. The decoder's input-buffer macros must be built from the notch pin table below, which the layout check compares with every placed pin.
+
+=================================  ================  =====  ====  ==============================================
+Edge                               Position          Layer  Pins  Ports
+=================================  ================  =====  ====  ==============================================
+Left                               x = 0             M4     76    ``det_*``
+Bottom                             y = 0             M5     54    ``clk``, ``rst_n``, ``ring_*``, ``scan_*``
+Notch, vertical inner edge         x = 196.56 um     M4     20    ``dec_in_*``
+Notch, horizontal inner edge       y = 122.04 um     M5     35    ``dec_out_*``
+=================================  ================  =====  ====  ==============================================
 
 .. include:: notch_pins.rst
 
 Power
 -----
 
-The supply pins are the block's M9 straps, VDD and VSS, at a 16.2 um pitch. The grid inside the block runs from these straps down through M8, M7, M6 and M5 to the M1 and M2 rails, and each macro is strapped on M5 across its M4 supply stripes.
+The block's supply pins are its M9 straps. They run vertically at a pitch of 16.2 um for each rail, 1.6 um wide, VDD and VSS side by side. Each rail has 24 straps, and the straps right of the notch stop below it. Connect the SoC grid to every strap of each rail. Inside the block the grid runs from the M9 straps down through M8, M7, M6 and M5 to the M1 and M2 rails, and each SRAM macro is strapped on M5 across its M4 supply stripes.
 
-The static IR drop limit is 2.5% of the supply on each rail for the block and the SoC grid together, because the drops of the two levels add. The block's own share is its drop from its M9 pins to the farthest cell at the workload's power, with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro. The rest of the 2.5% is left to the SoC grid above the pins.
+The specification limits the static IR drop to 2.5% of the supply on each rail (15.75 mV at 0.63 V) for the block and the grid above together, because the drops of the two levels add. The block is measured from its M9 straps to the worst cell, with the workload's power and 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro. The specification gives the block at most 2.0% of that and leaves 0.5% (3.2 mV) to the level above.
+
+======  ===================================  ==============================
+Rail    Block, run 34 (sign-off ``ir``)       Left within 2.5%
+======  ===================================  ==============================
+VDD     2.36% (14.8 mV)                      0.14% (0.9 mV)
+VSS     2.20% (13.8 mV)                      0.30% (1.9 mV)
+======  ===================================  ==============================
+
+The block misses its share on this layout, worst at the SRAM clock buffers in the corner gap and at the syndrome map. Until a layout with a stronger grid over the corner gap and the macro columns is handed over, the level above has only what the table leaves. The block's figures rest on the SRAM power that the specification states and are estimates.
+
+Clocks and resets
+-----------------
+
+The block has two clocks, each with its own tree and its own active-low reset.
+
+=============  ==============  ========================  =====================================
+Clock          Reset           Period                    Domain
+=============  ==============  ========================  =====================================
+``clk``        ``rst_n``       0.709 ns in ``func``,     everything but the ring node
+                               10 ns in ``scan_shift``
+``ring_clk``   ``ring_rst_n``  10 ns                     ring node; asynchronous to ``clk``
+=============  ==============  ========================  =====================================
+
+A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The logic behind each synchronizer resets on a clock edge, and the clock gates stay open during a ``clk`` reset, so keep both clocks running while a reset is asserted.
+
+Power the block up in this order:
+
+1. Bring up the supply with ``rst_n`` and ``ring_rst_n`` low.
+2. Start ``clk`` and ``ring_clk``.
+3. Release ``ring_rst_n``, and release ``rst_n`` with it or later. The ``clk`` side asks the ring for its configuration after its reset, and the ring side can answer only once it is out of reset.
+4. Write the whole configuration over the ring. ``det_ready`` rises two ``clk`` cycles after ``rst_n`` is released, and ``dec_in_ready`` rises once the configuration is in use.
+
+A reset of one domain alone is allowed at any time. Its effect at the ports is given in the Resets section of *Cooma-EEPP interface*.
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every output is driven by a flip-flop beside its pin, and every input but ``dec_in_valid`` and ``dec_out_ready`` goes straight into one. Those two also reach the enable logic of the registers behind them in the same cycle, within their budget. The budgets count from the mean arrival of the block's clock at its port registers, so the SoC must meet them against that arrival and not against the block's clock pin.
+
+=====================================  ============  ===========  ============  =============
+Ports                                  Clock         Input delay  Output delay  Mode
+=====================================  ============  ===========  ============  =============
+``det_*``                              ``clk``       320 ps       320 ps        ``func``
+``dec_in_*``, ``dec_out_*``            ``clk``       250 ps       250 ps        ``func``
+``ring_in``, ``ring_out``              ``ring_clk``  4.5 ns       4.5 ns        both
+``scan_in``, ``scan_out``              the chain's   4.5 ns       4.5 ns        both
+``ring_rst_n``                         ``ring_clk``  4.5 ns                     ``scan_shift``
+every other port                       ``clk``       4.5 ns       4.5 ns        ``scan_shift``
+=====================================  ============  ===========  ============  =============
+
+Each minimum delay is 0. Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_clk``. In ``func`` the reset inputs carry no input delay. Their assertion must reach the block within one cycle of their own clock, and their hold is not checked. In ``func`` setup from ``scan_in`` is not timed, and ``scan_out`` is left untimed.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC files give the same constraints as the block's own, with every port delay written as a plain number against the clock port. They need nothing beyond the kit's libraries and the netlist. Each number is the budget plus the clock's mean arrival at the port registers for an input, and the budget less that arrival for an output. The arrival is measured on the routed layout, midway between the early and the late arrival, with the derates of the constraints.
+
+=====================================  ============  =======================
+File                                   Clock         Arrival assumed
+=====================================  ============  =======================
+``cooma_eepp_func_slow.sdc``           ``clk``       268.6 ps
+                                       ``ring_clk``  154.0 ps
+``cooma_eepp_func_fast.sdc``           ``clk``       164.4 ps
+                                       ``ring_clk``  97.7 ps
+``cooma_eepp_scan_shift_slow.sdc``     ``clk``       270.6 ps
+                                       ``ring_clk``  154.0 ps
+``cooma_eepp_scan_shift_fast.sdc``     ``clk``       164.5 ps
+                                       ``ring_clk``  97.7 ps
+=====================================  ============  =======================
+
+The arrivals are written at the head of each file and in ``latency_MODE_CORNER.txt`` in the reports. For example, the detector inputs of ``cooma_eepp_func_slow.sdc`` carry ``-max`` 588.6 ps, which is 320 ps plus 268.6 ps. Use the file of the corner that you time, because a plain number holds for one corner only.
+
+The block's own constraints count from the clock arrival at one reference register near the mean, as the timer sees it in each check, and not from the midway arrival. On flow run 34 the block's own checks were up to 22.4 ps stricter than these files on input paths and up to 22.4 ps looser on output paths.
+
+In ``scan_shift`` the timer passes only the falling edge of ``clk`` through the kit's clock gate cell while its test enable is held at 1, so the 14,011 registers behind the clock gates have no rising clock arrival in that mode. The ``scan_shift`` arrivals above count the 2,273 ungated ``clk`` registers.
+
+Timing models
+~~~~~~~~~~~~~
+
+``cooma_eepp_slow.lib`` and ``cooma_eepp_fast.lib`` model the functional mode at the slow and the fast corner. Each holds setup and hold arcs from the inputs to their clock, clock-to-output arcs, the insertion delay of both clocks, and the paths from ``rst_n`` and ``ring_rst_n`` that force the handshake outputs low. The models were written without a driving cell on the inputs, so the table index is the slew that your driver gives, and they were written with the block's own derates in the session. Apply your own derates to the block as to any cell, because the clock-to-output arcs come out without them. On flow run 34 the models gave the slack of ten port paths within 9.4 ps of the flat layout at both corners, with the same stand-alone constraints (run record *Hand-off views*). The largest optimistic error was 3.6 ps, on hold from ``det_valid`` at the slow corner.
+
+The models leave out exceptions that name ``-to`` or ``-through``. ``scan_out`` therefore has clock-to-output arcs in the models, and you should leave it untimed in ``func`` as the block does. ``scan_en`` and ``scan_mode`` are held by case analysis in ``func`` and have no arcs. No model is written for ``scan_shift``. Time the scan ports at the level above with the stand-alone constraints of that mode on the netlist and SPEF.
+
+Configuration ring
+------------------
+
+The two copies sit on one 8-bit ring on ``ring_clk``. Connect the controller's output to the first copy's ``ring_in``, its ``ring_out`` to the second copy's ``ring_in``, and the second copy's ``ring_out`` back to the controller. A frame with hop count 0 is taken by the first copy and a frame with hop count 1 by the second. Each copy adds two ``ring_clk`` cycles to the loop.
 
 Scan
 ----
 
-In ``scan_shift`` hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at 100 MHz. The clock gates are then forced on and the resets follow their pins. There are 16 chains between ``scan_in[k]`` and ``scan_out[k]``. Chains 0 to 14 are on ``clk`` and chain 15 on ``ring_clk``, and no chain crosses between the clocks. The kit's scan flop has only an inverted output, so each stage inverts the shifted data, and a chain of odd length inverts it at ``scan_out``. The two reset synchronizers' flops have an asynchronous reset and no scan twin, so they are not in the chains.
+In ``scan_shift`` hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at 100 MHz. The clock gates are then forced on and the resets follow their pins. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
+
+=========  ============  ================  ==================
+Chains     Clock         Flops             Inverts
+=========  ============  ================  ==================
+0 to 14    ``clk``       1,082 or 1,083    on chains of 1,083
+15         ``ring_clk``  754               no
+=========  ============  ================  ==================
+
+The kit's scan flop has only an inverted output, so each stage inverts the shifted data, and a chain of odd length inverts it at ``scan_out``. The lengths and inversions of the hand-off netlist are in ``cooma_eepp_scan_chains.txt`` (chain, length, clock as 0 for ``clk`` and 1 for ``ring_clk``, and 1 where the chain inverts). The two reset synchronizers' flops have an asynchronous reset and no scan twin, so they are not in the chains.
+
+Views
+-----
+
+Build the views from the last routed layout with:
+
+.. code-block:: text
+
+   make handoff
+
+It writes them to ``build/handoff/`` and its reports and logs to ``build/reports/handoff/``. Each view is read back before the command ends, and a view that does not read back stops it.
+
+====================================  ===========================================================================
+View                                  Contents and read-back
+====================================  ===========================================================================
+``cooma_eepp.gds``                    layout, with the SRAM macros as references to the kit's cells; its one top
+                                      cell must fit the abstract and hold nothing in the notch
+``cooma_eepp.lef``                    abstract with the L, the signal pins and the M9 supply straps; every pin
+                                      must match a netlist port and lie on the outline edge on M1 to M7, both
+                                      supplies only on M9, and every obstruction inside the L
+``cooma_eepp_slow.lib``,              timing models, each written in a session of its own; the pins must match
+``cooma_eepp_fast.lib``               the netlist's ports, and every port that switches in ``func`` needs an arc
+``cooma_eepp.v``                      final netlist with the scan chains stitched; it must link on the kit
+``cooma_eepp_scan_chains.txt``        chain lengths, clocks and inversions traced in the netlist
+``cooma_eepp.spef``                   parasitics of the one RC set that ASAP7 has; every net with a load must be
+                                      annotated
+``cooma_eepp_MODE_CORNER.sdc``        stand-alone constraints of ``func`` and ``scan_shift`` at ``slow`` and
+                                      ``fast``; each must read with no message on the netlist in a fresh session
+====================================  ===========================================================================
+
+The read-back writes what it found to the reports: ``lef_readback.txt`` gives the outline, the pins on each edge and layer and the supply straps, ``model_arcs_CORNER.txt`` the arcs at each port, and ``compare_CORNER.txt`` the slack of a few port paths in the model against the flat layout.

@@ -556,10 +556,13 @@ Core margin, 1.08 um                1,372
 Halos, pin channels, narrow gaps,   11,583
 channel mouths, corner gap floor
 Rows                                21,430
+Rows in the layout                  20,778
 Cells after scan insertion          14,103
+Cells after placement               14,773
+Cells in the final layout           16,186
 ==================================  ===========
 
-Utilization is the cells' area over the rows' area. The cells after scan insertion fill 65.8% of the rows at the floorplan, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
+Utilization is the cells' area over the rows' area. The cells after scan insertion fill 65.8% of the plan's rows at the floorplan, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The tap step of the flow cuts each run of rows back by about 1 um more beside a macro, so the layout holds 20,778 um2 of rows, and in flow run 34 the cells fill 67.9% of them at the floorplan, 71.1% after placement and 77.9% in the final layout. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
 
 Clocks and power
 ----------------
