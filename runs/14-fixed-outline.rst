@@ -49,7 +49,30 @@ The 18 tracks left after run 31 lie one track over the adjusted capacity on 18 g
 
 Run 29 first stopped at global routing: placement repair had split ``rst_n`` between two buffers, so the two reset pins of the main synchronizer were on different nets and the script that delays them could not take both at once. It now delays each net's pins on their own.
 
-Not run
--------
+Notch pins
+----------
 
-The floorplan check of the script itself was seen to fail on an outline of 397.44 by 244.08 um (box, ratio and utilization) and 393.12 by 248.4 um (box and utilization).
+Flow run 19's detailed router left 110 markers, an end-of-line and a short for each of the 55 notch pins, which stood flush with the notch edges:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 110.
+   Viol/Layer          M4     M5
+   EOL                 20     35
+   Short               20     35
+
+The router builds the notch of a polygon die as an obstruction on every layer and reads it as metal wider than 0.025 um, so a pin end needs the 0.072 um that the M4 and M5 spacing tables ask next to such metal. Trials on run 19's routed layout left 55 spacing markers with the pins 0.071 um back and none at 0.072 um. The floorplan now places every notch pin with its outer end 0.072 um inside its edge, the notch pin table says so, and the LEF abstract leaves that strip open for the decoder's wires. Run 31, and run 34 after it, routed with no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+
+Other classes
+-------------
+
+Flow run 34 is the committed flow of run 31 and gave the same layout. Its own timing at the end of the flow met setup (+12.1 ps at the slow corner) and hold (+8.4 ps in ``func`` and +6.2 ps in ``scan_shift`` at the fast corner), with no unconstrained endpoint, no unrouted net and both supplies whole. Sign-off's slack, electrical, clocks and IR checks on it passed at the first attempt (setup +20.4 ps, hold +8.1 ps, removal +5.0 ps, worst slew 236 ps against 320 ps, clock slew 32.5 ps against 60 ps). No violation was left for an ECO stage. The static IR drop, 2.36% on VDD and 2.20% on VSS, is within the limit of 2.5% but over the block's planned share of 2.0%. Outside two spots it is at most 8.6 mV (1.37%). The spots are the lowest rows of the corner gap, beside the fifth sample pair (14.8 mV), and the shift table and syndrome map column against the notch (13.0 mV on VDD, 13.8 mV on VSS). The grid there is complete (M5 straps every 5.4 um, M7 straps at 168.2 and 184.4 um), so the cause was not found in this release.
+
+Checks
+------
+
+The floorplan script's own check was seen to fail on an outline of 397.44 by 244.08 um (box, ratio and utilization) and 393.12 by 248.4 um (box and utilization). The notch pin check was seen to fail on a table with two offsets exchanged and on a setback of 0.
