@@ -8,16 +8,7 @@ Each probe below ran the flow of the working tree through global routing on the 
 First plan and the target density
 ---------------------------------
 
-The first plan (run 23) reached global routing with setup met and 124 overflowed tracks, all in one place:
-
-.. code-block:: text
-
-   [INFO GRT-9011] Tightest area (344.3, 93.5) (346.6, 95.8) um: 105% of what detailed routing can fill
-   [INFO GRT-9010] 124 gcell edges exceed the adjusted capacity by 124 tracks; all have free tracks.
-   violation type: Horizontal congestion
-        srcs: net:u_crossbar._02489_ net:u_crossbar._02493_ ... net:u_samples._2320_ ...
-        comment: capacity:22 usage:29 congestion:7
-        bbox = (207.4800, 0.5700) - (208.0500, 1.1400) on Layer -
+The first plan (run 23) reached global routing with setup met and 124 tracks over the adjusted capacity. The worst gcell edge held 29 routes against a capacity of 22, on nets of the crossbar and the sample banks (excerpts in ``tools/logs/global_route_fixed_outline.txt``).
 
 115 of the 124 tracks lay at the left edge of the fifth sample pair, below 30 um. The nets there joined candidate bank outputs at x = 228 to 375 um with bank read registers placed at the bottom of the corner gap, x = 170 to 184 um, and fifth-pair outputs with their read multiplexers beside them. Under a macro only M6 runs horizontal, so these nets crowded the 1.08 um margin under the macros and the M6 tracks over the fifth pair. The lane strip holds the crossbar, lanes, scheduler and flip output at about 70% of its rows, so the placer had moved the registers out to the nearest free rows. A higher target density (runs 24 and 25) packed more cells into the corner gap and made the overflow worse.
 
@@ -52,20 +43,9 @@ Run 29 first stopped at global routing: placement repair had split ``rst_n`` bet
 Notch pins
 ----------
 
-Flow run 19's detailed router left 110 markers, an end-of-line and a short for each of the 55 notch pins, which stood flush with the notch edges:
+Flow run 19's detailed router left 110 markers, an end-of-line and a short on M4 for each of the 20 pins on the vertical notch edge and on M5 for each of the 35 on the horizontal one, all of which stood flush with the notch edges (``tools/logs/router_notch.txt``).
 
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 110.
-   Viol/Layer          M4     M5
-   EOL                 20     35
-   Short               20     35
-
-The router builds the notch of a polygon die as an obstruction on every layer and reads it as metal wider than 0.025 um, so a pin end needs the 0.072 um that the M4 and M5 spacing tables ask next to such metal. Trials on run 19's routed layout left 55 spacing markers with the pins 0.071 um back and none at 0.072 um. The floorplan now places every notch pin with its outer end 0.072 um inside its edge, the notch pin table says so, and the LEF abstract leaves that strip open for the decoder's wires. Run 31, and run 34 after it, routed with no violation:
-
-.. code-block:: text
-
-   [INFO DRT-0199]   Number of violations = 0.
+The router builds the notch of a polygon die as an obstruction on every layer and reads it as metal wider than 0.025 um, so a pin end needs the 0.072 um that the M4 and M5 spacing tables ask next to such metal. Trials on run 19's routed layout left 55 spacing markers with the pins 0.071 um back and none at 0.072 um. The floorplan now places every notch pin with its outer end 0.072 um inside its edge, the notch pin table says so, and the LEF abstract leaves that strip open for the decoder's wires. Run 31, and run 34 after it, routed with no violation.
 
 Other classes
 -------------

@@ -32,4 +32,7 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 31,14-fixed-outline,"92,314 cells",GDS,12.1,0,6.2,18,0,-,"run 29 with channel mouths of 6 x 3 um, 65.8%; routed to GDS as a probe"
 32,14-fixed-outline,"92,314 cells",global route,9.5,0,10.0,34,-,-,"run 31 with a target density of 0.65"
 33,14-fixed-outline,"92,314 cells",global route,9.5,0,10.0,31,-,-,"run 31 with global-route derating of 0.40 on M2, 0.30 on M3, 0.25 on M4 and 0.15 on M5 to M7"
+34,14-fixed-outline,"92,314 cells",GDS,12.1,0,6.2,18,0,16187,"committed flow of run 31; sign-off slack alone: setup +20.4 ps, hold +8.1 ps, removal +5.0 ps; IR 2.36%; SLVT 18.1%; five-cycle read worst stage +238.7 ps"
 35,12-rtl-compare-points,run 19 layout,equivalence,-,-,-,-,-,-,"392 points of sign-off rtl named: 8 groups of arithmetic next states, none a reachability case; routed and synthesized netlists proved equal to the RTL in 59 s and 52 s; register-by-register proof refused (unmatched registers); bad input fails with no answer after 1,031 s; no configuration change"
+36,15-release-signoff,"92,268 cells",sign-off,20.4,0,5.0,18,0,16187,"make signoff from a clean checkout of 28f7bbf with the release bars: SIGNOFF PASS, 29 pass; mutants 27/30 and 20/20; coverage 99.4/99.1%; IR 2.36%/2.20%; DRC on 200 of 1,000 windows; every own check passes"
+37,15-release-signoff,"92,268 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of 7b9f068: every view read back, 29 minutes on four threads; models within 9.4 ps of the flat layout"
