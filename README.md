@@ -25,7 +25,7 @@ Open items:
 | Main clock at SS, 0.63 V, 100 C, setup | 709 ps | +20.4 ps | sign-off `slack`, `func`, release run, 28f7bbf |
 | Hold at FF | 0 ps | +8.1 ps in `func` and `scan_shift`; removal +5.0 ps (`ring_rst_n`, `scan_shift`) | sign-off `slack`, release run, 28f7bbf |
 | Scan shift at 100 MHz | 10 ns | +435 ps setup at SS, +8.1 ps hold at FF | sign-off `slack`, `scan_shift`, release run, 28f7bbf |
-| Five-cycle candidate read | 5 stages, every lane and bank | 5 on all 32 pairs; worst stage READ | `scripts/count_read_stages.py`, `scripts/read_timing.tcl` in the release run, 28f7bbf; lane assertion in every bench run |
+| Five-cycle candidate read | 5 stages, every lane and bank | 5 on all 32 pairs; worst stage +238.7 ps at SS (lane 2, bank 0, crossbar return stage) | `scripts/count_read_stages.py`, `scripts/read_timing.tcl` in the release run, 28f7bbf; lane assertion in every bench run |
 | Flip list latency | 11,000 cycles | 10,256 cycles | sign-off `bench` and `goals`, release run, 28f7bbf |
 | Cells | about 85,000 (planned about 92,300) | 92,268 synthesized | sign-off `size`, release run, 28f7bbf |
 | SLVT share | at most 25% | 18.1% | `scripts/check_vt.py` in the release run, 28f7bbf |
@@ -47,7 +47,7 @@ Figures of paths through the SRAMs rest on the kit's typical-only SRAM views and
 | Command | What it does | Time |
 |---|---|---|
 | `make final` | synthesis and the layout flow to the routed, extracted layout in `build/` | 6 min |
-| `make signoff` | clones the repository, rebuilds the layout in the clone, runs the whole sign-off and the project's own checks | 2 h |
+| `make signoff` | clones the repository, rebuilds the layout in the clone, runs the whole sign-off and the project's own checks | 1 h 40 min on six cores |
 | `make handoff` | GDS, LEF abstract, Liberty at each corner, netlist, SPEF and stand-alone constraints in `build/handoff/`, each read back | 30 min with the flow |
 | `make ci` | the test command below | 25 min |
 
