@@ -130,7 +130,7 @@ Later changes
 Review of the floorplan for the fixed outline
 ---------------------------------------------
 
-The macro plan was redrawn for the outline fixed at RTL freeze (at most 96,000 um2 at an aspect ratio of 1.6). Before the layout flow ran it, the new floorplan section, with the candidate read stages and the clock and power plan, was reviewed against the requirements alone.
+The macro plan was redrawn for the outline fixed at RTL freeze (at most 96,000 um2 at an aspect ratio of 1.6). The new floorplan section, with the candidate read stages and the clock and power plan, was reviewed against the requirements alone while the first probes of the plan ran through global routing, and before the layout that was signed off.
 
 .. list-table::
    :header-rows: 1
