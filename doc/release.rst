@@ -20,7 +20,7 @@ No view is committed. You build them from the tag.
 Sign-off figures
 ----------------
 
-The release run was ``make signoff`` from a clean checkout of commit 28f7bbf with ``SIGNOFF_FLAGS=--release``. It gave SIGNOFF PASS with 29 checks passed, none failed, and every project check passed (run record *Release sign-off from a clean checkout*).
+The release run was ``make signoff`` from a clean checkout of commit 28f7bbf with ``SIGNOFF_FLAGS=--release``. It gave SIGNOFF PASS with 29 checks passed, none failed, and every project check passed (run record *Release sign-off from a clean checkout*). ``make signoff`` and ``make handoff`` from clean checkouts of commit c36d9ea, which differs from the tag in documents only, gave the same verdict and views.
 
 =====================================  ===================  ===========================================
 Target                                 Limit                Release 1.0

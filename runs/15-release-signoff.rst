@@ -67,6 +67,11 @@ Hand-off views
 
 ``make handoff`` ran from a clean clone of commit 7b9f068, which differs from 28f7bbf in the hand-off scripts and documents only. It rebuilt the layout, gave the same final timing, and wrote and read back every view in 29 minutes on four threads (flow run 37). Its stand-alone constraints equal those of the working build's views of flow run 34 apart from their head lines.
 
+Second run
+----------
+
+``make signoff`` and ``make handoff`` were run again from clean checkouts of commit c36d9ea, which differs from the tag ``v1.0`` in documents only (flow runs 38 and 39). The whole run took 1 hour 26 minutes on six cores and gave the same verdict, SIGNOFF PASS with 29 checks passed, with every figure of the ``record`` check within 2% of ``runs/signoff.csv``, and every own check passed again. The hand-off took 23 minutes, read back every view, and gave the same comparison of the models with the flat layout.
+
 Not run
 -------
 

@@ -36,3 +36,5 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 35,12-rtl-compare-points,run 19 layout,equivalence,-,-,-,-,-,-,"392 points of sign-off rtl named: 8 groups of arithmetic next states, none a reachability case; routed and synthesized netlists proved equal to the RTL in 59 s and 52 s; register-by-register proof refused (unmatched registers); bad input fails with no answer after 1,031 s; no configuration change"
 36,15-release-signoff,"92,268 cells",sign-off,20.4,0,5.0,18,0,16187,"make signoff from a clean checkout of 28f7bbf with the release bars: SIGNOFF PASS, 29 pass; mutants 27/30 and 20/20; coverage 99.4/99.1%; IR 2.36%/2.20%; DRC on 200 of 1,000 windows; every own check passes"
 37,15-release-signoff,"92,268 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of 7b9f068: every view read back, 29 minutes on four threads; models within 9.4 ps of the flat layout"
+38,15-release-signoff,"92,268 cells",sign-off,20.4,0,5.0,18,0,16187,"make signoff from a clean checkout of c36d9ea with the release bars: SIGNOFF PASS, 29 pass, the same figures as run 36; every own check passes"
+39,15-release-signoff,"92,268 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of c36d9ea: every view read back, 23 minutes; the same model comparison as run 37"

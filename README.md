@@ -8,7 +8,7 @@ The specification, with the floorplan and clocking, is in [doc/specification.rst
 
 ## Status
 
-**Release 1.0 is signed off.** `make signoff` from a clean checkout of commit 28f7bbf, with the release bars, gave **SIGNOFF PASS: 29 checks passed, none failed**, and every one of the project's own checks passed ([runs/15-release-signoff.rst](runs/15-release-signoff.rst)). The layout is flow run 34's, rebuilt in the clone, on the outline fixed at RTL freeze: 393.12 by 244.08 um (95,953 um2, ratio 1.61), with 65.8% of the plan's rows filled at the floorplan. It routes with no router violation. `make handoff` from a clean checkout of commit 7b9f068 built and read back every view. The release is tagged `v1.0`, and the commits after 28f7bbf change the hand-off scripts and documents only. The figures below come from that run and that layout. `signoff/pending` is empty.
+**Release 1.0 is signed off.** `make signoff` from a clean checkout of commit 28f7bbf, with the release bars, gave **SIGNOFF PASS: 29 checks passed, none failed**, and every one of the project's own checks passed ([runs/15-release-signoff.rst](runs/15-release-signoff.rst)). The layout is flow run 34's, rebuilt in the clone, on the outline fixed at RTL freeze: 393.12 by 244.08 um (95,953 um2, ratio 1.61), with 65.8% of the plan's rows filled at the floorplan. It routes with no router violation. `make handoff` from a clean checkout of commit 7b9f068 built and read back every view. The release is tagged `v1.0`, and the commits after 28f7bbf change the hand-off scripts and documents only. A second `make signoff`, from a clean checkout of commit c36d9ea, which differs from the tag in documents only, gave SIGNOFF PASS again with the same figures and every own check passing, and `make handoff` from the same commit built and read back every view in 23 minutes. The figures below come from that run and that layout. `signoff/pending` is empty.
 
 Open items:
 
