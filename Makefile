@@ -222,6 +222,7 @@ ci-model:
 	diff -r -x checks -x README.rst $(BUILD)/ci/cases tests/cases
 
 ci-function:
+	bash scripts/check_lane_range.sh
 	signoff run signoff/cooma_eepp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 4
 
 ci-netlist: synth

@@ -367,7 +367,7 @@ Edge  Register                               Placed
 5     lane record register                   in the lane
 ====  =====================================  ==========================
 
-Lane ``l`` may read only bank ``(t + l) mod 8`` in cycle ``t``, so no two lanes meet on one bank. ``LANES`` cannot exceed 8, because the eight single-port banks serve at most eight reads a cycle. A ninth lane would be given the same bank as lane 0 in every cycle.
+Lane ``l`` may read only bank ``(t + l) mod 8`` in cycle ``t``, so no two lanes meet on one bank. ``LANES`` cannot exceed 8, because the eight single-port banks serve at most eight reads a cycle. A ninth lane would be given the same bank as lane 0 in every cycle. Elaboration stops with an error for a ``LANES`` value outside 4 to 8.
 
 A record write for bank ``b`` in cycle ``t`` takes the slot of the lane that would read ``b`` then. The RTL asserts in every lane that the index and context in the record that reaches the lane at edge ``t + 5`` equal those requested at edge ``t``.
 

@@ -17,6 +17,11 @@ module candidate_crossbar #(
 
   localparam int BANKS = 8;
 
+  // Stop more lanes than banks, added after freeze for design review, case 14
+  if (LANES > BANKS) begin : g_lane_range
+    $fatal(1, "LANES = %0d exceeds the %0d candidate banks", LANES, BANKS);
+  end
+
   // Bank requests
   logic [BANKS-1:0]        write_hit;
   logic [BANKS-1:0]        read_hit;

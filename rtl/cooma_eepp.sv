@@ -35,6 +35,11 @@ module cooma_eepp #(
   output logic [15:0] scan_out
 );
 
+  // Stop a lane count outside 4 to 8, added after freeze for design review, case 14
+  if (LANES < 4 || LANES > 8) begin : g_lane_range
+    $fatal(1, "LANES = %0d is outside the supported range of 4 to 8", LANES);
+  end
+
   // Resets
   logic main_rst_n;
   logic ring_side_rst_n;

@@ -71,7 +71,7 @@ if [ $four_state -eq 1 ]; then
 else
   echo "building $file_list with Verilator into $work"
   start=$(date +%s%N)
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  if ! verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --timescale 1ns/1ps \
       --top-module cooma_eepp_tb -f "$file_list" -Mdir "$work/obj" -o cooma_eepp_tb \
       --build-jobs "$jobs" > "$work/build.log" 2>&1; then
     grep -m 20 '%Error' "$work/build.log"
