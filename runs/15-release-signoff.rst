@@ -75,5 +75,4 @@ Second run
 Not run
 -------
 
-The SRAM views are typical only, so paths through the macros, power and IR drop are estimates. Sign-off's pass    200 of the die's 1,000 windows; 258 rules; no GDS wire, via, pin or cell
-                          differs from the database ran on a sample of the die's windows. The antenna check has nothing to judge on this kit.
+The SRAM views are typical only, so paths through the macros, power and IR drop are estimates. Sign-off's DRC ran on a sample of 200 of the die's 1,000 windows. The antenna check has nothing to judge on this kit.
