@@ -9,9 +9,9 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan on
-# Hold scan_en high, so that every scan flop takes its scan input
+# Hold scan_en high, so that every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
-# Hold scan_mode high, which bypasses the reset synchronizers and forces the clock gates on
+# Hold scan_mode high, which bypasses the reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
 
 # Port drive and load

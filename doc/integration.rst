@@ -110,9 +110,9 @@ File                                   Clock         Arrival assumed
                                        ``ring_clk``  154.0 ps
 ``cooma_eepp_func_fast.sdc``           ``clk``       164.4 ps
                                        ``ring_clk``  97.7 ps
-``cooma_eepp_scan_shift_slow.sdc``     ``clk``       270.6 ps
+``cooma_eepp_scan_shift_slow.sdc``     ``clk``       268.6 ps
                                        ``ring_clk``  154.0 ps
-``cooma_eepp_scan_shift_fast.sdc``     ``clk``       164.5 ps
+``cooma_eepp_scan_shift_fast.sdc``     ``clk``       164.4 ps
                                        ``ring_clk``  97.7 ps
 =====================================  ============  =======================
 
@@ -120,7 +120,18 @@ The arrivals are written at the head of each file and in ``latency_MODE_CORNER.t
 
 The block's own constraints count from the clock arrival at one reference register near the mean, as the timer sees it in each check, and not from the midway arrival. On flow run 34 the block's own checks were up to 22.4 ps stricter than these files on input paths and up to 22.4 ps looser on output paths.
 
-In ``scan_shift`` the timer passes only the falling edge of ``clk`` through the kit's clock gate cell while its test enable is held at 1, so the 14,011 registers behind the clock gates have no rising clock arrival in that mode. The ``scan_shift`` arrivals above count the 2,273 ungated ``clk`` registers.
+In ``scan_shift`` the files hold the scan controls at 1 as the block's own constraints do, but not on the same pins. The kit's clock gate passes only the falling edge of ``clk`` while its test enable (``SE``) is held at 1, and the registers behind it then have no rising clock arrival. ``scan_en`` drives those test enables, so the files leave its port free and hold it on its buffer tree short of the seven clock gates:
+
+======================================================  =====  ==============================================
+Pins, with counts on flow run 34                        Value  Reason
+======================================================  =====  ==============================================
+``scan_mode`` port                                      1      bypasses the two reset synchronizers
+``scan_en`` tree, buffer inputs and scan enables (202)  1      every scan flop takes its scan input
+``scan_en`` tree, inverter inputs (33)                  0      the same, behind an inverter
+``SE`` of the seven clock gates                         none   timed from ``scan_en`` as clock gating checks
+======================================================  =====  ==============================================
+
+Every register of both clocks is then timed at both corners. On flow run 34 that is 16,238 registers and 46 SRAM macros on ``clk`` and 756 registers on ``ring_clk``, and the arrivals above are taken over all 347 port registers, gated ones included. The pins are named from the netlist, so use the files written with the netlist that you time. The ``scan_shift`` files of release 1.0 hold ``scan_en`` on its port. In them 14,003 registers and 8 SRAM macros have no rising clock arrival, and the paths from ``dec_out_ready`` and to ``dec_out_data[0]``, for example, are untimed. Do not use them.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -175,6 +186,8 @@ View                                  Contents and read-back
                                       annotated
 ``cooma_eepp_MODE_CORNER.sdc``        stand-alone constraints of ``func`` and ``scan_shift`` at ``slow`` and
                                       ``fast``; each must read with no message on the netlist in a fresh session
+                                      and give every register a rising clock arrival, and in ``scan_shift`` a
+                                      hold path must reach the scan input of a flop behind each clock gate
 ====================================  ===========================================================================
 
-The read-back writes what it found to the reports: ``lef_readback.txt`` gives the outline, the pins on each edge and layer and the supply straps, ``model_arcs_CORNER.txt`` the arcs at each port, and ``compare_CORNER.txt`` the slack of a few port paths in the model against the flat layout.
+The read-back writes what it found to the reports: ``lef_readback.txt`` gives the outline, the pins on each edge and layer and the supply straps, ``model_arcs_CORNER.txt`` the arcs at each port, ``clocked_cooma_eepp_MODE_CORNER.txt`` the registers and SRAM macros of each clock with and without a rising clock arrival, and ``compare_CORNER.txt`` the slack of a few port paths in the model against the flat layout.

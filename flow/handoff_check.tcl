@@ -67,3 +67,107 @@ foreach port [split $::env(COMPARE_PORTS)] {
 }
 close $slack_file
 puts [exec cat $report_dir/flat_$name.txt]
+
+# Count the registers of each clock that have a rising clock arrival
+# A register without one is not timed at all, as happens behind the kit's clock gate when its test enable is held at 1.
+set failures {}
+set clocked {}
+set counts [open $report_dir/clocked_$name.txt w]
+puts $counts [format "%-10s %-10s %8s %8s %8s" clock kind count rising none]
+foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
+  set tally [dict create registers {0 0} macros {0 0}]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    dict set clocked [get_full_name $pin] 1
+    set kind [expr {[get_property [get_cells -of_objects $pin] is_memory] ? "macros" : "registers"}]
+    lassign [dict get $tally $kind] count rising
+    incr count
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {[string is double -strict $early] && [string is double -strict $late] \
+          && abs($early) < 1e9 && abs($late) < 1e9} {
+      incr rising
+    }
+    dict set tally $kind [list $count $rising]
+  }
+  dict for {kind numbers} $tally {
+    lassign $numbers count rising
+    puts $counts [format "%-10s %-10s %8d %8d %8d" $clock $kind $count $rising [expr {$count - $rising}]]
+    if {$rising < $count} {
+      lappend failures "[expr {$count - $rising}] of $count $kind on $clock have no rising clock arrival"
+    }
+  }
+  if {![lindex [dict get $tally registers] 0]} {
+    lappend failures "$clock reaches no register"
+  }
+}
+
+# Count the registers that no clock reaches
+set unclocked 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![dict exists $clocked [get_full_name $pin]]} {
+    incr unclocked
+  }
+}
+puts $counts [format "%-10s %-10s %8d" none all $unclocked]
+close $counts
+puts [exec cat $report_dir/clocked_$name.txt]
+if {$unclocked} {
+  lappend failures "$unclocked registers have no clock"
+}
+
+# Find the first scan flop on a clock gate's tree
+proc first_scan_flop {net} {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin is_register_clock]} {
+      if {[llength [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SI"]]} {
+        return $cell
+      }
+      continue
+    }
+    set library_cell [get_property $cell liberty_cell]
+    if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+      set found [first_scan_flop [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# Time the scan input of one flop behind each clock gate in scan shift
+if {[string match *_scan_shift_* $name]} {
+  set gates [get_cells -quiet -filter "is_clock_gate == 1"]
+  if {![llength $gates]} {
+    lappend failures "no clock gate found"
+  }
+  set shown 0
+  foreach gate $gates {
+    set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+    set flop [first_scan_flop [get_nets -of_objects $output]]
+    if {$flop eq ""} {
+      lappend failures "no scan flop behind [get_full_name $gate]"
+      continue
+    }
+    set scan_in [get_pins -of_objects $flop -filter "lib_pin_name == SI"]
+    set ends [find_timing_paths -path_delay min -to $scan_in]
+    if {![llength $ends]} {
+      puts "[get_full_name $gate]: no hold path to [get_full_name $scan_in]"
+      lappend failures "no hold path to [get_full_name $scan_in] behind [get_full_name $gate]"
+      continue
+    }
+    puts [format "%s: hold slack %.2f ps to %s" [get_full_name $gate] [get_property [lindex $ends 0] slack] \
+      [get_full_name $scan_in]]
+    if {!$shown} {
+      report_checks -path_delay min -to $scan_in
+      set shown 1
+    }
+  }
+}
+
+# Fail on any register left untimed
+if {[llength $failures]} {
+  error "$name: [join $failures {; }]"
+}
+puts "Every register of [join [lmap object [all_clocks] { get_name $object }] { and }] has a rising clock arrival"

@@ -23,6 +23,66 @@ set sdc_file $::env(PROJECT_DIR)/constraints/$mode.sdc
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Find the pins a held port reaches short of the clock gates it holds open
+# The kit's clock gate keeps only the falling edge from CLK to GCLK while its test enable (SE) is held at 1, and the registers behind it then have no rising clock. Such a port is held on the rest of its buffer tree instead, which leaves the gates' test enables timed.
+proc held_pins {net} {
+  set gates 0
+  set held {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    set library_cell [get_property $cell liberty_cell]
+    if {[get_property $cell is_clock_gate] && [get_property $pin lib_pin_name] eq "SE" \
+          && [sta::pin_sim_logic_value $pin] eq "1"} {
+      incr gates
+      continue
+    }
+    if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lassign [held_pins [get_nets -of_objects $output]] below below_held
+      if {$below} {
+        incr gates $below
+        lappend held {*}$below_held
+        continue
+      }
+    }
+    lappend held $pin
+  }
+  if {$gates && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+    error "net [get_full_name $net] drives an output port and a clock gate test enable"
+  }
+  return [list $gates $held]
+}
+
+# Move such a port's case analysis onto those pins, each at the value it has now
+set moved {}
+set input [open $sdc_file]
+set lines [split [string trimright [read $input]] "\n"]
+close $input
+foreach line $lines {
+  if {![regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]\s*$} $line -> port]} continue
+  set net [get_nets -quiet $port]
+  if {$net eq ""} {
+    error "no net for the held port $port"
+  }
+  lassign [held_pins $net] gates held
+  if {!$gates} continue
+  set groups {}
+  foreach pin $held {
+    set level [sta::pin_sim_logic_value $pin]
+    set pin_name [get_full_name $pin]
+    if {$level ni {0 1} || [regexp {[\s{}\\]} $pin_name]} {
+      error "cannot hold $port at $pin_name (value $level)"
+    }
+    dict lappend groups $level $pin_name
+  }
+  unset_case_analysis [get_ports $port]
+  dict for {level names} $groups {
+    set_case_analysis $level [get_pins $names]
+  }
+  dict set moved $port $groups
+  puts "Held $port on [llength $held] pins short of $gates clock gate test enables"
+}
+
 # Collect the registers whose data input is reached from a data port
 # A port that reaches anything but D, SI or SE (a reset, a clock-gate enable or an output) is a reset or a test control, and is left out.
 set port_cells {}
@@ -58,20 +118,14 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   set all_times {}
   set port_times {}
-  set unclocked 0
   foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell is_memory]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-      error "no clock arrival at [get_full_name $pin]"
-    }
-
-    # Skip a register that the mode's case analysis cuts off from the clock, whose arrival is infinite
-    if {abs($early) > 1e9 || abs($late) > 1e9} {
-      incr unclocked
-      continue
+    if {![string is double -strict $early] || ![string is double -strict $late] \
+          || abs($early) > 1e9 || abs($late) > 1e9} {
+      error "no rising clock arrival at [get_full_name $pin] in $mode"
     }
     set time [expr {($early + $late) / 2.0}]
     lappend all_times $time
@@ -81,9 +135,6 @@ foreach clock [all_clocks] {
   }
   if {![llength $port_times]} {
     error "$name reaches no port register"
-  }
-  if {$unclocked} {
-    puts "$unclocked registers on $name have no clock arrival in $mode"
   }
   foreach group {port all} times [list $port_times $all_times] {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -99,9 +150,6 @@ puts [exec cat $report_dir/latency_${mode}_$corner.txt]
 
 # Rewrite the mode's constraints with plain port delays
 # A plain delay counts from the clock port, so the mean arrival at the port registers is added to every input delay and taken from every output delay.
-set input [open $sdc_file]
-set lines [split [string trimright [read $input]] "\n"]
-close $input
 set edges {}
 set written {}
 set last_clock 0
@@ -114,6 +162,22 @@ foreach line $lines {
   set dropped 0
   if {[regexp {^\s*source\s+\S*signoff\S*} $line]} {
     set dropped 1
+    continue
+  }
+  if {[regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]\s*$} $line -> port] && [dict exists $moved $port]} {
+    set groups [dict get $moved $port]
+    lappend written "# Hold $port on its buffer tree short of the clock gates' test enables, because the kit's clock gate"
+    lappend written "# keeps only the falling clock edge while its test enable is held at 1"
+    if {[dict size $groups] > 1} {
+      lappend written "# Pins behind an inverter of the tree are held at the opposite value"
+    }
+    dict for {level names} $groups {
+      lappend written "set_case_analysis $level \[get_pins \{"
+      foreach pin_name [lsort $names] {
+        lappend written "  $pin_name"
+      }
+      lappend written "\}\]"
+    }
     continue
   }
   if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> variable clock]} {
@@ -168,7 +232,7 @@ puts $output [join $written "\n"]
 close $output
 puts "Wrote $sdc_out"
 
-# Time the compared ports under the mode's own constraints
+# Time the compared ports on the mode's own port delays
 set slack_file [open $report_dir/own_${mode}_$corner.txt w]
 foreach port [split $::env(COMPARE_PORTS)] {
   set object [get_ports $port]
