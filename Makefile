@@ -23,7 +23,7 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(FLOW_DIR) BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS='$(DONT_USE)' -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks clean-flow FORCE
+.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks clean-flow ir-probe FORCE
 
 synth: $(NETLIST)
 
@@ -203,6 +203,22 @@ layout-picture: picture-6_final
 
 report-%:
 	LAYOUT_ODB=$(RESULTS)/$*.odb REPORT_DIR=$(BUILD)/reports/$* $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl
+
+# Static drop of a grid variant on the final placement, fed at the M9 straps, with a sign-off run's workload power.
+# PROBE_HALO redraws the planned rows cut at that halo (x and y) before the grid is built.
+PROBE_PDN ?= flow/pdn.tcl
+PROBE_POWER ?= $(BUILD)/signoff/cooma_eepp/power/instances.tsv
+PROBE_NAME ?= grid
+PROBE_DIR = $(BUILD)/reports/ir_probe/$(PROBE_NAME)
+ir-probe:
+	mkdir -p $(PROBE_DIR)
+	LAYOUT_ODB=$(RESULTS)/6_final.odb PROBE_PDN=$(CURDIR)/$(PROBE_PDN) PROBE_DEF=$(CURDIR)/$(PROBE_DIR)/grid.def \
+	  $(if $(PROBE_HALO),PROBE_HALO='$(PROBE_HALO)') $(FLOW) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/grid_probe.tcl \
+	  > $(PROBE_DIR)/grid.log 2>&1 || { tail -20 $(PROBE_DIR)/grid.log; exit 1; }
+	PROBE_DEF=$(PROBE_DIR)/grid.def PROBE_DIR=$(PROBE_DIR) PROBE_POWER=$(PROBE_POWER) LAYOUT_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)' \
+	  openroad -threads 4 -no_init -exit scripts/ir_probe.tcl > $(PROBE_DIR)/probe.log 2>&1 \
+	  || { grep -v 'PSM-0038' $(PROBE_DIR)/probe.log | tail -20; exit 1; }
+	python3 scripts/ir_spots.py $(PROBE_DIR)
 
 # Continuous integration
 CI_FLOW_STAGE ?= final
