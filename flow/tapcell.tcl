@@ -27,4 +27,8 @@ puts [format "Rows: %d runs, %.0f um2" [llength $plan_rows] \
   [expr {$site_count * [ord::dbu_to_microns $site_width] * [ord::dbu_to_microns $row_height]}]]
 
 # Put taps and end caps on every run
-tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
+# Keep the plan's 1 um halo beside macros, because the default of 2 um ended the corner gap's rows short of the
+# M5 strap at their right end, and the lowest rail there dropped 14.8 mV. Above and below macros 2 um stays, since the
+# core straps stop at the SRAM grid's 1 um halo and a rail just outside it would be left unconnected.
+tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 1.0 -halo_width_y 2.0
