@@ -109,8 +109,8 @@ Later changes
    * - 14
      - With more than eight lanes, lane ``l`` is given the same bank as lane ``l - 8`` in every cycle. The crossbar gives the bank to the higher lane and returns its record to both.
      - minor
-     - ``LANES`` is supported from 4 to 8, because eight single-port banks serve at most eight reads a cycle. The value is set from the trial synthesis cell count. Nothing in the RTL stops a value above 8 at elaboration.
-     - Cell count per lane count in the run records; a probe of the crossbar at nine lanes, in which lane 0 received lane 8's record
+     - ``LANES`` is supported from 4 to 8, because eight single-port banks serve at most eight reads a cycle. The value is set from the trial synthesis cell count. Since release 1.1 elaboration stops for a value outside that range (case 28).
+     - Cell count per lane count in the run records; a probe of the crossbar at nine lanes, in which lane 0 received lane 8's record; the lane range check in CI
    * - 15
      - If a window holds several zero-weight combinations, the one found first depends on lane timing.
      - minor
@@ -176,3 +176,38 @@ The macro plan was redrawn for the outline fixed at RTL freeze (at most 96,000 u
      - minor
      - The root's coordinates are given: 4 um inside the inner corner, 118 um above the clock pin, with the farthest registers about 320 um away.
      - Sign-off ``clocks`` (skew and slew) on the final layout
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was run again from a clean checkout as a new user would run it, and the hand-off views were timed as an integrator would time them. The findings below were fixed in release 1.1. They change the power grid, the hand-off constraints and one elaboration check, not the architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - 26
+     - The block dropped 2.36% on VDD and 2.20% on VSS, over its share of 2.0%, and left the level above 0.14% on VDD. The worst spots were the SRAM clock buffers at the end of the corner gap's lowest row and the syndrome map.
+     - serious
+     - The flow's tap step had cut rows 2 um beside macros, so the corner gap's rows ended 0.3 um short of an M5 strap, and the shift table and syndrome map drew their right halves' supply along 12 um of M6. Rows now keep the plan's 1 um halo beside macros, and one more M7 and M9 pair stands at the upper arm's right edge. Flow run 40 drops 1.43% on VDD and 1.60% on VSS.
+     - Sign-off ``ir``; ``make ir-probe`` for each variant (run record *Grid at the corner gap and the macro column*)
+   * - 27
+     - With the kit's Liberty, the stand-alone ``scan_shift`` constraints held the clock gates' test enables at 1, so the gates passed only the falling edge of ``clk`` and 14,003 registers and 8 SRAMs behind them were not timed by an integrator. Sign-off's own timing reached them.
+     - serious
+     - The hand-off writer holds ``scan_en`` on its buffer tree short of the seven gates' test enables and takes the clock arrivals over every port register. The read-back counts the registers of each clock with a rising arrival and fails if any has none. It failed on the 1.0 files.
+     - ``make handoff`` read-back (``clocked_*.txt``)
+   * - 28
+     - A ``LANES`` value above 8 elaborated without an error and broke the five-cycle read (case 14).
+     - minor
+     - The top stops elaboration for a value outside 4 to 8, and the crossbar for one above its eight banks. At ``LANES`` = 4 synthesis gives the same netlist byte for byte. The bench runner treats the stop as an error.
+     - Lane range check in CI (3, 4, 8 and 9 lanes), seen to fail on the RTL before the change
+   * - 29
+     - In the run record of the release sign-off, section "Not run", a table row was pasted into a sentence.
+     - minor
+     - Corrected.
+     - Run record *Release sign-off from a clean checkout*

@@ -40,7 +40,7 @@ Notch, horizontal inner edge       y = 122.04 um     M5     35    ``dec_out_*``
 Power
 -----
 
-The block's supply pins are its M9 straps. They run vertically at a pitch of 16.2 um for each rail, 1.6 um wide, VDD and VSS side by side. Each rail has 24 straps, and the straps right of the notch stop below it. Connect the SoC grid to every strap of each rail. Inside the block the grid runs from the M9 straps down through M8, M7, M6 and M5 to the M1 and M2 rails, and each SRAM macro is strapped on M5 across its M4 supply stripes.
+The block's supply pins are its M9 straps. They run vertically at a pitch of 16.2 um for each rail, 1.6 um wide, VDD and VSS side by side, with one more pair at the right edge of the upper arm (VSS centred at x = 191.48 um, VDD at 194.68 um). Each rail has 25 straps, and the straps right of the notch stop below it. Connect the SoC grid to every strap of each rail. Inside the block the grid runs from the M9 straps down through M8, M7, M6 and M5 to the M1 and M2 rails, and each SRAM macro is strapped on M5 across its M4 supply stripes.
 
 The specification limits the static IR drop to 2.5% of the supply on each rail (15.75 mV at 0.63 V) for the block and the grid above together, because the drops of the two levels add. The block is measured from its M9 straps to the worst cell, with the workload's power and 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro. The specification gives the block at most 2.0% of that and leaves 0.5% (3.2 mV) to the level above.
 

@@ -562,7 +562,7 @@ Cells after placement               14,773
 Cells in the final layout           16,186
 ==================================  ===========
 
-Utilization is the cells' area over the rows' area. The cells after scan insertion fill 65.8% of the plan's rows at the floorplan, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The tap step of the flow cuts each run of rows back by about 1 um more beside a macro, so the layout holds 20,778 um2 of rows, and in flow run 34 the cells fill 67.9% of them at the floorplan, 71.1% after placement and 77.9% in the final layout. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
+Utilization is the cells' area over the rows' area. The cells after scan insertion fill 65.8% of the plan's rows at the floorplan, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The tap step of the flow keeps the 1 um halo beside a macro but cuts rows 2 um above and below one, so the layout holds 20,917 um2 of rows. In flow run 40 the cells fill 67.4% of them at the floorplan and 77.0% in the final layout. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
 
 Clocks and power
 ----------------
@@ -577,11 +577,12 @@ Layer   Width (um)  Pitch (um)  Direction   Use
 M1, M2  0.018       0.27        horizontal  rails of the standard cells
 M5      0.12        5.4         vertical    straps over the rows, and over every macro across its M4 supply stripes
 M6      0.288       5.4         horizontal  straps over the whole core
-M7      0.544       16.2        vertical    straps over the whole core
+M7      0.544       16.2        vertical    straps over the whole core, and one more pair at the upper arm's right edge
 M8      1.6         16.2        horizontal  straps over the whole core
-M9      1.6         16.2        vertical    straps over the whole core, the block's supply pins
+M9      1.6         16.2        vertical    straps over the whole core, and one more pair at the upper arm's right edge;
+                                            the block's supply pins
 ======  ==========  ==========  ==========  ====================================================================
 
-Every crossing of two straps is joined by a via array. The arrays between M6 and M7 and between M7 and M8 have a cut pitch of 78 nm, and those between M8 and M9 of 114 nm, because the default arrays break the deck's cut spacing. A macro's supply reaches the M9 straps through its own M5 straps and the M6 to M9 mesh above it, so the macro corners are no farther from a strap than any row.
+The regular M7 and M9 pairs stop 8 um short of the upper arm's right edge, where the next pair would fall in the notch, so one more pair stands over the shift table and syndrome map, with its M9 straps centred at 191.48 um (VSS) and 194.68 um (VDD). Every crossing of two straps is joined by a via array. The arrays between M6 and M7 and between M7 and M8 have a cut pitch of 78 nm, and those between M8 and M9 of 114 nm, because the default arrays break the deck's cut spacing. A macro's supply reaches the M9 straps through its own M5 straps and the M6 to M9 mesh above it, so the macro corners are no farther from a strap than any row.
 
-The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power. Its limit is 2.5% on each rail for the block and the level above together. The block takes at most 2.0%, measured with the supply fed at its M9 straps, and leaves 0.5% (3.2 mV) to the level above. The first grid, at twice these pitches, dropped 46% in the flow's estimate. On the outline before this one the block dropped 1.85% on VDD and 1.91% on VSS at sign-off. On the fixed outline (flow run 34) it drops 2.36% on VDD and 2.20% on VSS, worst at the SRAM clock buffers in the corner gap and at the syndrome map. That is within the limit of 2.5% but over the block's share, and leaves the level above 0.14% on VDD, so the grid over the corner gap and the macro columns must be strengthened.
+The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power. Its limit is 2.5% on each rail for the block and the level above together. The block takes at most 2.0%, measured with the supply fed at its M9 straps, and leaves 0.5% (3.2 mV) to the level above. The first grid, at twice these pitches, dropped 46% in the flow's estimate. On the outline before this one the block dropped 1.85% on VDD and 1.91% on VSS at sign-off. On the fixed outline release 1.0 (flow run 34) dropped 2.36% on VDD and 2.20% on VSS, worst at the SRAM clock buffers at the end of the corner gap's lowest row and at the syndrome map. The rows there ended 0.3 um short of an M5 strap, and the column's right half drew its supply along 12 um of M6. With the rows kept at the 1 um halo and the edge pair above, the block drops 1.43% on VDD and 1.60% on VSS (flow run 40), within its share.

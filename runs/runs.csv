@@ -38,3 +38,6 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 37,15-release-signoff,"92,268 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of 7b9f068: every view read back, 29 minutes on four threads; models within 9.4 ps of the flat layout"
 38,15-release-signoff,"92,268 cells",sign-off,20.4,0,5.0,18,0,16187,"make signoff from a clean checkout of c36d9ea with the release bars: SIGNOFF PASS, 29 pass, the same figures as run 36; every own check passes"
 39,15-release-signoff,"92,268 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of c36d9ea: every view read back, 23 minutes; the same model comparison as run 37"
+40,16-grid-strengthening,"92,314 cells",GDS,17.3,0,7.3,24,0,-,"rows keep the 1 um halo beside macros; one more M7 and M9 pair at the upper arm's right edge; sign-off IR 1.43% VDD, 1.60% VSS; five-cycle read worst stage +273.5 ps; SLVT 21.3%"
+41,16-grid-strengthening,"92,314 cells",GDS,12.1,0,6.7,15,0,-,"run 40's edge pair alone, with the rows of release 1.0; judged on global routing and the flow's timing"
+42,16-grid-strengthening,"92,314 cells",GDS,17.0,0,7.9,29,0,-,"run 41 with an extra M5 pair under the corner gap's row end; judged on global routing and the flow's timing"
