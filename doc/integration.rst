@@ -3,7 +3,7 @@ Cooma-EEPP integration notes
 
 The SoC holds two copies of ``cooma_eepp``, one for each actuator. Each copy is a hard block with an L-shaped outline. The top-right quarter of its bounding box is a notch that holds the decoder's input-buffer macros, and the decoder's two streams cross into the block at the notch's two inner edges. The behaviour at the ports is given in *Cooma-EEPP interface*, and the reasons for the floorplan in the Floorplan section of *Cooma-EEPP specification*.
 
-The figures below were measured on the routed layout of flow run 34, the layout that was signed off, and the reports of ``make handoff`` give them again for any layout (see Views).
+The figures below were measured on the routed layout of flow run 40, the layout of release 1.1, and the reports of ``make handoff`` give them again for any layout (see Views).
 
 Placing the block
 -----------------
@@ -45,13 +45,13 @@ The block's supply pins are its M9 straps. They run vertically at a pitch of 16.
 The specification limits the static IR drop to 2.5% of the supply on each rail (15.75 mV at 0.63 V) for the block and the grid above together, because the drops of the two levels add. The block is measured from its M9 straps to the worst cell, with the workload's power and 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro. The specification gives the block at most 2.0% of that and leaves 0.5% (3.2 mV) to the level above.
 
 ======  ===================================  ==============================
-Rail    Block, run 34 (sign-off ``ir``)       Left within 2.5%
+Rail    Block, run 40 (sign-off ``ir``)       Left within 2.5%
 ======  ===================================  ==============================
-VDD     2.36% (14.8 mV)                      0.14% (0.9 mV)
-VSS     2.20% (13.8 mV)                      0.30% (1.9 mV)
+VDD     1.43% (9.0 mV)                       1.07% (6.8 mV)
+VSS     1.60% (10.1 mV)                      0.90% (5.7 mV)
 ======  ===================================  ==============================
 
-The block misses its share on this layout, worst at the SRAM clock buffers in the corner gap and at the syndrome map. Until a layout with a stronger grid over the corner gap and the macro columns is handed over, the level above has only what the table leaves. The block's figures rest on the SRAM power that the specification states and are estimates.
+The block keeps within its share, and leaves the level above more than the 0.5% that the specification plans for it. The worst spots are the syndrome map (VDD) and an SRAM clock buffer at the end of the spine's top row (VSS). Release 1.0 (flow run 34) dropped 2.36% and 2.20% and left the level above 0.14% on VDD, so do not plan the SoC grid on its figures. The block's figures rest on the SRAM power that the specification states and are estimates.
 
 Clocks and resets
 -----------------
@@ -106,37 +106,37 @@ The hand-off SDC files give the same constraints as the block's own, with every 
 =====================================  ============  =======================
 File                                   Clock         Arrival assumed
 =====================================  ============  =======================
-``cooma_eepp_func_slow.sdc``           ``clk``       268.6 ps
-                                       ``ring_clk``  154.0 ps
-``cooma_eepp_func_fast.sdc``           ``clk``       164.4 ps
-                                       ``ring_clk``  97.7 ps
-``cooma_eepp_scan_shift_slow.sdc``     ``clk``       268.6 ps
-                                       ``ring_clk``  154.0 ps
-``cooma_eepp_scan_shift_fast.sdc``     ``clk``       164.4 ps
-                                       ``ring_clk``  97.7 ps
+``cooma_eepp_func_slow.sdc``           ``clk``       269.9 ps
+                                       ``ring_clk``  157.9 ps
+``cooma_eepp_func_fast.sdc``           ``clk``       161.7 ps
+                                       ``ring_clk``  98.3 ps
+``cooma_eepp_scan_shift_slow.sdc``     ``clk``       269.9 ps
+                                       ``ring_clk``  157.9 ps
+``cooma_eepp_scan_shift_fast.sdc``     ``clk``       161.7 ps
+                                       ``ring_clk``  98.3 ps
 =====================================  ============  =======================
 
-The arrivals are written at the head of each file and in ``latency_MODE_CORNER.txt`` in the reports. For example, the detector inputs of ``cooma_eepp_func_slow.sdc`` carry ``-max`` 588.6 ps, which is 320 ps plus 268.6 ps. Use the file of the corner that you time, because a plain number holds for one corner only.
+The arrivals are written at the head of each file and in ``latency_MODE_CORNER.txt`` in the reports. For example, the detector inputs of ``cooma_eepp_func_slow.sdc`` carry ``-max`` 589.9 ps, which is 320 ps plus 269.9 ps. Use the file of the corner that you time, because a plain number holds for one corner only.
 
-The block's own constraints count from the clock arrival at one reference register near the mean, as the timer sees it in each check, and not from the midway arrival. On flow run 34 the block's own checks were up to 22.4 ps stricter than these files on input paths and up to 22.4 ps looser on output paths.
+The block's own constraints count from the clock arrival at one reference register near the mean, as the timer sees it in each check, and not from the midway arrival. On flow run 40 the block's own checks were up to 24.7 ps stricter than these files on input paths and up to 24.7 ps looser on output paths.
 
 In ``scan_shift`` the files hold the scan controls at 1 as the block's own constraints do, but not on the same pins. The kit's clock gate passes only the falling edge of ``clk`` while its test enable (``SE``) is held at 1, and the registers behind it then have no rising clock arrival. ``scan_en`` drives those test enables, so the files leave its port free and hold it on its buffer tree short of the seven clock gates:
 
 ======================================================  =====  ==============================================
-Pins, with counts on flow run 34                        Value  Reason
+Pins, with counts on flow run 40                        Value  Reason
 ======================================================  =====  ==============================================
 ``scan_mode`` port                                      1      bypasses the two reset synchronizers
-``scan_en`` tree, buffer inputs and scan enables (202)  1      every scan flop takes its scan input
-``scan_en`` tree, inverter inputs (33)                  0      the same, behind an inverter
+``scan_en`` tree, buffer inputs and scan enables (539)  1      every scan flop takes its scan input
+``scan_en`` tree, inverter inputs (38)                  0      the same, behind an inverter
 ``SE`` of the seven clock gates                         none   timed from ``scan_en`` as clock gating checks
 ======================================================  =====  ==============================================
 
-Every register of both clocks is then timed at both corners. On flow run 34 that is 16,238 registers and 46 SRAM macros on ``clk`` and 756 registers on ``ring_clk``, and the arrivals above are taken over all 347 port registers, gated ones included. The pins are named from the netlist, so use the files written with the netlist that you time. The ``scan_shift`` files of release 1.0 hold ``scan_en`` on its port. In them 14,003 registers and 8 SRAM macros have no rising clock arrival, and the paths from ``dec_out_ready`` and to ``dec_out_data[0]``, for example, are untimed. Do not use them.
+Every register of both clocks is then timed at both corners. On flow run 40 that is 16,238 registers and 46 SRAM macros on ``clk`` and 756 registers on ``ring_clk``, and the arrivals above are taken over all 347 port registers, gated ones included. The pins are named from the netlist, so use the files written with the netlist that you time. The ``scan_shift`` files of release 1.0 hold ``scan_en`` on its port. In them 14,003 registers and 8 SRAM macros have no rising clock arrival, and the paths from ``dec_out_ready`` and to ``dec_out_data[0]``, for example, are untimed. Do not use them.
 
 Timing models
 ~~~~~~~~~~~~~
 
-``cooma_eepp_slow.lib`` and ``cooma_eepp_fast.lib`` model the functional mode at the slow and the fast corner. Each holds setup and hold arcs from the inputs to their clock, clock-to-output arcs, the insertion delay of both clocks, and the paths from ``rst_n`` and ``ring_rst_n`` that force the handshake outputs low. The models were written without a driving cell on the inputs, so the table index is the slew that your driver gives, and they were written with the block's own derates in the session. Apply your own derates to the block as to any cell, because the clock-to-output arcs come out without them. On flow run 34 the models gave the slack of ten port paths within 9.4 ps of the flat layout at both corners, with the same stand-alone constraints (run record *Hand-off views*). The largest optimistic error was 3.6 ps, on hold from ``det_valid`` at the slow corner.
+``cooma_eepp_slow.lib`` and ``cooma_eepp_fast.lib`` model the functional mode at the slow and the fast corner. Each holds setup and hold arcs from the inputs to their clock, clock-to-output arcs, the insertion delay of both clocks, and the paths from ``rst_n`` and ``ring_rst_n`` that force the handshake outputs low. The models were written without a driving cell on the inputs, so the table index is the slew that your driver gives, and they were written with the block's own derates in the session. Apply your own derates to the block as to any cell, because the clock-to-output arcs come out without them. On flow run 40 the models gave the slack of ten port paths within 12.5 ps of the flat layout at both corners, with the same stand-alone constraints (run record *Hand-off views*). The largest optimistic error was 5.8 ps, on hold from ``det_valid`` at the slow corner.
 
 The models leave out exceptions that name ``-to`` or ``-through``. ``scan_out`` therefore has clock-to-output arcs in the models, and you should leave it untimed in ``func`` as the block does. ``scan_en`` and ``scan_mode`` are held by case analysis in ``func`` and have no arcs. No model is written for ``scan_shift``. Time the scan ports at the level above with the stand-alone constraints of that mode on the netlist and SPEF.
 

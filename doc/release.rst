@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of ``cooma_eepp`` is tagged ``v1.1``. It was signed off by ``make signoff`` from a clean checkout of commit 3967f8a with the release bars, which gave SIGNOFF PASS with 29 checks passed, none failed, and every project check passed (run record *Release 1.1 sign-off from a clean checkout*). ``make handoff`` from a clean checkout of the same commit wrote and read back every view. The tagged commit differs from 3967f8a in documents and the layout picture only.
+
+Release 1.1 fixes what the review of release 1.0 found (*Cooma-EEPP design review*, cases 26 to 29). It changes the power grid, the hand-off constraints and one elaboration check, not the architecture, and the synthesized netlist is that of release 1.0.
+
+- The block's static IR drop fell from 2.36% on VDD and 2.20% on VSS to 1.43% and 1.60%, within its share of 2.0%. The flow's tap step had cut rows 2 um beside macros, so the corner gap's lowest rail ended short of an M5 strap and carried the clock buffers' current along thin rails. Rows now keep the plan's 1 um halo beside macros. The shift table and syndrome map drew the supply of their right halves along 12 um of M6, so one more M7 and M9 pair now stands at the upper arm's right edge, and each rail has 25 M9 straps in place of 24.
+- The stand-alone ``scan_shift`` constraints now time every register. Those of release 1.0 held ``scan_en`` at 1 on its port, the kit's clock gate then passed only the falling clock edge, and 14,003 registers and 8 SRAMs were left untimed. Do not use the 1.0 ``scan_shift`` files. The hand-off read-back now counts the clocked registers of each clock and fails if any lacks a rising arrival.
+- Elaboration stops for a ``LANES`` value outside 4 to 8, the range that the specification supports.
+- The layout moved with the wider rows. Setup at SS is +21.0 ps (+20.4 ps in 1.0), hold at FF +8.3 ps (+8.1 ps), the five-cycle read's worst stage +273.5 ps (+238.7 ps) and the SLVT share 21.3% (18.1%). Global routing ends with 24 tracks over the adjusted capacity (18), and detailed routing with no violation.
+
+=====================================  ===================  ===========================================
+Target                                 Limit                Release 1.1 (run 43, commit 3967f8a)
+=====================================  ===================  ===========================================
+Outline                                96,000 um2, ratio    393.12 x 244.08 um, 95,953 um2, ratio 1.61
+                                       about 1.6
+Utilization at the floorplan           62%                  65.8%
+Setup at SS, ``func``                  709 ps               +21.0 ps
+Hold at FF, both modes                 0 ps                 +8.3 ps; removal +5.6 ps
+Five-cycle read, worst stage at SS     5 stages             5 on all 32 pairs, +273.5 ps
+Flip list latency                      11,000 cycles        10,256 cycles
+SLVT share                             25%                  21.3%
+Static IR drop, block                  2.0% (2.5% with      1.43% VDD, 1.60% VSS
+                                       the level above)
+Clock-pin slew at TT                   60 ps                25.2 ps
+Router violations                      none                 0
+Coverage, lines and branches           90%                  99.4%, 99.1%
+Mutants, all and control               26 of 30, 14 of 20   27 of 30, 20 of 20
+Power at the workload                                       269.2 mW (estimate)
+=====================================  ===================  ===========================================
+
+Open items of release 1.1:
+
+- Global routing ends with 24 tracks over the adjusted capacity, each with free tracks left. Detailed routing ends with no violation.
+- Mutant 7 (a job-kind bit read only by triple jobs) changes no port, pin or clock gate and survives. Mutants 18 and 22 are caught by the watch bench, which sign-off does not count at a release.
+- 390 of 54,988 compare points of the RTL check rest on random cycles. The equivalence checker proves the whole netlists equal to the RTL.
+- The ``scan_shift`` files hold ``scan_en`` on named pins of its buffer tree and fit only the netlist they were written with.
+- ``dec_in_valid`` and ``dec_out_ready`` reach logic behind their registers within their input budget.
+- A level-above tool sees the notch only if its technology LEF defines an ``OVERLAP`` layer.
+
 Release 1.0
 -----------
 
@@ -17,8 +58,8 @@ The release contains:
 
 No view is committed. You build them from the tag.
 
-Sign-off figures
-----------------
+Release 1.0 sign-off figures
+----------------------------
 
 The release run was ``make signoff`` from a clean checkout of commit 28f7bbf with ``SIGNOFF_FLAGS=--release``. It gave SIGNOFF PASS with 29 checks passed, none failed, and every project check passed (run record *Release sign-off from a clean checkout*). ``make signoff`` and ``make handoff`` from clean checkouts of commit c36d9ea, which differs from the tag in documents only, gave the same verdict and views.
 
@@ -42,8 +83,8 @@ Mutants, all and control               26 of 30, 14 of 20   27 of 30, 20 of 20
 Power at the workload                                       268.7 mW (estimate)
 =====================================  ===================  ===========================================
 
-Open items
-----------
+Release 1.0 open items
+----------------------
 
 - The block's IR drop leaves the level above 0.14% on VDD and 0.30% on VSS, less than the 0.5% that the specification plans for it. The drop is at most 1.37% outside two spots, the corner gap's lowest rows and the shift table and syndrome map column.
 - Global routing ends with 18 tracks over the adjusted capacity, each with free tracks left. Detailed routing ends with no violation.

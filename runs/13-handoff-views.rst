@@ -71,7 +71,7 @@ The ``ring_clk`` figures of ``scan_shift`` equal those of ``func``. In ``scan_sh
    (clk v) r ---:--- f 5071.91:5085.33
    14011 registers on clk have no clock arrival in scan_shift
 
-The script leaves those registers out and says how many. Whether the block's own ``scan_shift`` timing checks the gated flops was not examined here.
+The script left those registers out and said how many. Release 1.1 times them, as the last section describes.
 
 Each of the four files was read in a fresh OpenROAD session on the final netlist, with every message caught, and all four read with none. The same sessions read the SPEF. 341 drivers have no parasitics, all of them outputs that drive no pin (a full adder's unused ``CON`` and ``SN``), and every net with a load is annotated.
 
@@ -117,6 +117,7 @@ The writer's own abstract                   ``has no OVERLAP obstruction``
 Full-box obstructions with the L added      ``obstruction on LVTN leaves the outline`` and 19 more layers
 Model with ``det_valid``'s arcs removed     ``model arcs: det_valid has no arc``
 GDS against an outline of the lower arm     ``FAIL: 57906 instances or shapes inside the notch``
+Release 1.0 ``scan_shift`` files            ``14003 of 16238 registers on clk have no rising clock arrival``
 ==========================================  ======================================================================
 
 Not checked
@@ -159,3 +160,41 @@ Mode            Corner  Clock         Port registers  Mean arrival  All register
 
 The models follow the flat layout within 9.4 ps on the ten ports at both corners. The largest optimistic error is 3.6 ps, on hold from ``det_valid`` at the slow corner. The block's own constraints are up to 22.4 ps stricter than the plain files on input checks and up to 22.4 ps looser on output checks. The four plain files read with no message. The chains are 1,082 or 1,083 flops on ``clk`` and 754 on ``ring_clk``, as on run 19.
 
+Scan shift constraints of release 1.1
+-------------------------------------
+
+In the ``scan_shift`` files of release 1.0 the registers behind the seven clock gates had no rising clock, because the files held ``scan_en`` at 1 on its port and ``scan_en`` drives the gates' test enables. An integrator timing the block with those files and the kit's Liberty did not time 14,003 registers and 8 SRAM macros, and the paths from ``dec_out_ready`` and to ``dec_out_data[0]`` had infinite slack. Sign-off times the block's own constraints in its own way, and its ``scan_shift`` hold check at SS in the release 1.1 run ends at a register behind ``u_sched_gate``, with the gate passing the rising edge:
+
+.. code-block:: text
+
+   hold/scan_shift/SS  pass  0.016562 ns (at least 0), g_lane[0].u_lane.res_pos[30]$_DFF_P_/QN
+                             to u_scheduler.u_best.held_even[22]$_DFFE_PP_/SI
+        1    1.2129    0.0193    0.0267    0.1702 ^ u_sched_gate.u_cell/GCLK (ICGx1_ASAP7_75t_L)
+
+The writer now holds ``scan_en`` on its buffer tree short of the gates' test enables, so the gates' ``SE`` pins are timed as clock gating checks, and it takes the clock arrivals over every port register. The read-back counts, for each clock, the registers and SRAM macros with a rising arrival, fails if any has none, and needs a hold path to the scan input of a flop behind each gate.
+
+On the release 1.0 files (netlist and SPEF of flow run 34) the new read-back failed at both corners:
+
+.. code-block:: text
+
+   clock      kind          count   rising     none
+   clk        registers     16238     2235    14003
+   clk        macros           46       38        8
+   ring_clk   registers       756      756        0
+   u_build_gate.u_cell: no hold path to u_builder.wr_data[81]$_DFFE_PP_/SI
+
+Files written from the same netlist and SPEF by the new writer passed at both corners, with 16,238 of 16,238 ``clk`` registers clocked, and the ``func`` files came out equal byte for byte to those of release 1.0.
+
+``make handoff`` from a clean checkout of commit 3967f8a (flow run 44, the layout of flow run 40) wrote and read back every view in 26 minutes. The writer held ``scan_en`` on 577 pins (539 at 1, 38 behind inverters at 0) at both corners.
+
+==============  ======  ===================  =============  ==============  ==========================
+Mode            Corner  ``clk`` registers    SRAM macros    ``ring_clk``    Hold to a scan input
+                        with a rising clock  clocked        registers       behind each gate
+==============  ======  ===================  =============  ==============  ==========================
+``func``        slow    16,238 of 16,238     46 of 46       756 of 756      not required
+``func``        fast    16,238 of 16,238     46 of 46       756 of 756      not required
+``scan_shift``  slow    16,238 of 16,238     46 of 46       756 of 756      7 of 7, +35.1 to +77.6 ps
+``scan_shift``  fast    16,238 of 16,238     46 of 46       756 of 756      7 of 7, +12.3 to +35.7 ps
+==============  ======  ===================  =============  ==============  ==========================
+
+The mean ``clk`` arrival at the 329 port registers is 269.9 ps at the slow corner and 161.7 ps at the fast one in both modes, and that of ``ring_clk`` at its 18 port registers 157.9 ps and 98.3 ps. The models follow the flat layout within 12.5 ps on the ten ports. The largest optimistic error is 5.8 ps, on hold from ``det_valid`` at the slow corner. The LEF abstract carries 25 M9 straps on each rail. The held pins are named from the netlist, so the files fit only the netlist they were written with. No timer other than OpenROAD read them.

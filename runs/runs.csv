@@ -41,3 +41,5 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 40,16-grid-strengthening,"92,314 cells",GDS,17.3,0,7.3,24,0,-,"rows keep the 1 um halo beside macros; one more M7 and M9 pair at the upper arm's right edge; sign-off IR 1.43% VDD, 1.60% VSS; five-cycle read worst stage +273.5 ps; SLVT 21.3%"
 41,16-grid-strengthening,"92,314 cells",GDS,12.1,0,6.7,15,0,-,"run 40's edge pair alone, with the rows of release 1.0; judged on global routing and the flow's timing"
 42,16-grid-strengthening,"92,314 cells",GDS,17.0,0,7.9,29,0,-,"run 41 with an extra M5 pair under the corner gap's row end; judged on global routing and the flow's timing"
+43,17-release-1-1,"92,268 cells",sign-off,21.0,0,5.6,24,0,16116,"make signoff from a clean checkout of 3967f8a with the release bars: SIGNOFF PASS, 29 pass; flow stage hashes equal to run 40's; IR 1.43%/1.60%; mutants 27/30 and 20/20; every own check passes"
+44,17-release-1-1,"92,268 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of 3967f8a: every view read back, 26 minutes; every register of clk and ring_clk clocked in both modes at both corners; models within 12.5 ps of the flat layout"
