@@ -4,7 +4,7 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 of ``cooma_eepp`` is tagged ``v1.1``. It was signed off by ``make signoff`` from a clean checkout of commit 3967f8a with the release bars, which gave SIGNOFF PASS with 29 checks passed, none failed, and every project check passed (run record *Release 1.1 sign-off from a clean checkout*). ``make handoff`` from a clean checkout of the same commit wrote and read back every view. The tagged commit differs from 3967f8a in documents and the layout picture only.
+Release 1.1 of ``cooma_eepp`` is tagged ``v1.1``. It was signed off by ``make signoff`` from a clean checkout of commit 3967f8a with the release bars, which gave SIGNOFF PASS with 29 checks passed, none failed, and every project check passed (run record *Release 1.1 sign-off from a clean checkout*). ``make handoff`` from a clean checkout of the same commit wrote and read back every view, and a second ``make signoff`` from a clean checkout of commit 06b8d2b gave the same verdict and figures. The tagged commit differs from 3967f8a in documents and the layout picture only.
 
 Release 1.1 fixes what the review of release 1.0 found (*Cooma-EEPP design review*, cases 26 to 29). It changes the power grid, the hand-off constraints and one elaboration check, not the architecture, and the synthesized netlist is that of release 1.0.
 

@@ -70,6 +70,11 @@ Continuous integration
 
 ``.ci/run`` passed from a clean clone of commit a7ff1eb, which differs from 3967f8a in the layout picture only, with an empty environment, in 20 minutes 29 seconds.
 
+Second run
+----------
+
+``make signoff`` with the release bars was run again from a clean checkout of commit 06b8d2b, which differs from 3967f8a in the layout picture and documents only (flow run 45). It took 1 hour 24 minutes beside a CI run and gave the same verdict, SIGNOFF PASS with 29 checks passed, the same figures and the same results of every own check. ``.ci/run`` passed from a clean clone of 06b8d2b with an empty environment in 21 minutes 21 seconds.
+
 Against release 1.0
 -------------------
 

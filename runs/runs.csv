@@ -43,3 +43,4 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 42,16-grid-strengthening,"92,314 cells",GDS,17.0,0,7.9,29,0,-,"run 41 with an extra M5 pair under the corner gap's row end; judged on global routing and the flow's timing"
 43,17-release-1-1,"92,268 cells",sign-off,21.0,0,5.6,24,0,16116,"make signoff from a clean checkout of 3967f8a with the release bars: SIGNOFF PASS, 29 pass; flow stage hashes equal to run 40's; IR 1.43%/1.60%; mutants 27/30 and 20/20; every own check passes"
 44,17-release-1-1,"92,268 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of 3967f8a: every view read back, 26 minutes; every register of clk and ring_clk clocked in both modes at both corners; models within 12.5 ps of the flat layout"
+45,17-release-1-1,"92,268 cells",sign-off,21.0,0,5.6,24,0,16116,"make signoff from a clean checkout of 06b8d2b with the release bars: SIGNOFF PASS, 29 pass, the same figures as run 43; every own check passes"

@@ -8,7 +8,7 @@ The specification, with the floorplan and clocking, is in [doc/specification.rst
 
 ## Status
 
-**Release 1.1 is signed off.** `make signoff` from a clean checkout of commit 3967f8a, with the release bars, gave **SIGNOFF PASS: 29 checks passed, none failed**, and every one of the project's own checks passed ([runs/17-release-1-1.rst](runs/17-release-1-1.rst)). The layout is flow run 40's, rebuilt in the clone stage for stage, on the outline fixed at RTL freeze: 393.12 by 244.08 um (95,953 um2, ratio 1.61), with 65.8% of the plan's rows filled at the floorplan. It routes with no router violation. `make handoff` from a clean checkout of the same commit built and read back every view in 26 minutes. The commits after 3967f8a change documents and the layout picture only, and the release is tagged `v1.1`. Every figure below comes from that run and that commit. `signoff/pending` is empty.
+**Release 1.1 is signed off.** `make signoff` from a clean checkout of commit 3967f8a, with the release bars, gave **SIGNOFF PASS: 29 checks passed, none failed**, and every one of the project's own checks passed ([runs/17-release-1-1.rst](runs/17-release-1-1.rst)). The layout is flow run 40's, rebuilt in the clone stage for stage, on the outline fixed at RTL freeze: 393.12 by 244.08 um (95,953 um2, ratio 1.61), with 65.8% of the plan's rows filled at the floorplan. It routes with no router violation. `make handoff` from a clean checkout of the same commit built and read back every view in 26 minutes. The commits after 3967f8a change documents and the layout picture only, and the release is tagged `v1.1`. A second `make signoff` with the release bars, from a clean checkout of commit 06b8d2b, gave SIGNOFF PASS again with the same figures and every own check passing. Every figure below comes from the first run and commit 3967f8a. `signoff/pending` is empty.
 
 Release 1.1 fixes the findings of the review of release 1.0 ([doc/release.rst](doc/release.rst)). The block's static IR drop is 1.43% on VDD and 1.60% on VSS, within its share of 2.0% ([runs/16-grid-strengthening.rst](runs/16-grid-strengthening.rst)). The hand-off `scan_shift` constraints time every register, and elaboration stops for a `LANES` value outside 4 to 8.
 
