@@ -51,7 +51,7 @@ VDD     1.43% (9.0 mV)                       1.07% (6.8 mV)
 VSS     1.60% (10.1 mV)                      0.90% (5.7 mV)
 ======  ===================================  ==============================
 
-The block keeps within its share, and leaves the level above more than the 0.5% that the specification plans for it. The worst spots are the syndrome map (VDD) and an SRAM clock buffer at the end of the spine's top row (VSS). Release 1.0 (flow run 34) dropped 2.36% and 2.20% and left the level above 0.14% on VDD, so do not plan the SoC grid on its figures. The block's figures rest on the SRAM power that the specification states and are estimates.
+The block keeps within its share, and leaves the level above more than the 0.5% that the specification plans for it. The worst spots are the syndrome map (VDD) and an SRAM clock buffer at the end of a row between sample bank 15 and the syndrome map (VSS). Release 1.0 (flow run 34) dropped 2.36% and 2.20% and left the level above 0.14% on VDD, so do not plan the SoC grid on its figures. The block's figures rest on the SRAM power that the specification states and are estimates.
 
 Clocks and resets
 -----------------

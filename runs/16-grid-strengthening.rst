@@ -35,7 +35,7 @@ both, probe                                    1.43%       1.39%       syndrome 
 both, flow run 40, sign-off                    1.43%       1.60%       syndrome map (VDD), ``sram_clk_buf_14`` (VSS)
 =============================================  ==========  ==========  ===========================================
 
-In flow run 40 the worst VSS drop, 10.1 mV, is at ``sram_clk_buf_14`` at (166.5, 176.0) um, at the left end of the spine's top row beside sample bank 15. Every other spot is at most 9.0 mV. The block leaves the level above 1.07% on VDD and 0.90% on VSS, against the 0.5% that the specification plans for it.
+In flow run 40 the worst VSS drop, 10.1 mV, is at ``sram_clk_buf_14`` at (166.5, 176.0) um, at the left end of a row in the 14 um column between sample bank 15 and the syndrome map. Every other spot is at most 9.0 mV. The block leaves the level above 1.07% on VDD and 0.90% on VSS, against the 0.5% that the specification plans for it.
 
 .. code-block:: text
 
