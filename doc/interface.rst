@@ -32,15 +32,23 @@ Report outcomes
 ==========================================================  ====================================================
 Situation                                                    Answer
 ==========================================================  ====================================================
-A zero-weight combination is in the window                   status 0 (corrected), weight 0, its flips
-No zero-weight combination in the window                     status 1 (best effort), the best combination
-No slot holds the sector                                     status 2 (expired), no flips, after the last beat
-The ingest overtakes the correlator on the report's slot     status 2 (expired), no flips, after the last beat
-``dec_in_last`` early or late, or a new ``dec_in_first``     status 3 (malformed), no flips, after the last beat
-Initial syndrome weight zero                                 status 0, weight 0, no flips, after the last beat
+A zero-weight combination is in the window                   status 0 (corrected), weight 0, its flips, its kind,
+                                                             no gain 0
+No zero-weight combination in the window                     status 1 (best effort), the best combination and its
+                                                             kind, no gain 1 if its weight is not below ``W``
+No slot holds the sector                                     status 2 (expired), no flips, kind 0, no gain 0,
+                                                             after the last beat
+The ingest overtakes the correlator on the report's slot     status 2 (expired), no flips, kind 0, no gain 0,
+                                                             after the last beat
+``dec_in_last`` early or late, or a new ``dec_in_first``     status 3 (malformed), no flips, kind 0, no gain 0,
+                                                             after the last beat
+Initial syndrome weight zero                                 status 0, weight 0, no flips, kind 0, no gain 0,
+                                                             after the last beat
 First beat without ``dec_in_first``                          no answer; beats dropped up to ``dec_in_last``
 Report in flight at a ``clk`` reset                          no answer
 ==========================================================  ====================================================
+
+The kind (header bits 27 to 26) counts the events of the combination returned, 0 to 3. The no-gain flag (bit 28) is set only on a best-effort list whose resulting weight ``W + dW`` is not lower than the report's initial weight ``W``. The netlist of release 1.1 gives zero in both fields, and release 1.2 adds them as an ECO.
 
 The latency from the header beat to the last beat of the flip list is at most 11,000 cycles while ``dec_out_ready`` is held high. A second report whose header arrives while the first is searched waits at most until the first report's record builder has finished.
 

@@ -144,8 +144,12 @@ Bits     Header beat
 9:8      status: 0 corrected, 1 best effort, 2 expired, 3 malformed
 13:10    number of flipped bits (0 to 9)
 25:14    resulting weight ``W + dW`` (0 for expired and malformed)
-31:26    zero
+27:26    kind of the combination returned: 0 no flips, 1 single, 2 pair, 3 triple
+28       no gain: 1 on a best-effort list whose resulting weight ``W + dW`` is not lower than ``W``, otherwise 0
+31:29    zero
 =======  ==============================================================
+
+An expired or malformed list, and the answer to a report with ``W = 0``, have kind 0 and no gain 0. A corrected list has no gain 0. Release 1.2 adds the kind and no-gain fields as an ECO on the routed layout of release 1.1, whose netlist gives zero in bits 31 to 26.
 
 Each data beat holds two 16-bit bit positions, the first in bits 15 to 0. The positions are listed event by event in ascending record index, and in ascending order within an event. An odd count leaves 16'hFFFF in the upper half of the last beat. A corrected list has weight 0. A best-effort list carries the best combination found, even when it does not lower the weight, and has at most five data beats. An expired or malformed list is the header alone.
 
