@@ -19,10 +19,38 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 16.2 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 4.0
 
-# Add one more M7 and M9 pair at the right edge of the upper arm. The last regular pair stands 8 um left of the
-# shift table and syndrome map, whose right halves drew their supply 12 um along M6 and dropped 13.8 mV.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 16.2 -offset 190.4 -number_of_straps 1
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset 190.4 -number_of_straps 1
+# Find the right edge of the shift table and syndrome map
+set block [ord::get_db_block]
+set column_right {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram7_128x64" || ($master eq "fakeram_256x64" && [string match "*shift_table*" [$inst getName]])} {
+    lappend column_right [[$inst getBBox] xMax]
+  }
+}
+if {[llength $column_right] != 2} {
+  utl::error FLW 951 "found [llength $column_right] macros for the shift table and the syndrome map"
+}
+
+# Find the upper arm's core edge, at the right end of the outline's top edge
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set arm_right [$die xMin]
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$y == [$die yMax]} { set arm_right [expr {max($arm_right, $x)}] }
+}
+set core_edge [expr {$arm_right - ([$die xMax] - [$core xMax])}]
+
+# Add one more M7 and M9 pair over the right halves of the shift table and syndrome map, which drew their supply
+# 12 um along M6 from the last regular pair and dropped 13.8 mV.
+# End the outer M9 strap at the column's right edge, or at the core edge where the column overhangs it (0.04 um here),
+# to keep the pair out of the margin beside the notch. The first strap's centre is 4.0 um further in.
+set edge_offset [ord::dbu_to_microns [expr {min($core_edge, [tcl::mathfunc::max {*}$column_right]) - [$core xMin] \
+  - [ord::microns_to_dbu 4.0]}]]
+puts "Edge strap pair at offset $edge_offset um"
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 16.2 -offset $edge_offset -number_of_straps 1
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.2 -offset $edge_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
