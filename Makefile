@@ -1,5 +1,7 @@
 # Cooma-EEPP build
 
+SHELL := /bin/bash
+
 include tools/tools.mk
 
 BUILD ?= build
@@ -164,29 +166,38 @@ check-flow: final
 	python3 scripts/check_flow.py --results $(RESULTS) --reports $(FINAL_REPORTS) --pending signoff/pending \
 	  --lef $(filter $(PLATFORM_DIR)/lef/fakeram%,$(LAYOUT_LEFS))
 
-# Sign-off from a clean checkout: the whole layout again, the sign-off command, then the project's own checks
+# Sign-off from a clean checkout: release 1.1's layout and the ECO on it, the sign-off command, then the project's own checks on both
 CHECKOUT ?= $(BUILD)/checkout
 signoff:
 	rm -rf $(CHECKOUT)
 	git clone --quiet $(CURDIR) $(CHECKOUT)
-	$(MAKE) -C $(CHECKOUT) final signoff-checks
+	$(MAKE) -C $(CHECKOUT) final signoff-checks eco eco-signoff-checks
 
-SIGNOFF_RESULTS = $(RESULTS)
+SIGNOFF_CONFIG ?= signoff/cooma_eepp.toml
+SIGNOFF_NAME ?= cooma_eepp
+SIGNOFF_RESULTS ?= $(RESULTS)
+SIGNOFF_FILES ?= rtl/files.f
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := $(BUILD)/reports/$(SIGNOFF_NAME)
 signoff-checks:
-	signoff run signoff/cooma_eepp.toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/cooma_eepp -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py $(SIGNOFF_RESULTS)/6_final.def --lef $(LAYOUT_LEFS)
 	python3 scripts/check_pin_order.py $(SIGNOFF_RESULTS)/6_final.def
 	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.def
 	python3 scripts/count_read_stages.py $(SIGNOFF_RESULTS)/6_final.v --lanes 4
-	mkdir -p $(BUILD)/reports
+	mkdir -p $(OWN_CHECKS)
 	LAYOUT_DEF=$(SIGNOFF_RESULTS)/6_final.def LAYOUT_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
-	  openroad -no_init -exit scripts/read_timing.tcl > $(BUILD)/reports/read_timing.log 2>&1 \
-	  || { tail -20 $(BUILD)/reports/read_timing.log; exit 1; }
-	grep -E '^(lane|[0-9]+ +[0-9]+ |worst|PASS|FAIL)' $(BUILD)/reports/read_timing.log
-	$(SCAN_SHIFT_CMD) $(SIGNOFF_RESULTS)/6_final.odb
-	$(RESET_X_CMD) --netlist $(SIGNOFF_RESULTS)/6_final.v
+	  openroad -no_init -exit scripts/read_timing.tcl > $(OWN_CHECKS)/read_timing.log 2>&1 \
+	  || { tail -20 $(OWN_CHECKS)/read_timing.log; exit 1; }
+	grep -E '^(lane|[0-9]+ +[0-9]+ |worst|PASS|FAIL)' $(OWN_CHECKS)/read_timing.log
+	$(SCAN_SHIFT_CMD) --work $(BUILD)/checks/$(SIGNOFF_NAME)/scan_shift $(SIGNOFF_RESULTS)/6_final.odb
+	$(RESET_X_CMD) -f $(SIGNOFF_FILES) --work $(BUILD)/checks/$(SIGNOFF_NAME)/xcheck --netlist $(SIGNOFF_RESULTS)/6_final.v
+
+# The same on the ECO's layout, with its own configuration and the patched RTL
+eco-signoff-checks: eco
+	$(MAKE) signoff-checks SIGNOFF_CONFIG=signoff/cooma_eepp_eco.toml SIGNOFF_NAME=cooma_eepp_eco \
+	  SIGNOFF_RESULTS=$(ECO_RESULTS) SIGNOFF_FILES=$(ECO_BUILD)/files.f
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)
@@ -256,3 +267,54 @@ ci-layout: $(CI_FLOW_STAGE)
 	$(EQUIV_CMD) $(RESULTS)
 	signoff run signoff/cooma_eepp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci-early
 
+
+# Release 1.2 ECO: the patches of eco/ on a copy of the sources, and the change on release 1.1's routed layout
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_NETLIST := $(ECO_BUILD)/synth/cooma_eepp.v
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/cooma_eepp/$(ECO_VARIANT)
+ECO_REPORTS := $(BUILD)/reports/eco
+ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
+ECO_THREADS ?= 8
+
+.PHONY: eco-src eco-synth eco eco-final eco-signoff-checks
+
+# Copy the sources and apply the patches in order
+eco-src: $(ECO_BUILD)/design.json
+$(ECO_BUILD)/design.json: $(ECO_PATCHES) $(RTL_FILES) design.json scripts/eco_design.py $(shell find model tb tests/cases -type f -not -name '*.pyc')
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests models design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_SRC) --json $@ --files $(ECO_BUILD)/files.f
+
+# Synthesize the patched RTL as release 1.1's RTL was
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(ECO_BUILD)/design.json constraints/func.sdc tools/synth.tcl
+	mkdir -p $(dir $@)
+	$(SYNTH_CMD) $(ECO_BUILD)/files.f $(dir $@) > $(ECO_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth.log; false)
+	cat $(dir $@)unit_counts.txt
+
+# Find the changed flops' fan-in cones in the patched netlist
+ECO_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*LVT_SS_nldm_2*.lib*))
+$(ECO_BUILD)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.py
+	python3 eco/cones.py $(NETLIST) $(ECO_NETLIST) --lef $(LAYOUT_LEFS) --lib $(ECO_LIBS) --out $@
+
+# Change release 1.1's final layout, then extract, time and stream it as the flow's last stage does
+eco: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/final.done $(ECO_BUILD)/cones.tcl eco/eco.tcl
+	rm -rf $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/cooma_eepp/$(ECO_VARIANT) $(FLOW_DIR)/reports/asap7/cooma_eepp/$(ECO_VARIANT)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
+	START_ODB=$(RESULTS)/6_final.odb ECO_CONES=$(CURDIR)/$(ECO_BUILD)/cones.tcl ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS) $(ECO_FLOW) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl \
+	  2>&1 | tee $(ECO_REPORTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	$(ECO_FLOW) do-6_report do-gds > $(ECO_REPORTS)/finish.log 2>&1 || { tail -20 $(ECO_REPORTS)/finish.log; exit 1; }
+	for mode in func scan_shift; do \
+	  LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef TIMING_MODE=$$mode \
+	    REPORT_DIR=$(CURDIR)/$(ECO_REPORTS)/$$mode $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl \
+	    > $(ECO_REPORTS)/timing-$$mode.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing-$$mode.log; exit 1; }; \
+	  cat $(ECO_REPORTS)/$$mode/summary.txt; \
+	done
