@@ -120,18 +120,27 @@ The arrivals are written at the head of each file and in ``latency_MODE_CORNER.t
 
 The block's own constraints count from the clock arrival at one reference register near the mean, as the timer sees it in each check, and not from the midway arrival. On flow run 40 the block's own checks were up to 24.7 ps stricter than these files on input paths and up to 24.7 ps looser on output paths.
 
-In ``scan_shift`` the files hold the scan controls at 1 as the block's own constraints do, but not on the same pins. The kit's clock gate passes only the falling edge of ``clk`` while its test enable (``SE``) is held at 1, and the registers behind it then have no rising clock arrival. ``scan_en`` drives those test enables, so the files leave its port free and hold it on its buffer tree short of the seven clock gates:
+In ``scan_shift`` the files hold ``scan_mode`` at 1, which bypasses the two reset synchronizers, and leave ``scan_en`` free. The block's own constraints hold ``scan_en`` at 1 as well, but the kit's clock gate passes only the falling edge of ``clk`` while its test enable (``SE``) is held at 1, and the registers behind the seven clock gates would then have no rising clock arrival. ``scan_en`` is therefore timed as an input on ``clk`` at its budget of 4.5 ns, into the test enables of the clock gates and the scan enables of the ``clk`` registers. The files name no instance, pin or net, so they fit any netlist of the block, including one changed by an ECO.
 
-======================================================  =====  ==============================================
-Pins, with counts on flow run 40                        Value  Reason
-======================================================  =====  ==============================================
-``scan_mode`` port                                      1      bypasses the two reset synchronizers
-``scan_en`` tree, buffer inputs and scan enables (539)  1      every scan flop takes its scan input
-``scan_en`` tree, inverter inputs (38)                  0      the same, behind an inverter
-``SE`` of the seven clock gates                         none   timed from ``scan_en`` as clock gating checks
-======================================================  =====  ==============================================
+``scan_en`` also reaches the scan enables of the ``ring_clk`` registers. The files cut these paths with ``set_false_path -from [get_ports scan_en] -to [get_clocks {ring_clk}]``, because ``scan_en`` stays at 1 throughout the mode and has a budget on ``clk`` only. Timed against the 709 ps bound between the two clocks they would fail by up to 4.7 ns. They were not timed in earlier releases either, because ``scan_en`` was held there.
 
-Every register of both clocks is then timed at both corners. On flow run 40 that is 16,238 registers and 46 SRAM macros on ``clk`` and 756 registers on ``ring_clk``, and the arrivals above are taken over all 347 port registers, gated ones included. The pins are named from the netlist, so use the files written with the netlist that you time. The ``scan_shift`` files of release 1.0 hold ``scan_en`` on its port. In them 14,003 registers and 8 SRAM macros have no rising clock arrival, and the paths from ``dec_out_ready`` and to ``dec_out_data[0]``, for example, are untimed. Do not use them.
+A ``make handoff`` on the layout of flow run 40 gave these counts with the files of this form:
+
+==============  ======  ===================  ===========  ==============  ====================  ======================
+Mode            Corner  ``clk`` registers    SRAM macros  ``ring_clk``    Setup at each clock   Hold to a scan input
+                        with a rising clock  clocked      registers       gate's ``SE``         behind each gate
+==============  ======  ===================  ===========  ==============  ====================  ======================
+``func``        slow    16,238 of 16,238     46 of 46     756 of 756      not required          not required
+``func``        fast    16,238 of 16,238     46 of 46     756 of 756      not required          not required
+``scan_shift``  slow    16,238 of 16,238     46 of 46     756 of 756      7 of 7, +4,133.7 ps   7 of 7, +35.1 ps
+                                                                          or more               or more
+``scan_shift``  fast    16,238 of 16,238     46 of 46     756 of 756      7 of 7, +4,735.5 ps   7 of 7, +12.3 ps
+                                                                          or more               or more
+==============  ======  ===================  ===========  ==============  ====================  ======================
+
+The arrivals above are taken over all 347 port registers, gated ones included. Timed with these files in OpenROAD on the hand-off netlist and SPEF, ``scan_shift`` has the same worst slack as with the files of release 1.1, +397.8 ps for setup at the slow corner and +8.9 ps for hold at the fast one. The worst hold from ``scan_en`` is +22.1 ps at the fast corner, into the scan enable of a sample read register.
+
+Do not use the ``scan_shift`` files of earlier releases. Those of release 1.0 hold ``scan_en`` on its port, and in them 14,003 registers and 8 SRAM macros have no rising clock arrival. Those of release 1.1 hold it on 577 named pins of its buffer tree and fit only the netlist of flow run 40.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -185,9 +194,10 @@ View                                  Contents and read-back
 ``cooma_eepp.spef``                   parasitics of the one RC set that ASAP7 has; every net with a load must be
                                       annotated
 ``cooma_eepp_MODE_CORNER.sdc``        stand-alone constraints of ``func`` and ``scan_shift`` at ``slow`` and
-                                      ``fast``; each must read with no message on the netlist in a fresh session
-                                      and give every register a rising clock arrival, and in ``scan_shift`` a
-                                      hold path must reach the scan input of a flop behind each clock gate
+                                      ``fast``; each must read with no message on the netlist in a fresh session,
+                                      name no instance, pin or net, and give every register a rising clock
+                                      arrival, and in ``scan_shift`` a setup path must reach the test enable of
+                                      each clock gate and a hold path the scan input of a flop behind it
 ====================================  ===========================================================================
 
 The read-back writes what it found to the reports: ``lef_readback.txt`` gives the outline, the pins on each edge and layer and the supply straps, ``model_arcs_CORNER.txt`` the arcs at each port, ``clocked_cooma_eepp_MODE_CORNER.txt`` the registers and SRAM macros of each clock with and without a rising clock arrival, and ``compare_CORNER.txt`` the slack of a few port paths in the model against the flat layout.

@@ -32,6 +32,21 @@ if {[llength $complaints]} {
 }
 puts "$sdc_file read with no message"
 
+# Refuse a constraint that names an instance, a pin or a net, because it fits only the netlist it was written from
+set input [open $sdc_file]
+set named {}
+foreach line [split [read $input] "\n"] {
+  if {[regexp {^\s*#} $line]} continue
+  if {[regexp {\m(get_pins|get_cells|get_nets|all_fanout|all_fanin)\M} $line -> command]} {
+    lappend named $command
+  }
+}
+close $input
+if {[llength $named]} {
+  error "$sdc_file names netlist objects ([llength $named] times, with [lsort -unique $named])"
+}
+puts "$sdc_file names ports, clocks and library cells only"
+
 # Annotate the extraction and require it on every net with a load
 # The extraction leaves out nets that no pin loads, such as a full adder's unused CON, so those drivers are accepted.
 read_spef $::env(CHECK_SPEF)
@@ -136,7 +151,7 @@ proc first_scan_flop {net} {
   return ""
 }
 
-# Time the scan input of one flop behind each clock gate in scan shift
+# Time each clock gate's test enable and a scan input behind it in scan shift
 if {[string match *_scan_shift_* $name]} {
   set gates [get_cells -quiet -filter "is_clock_gate == 1"]
   if {![llength $gates]} {
@@ -149,6 +164,14 @@ if {[string match *_scan_shift_* $name]} {
     if {$flop eq ""} {
       lappend failures "no scan flop behind [get_full_name $gate]"
       continue
+    }
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    set checks [find_timing_paths -path_delay max -to $enable]
+    if {![llength $checks]} {
+      lappend failures "no setup path to [get_full_name $enable]"
+    } else {
+      puts [format "%s: setup slack %.2f ps at the test enable from %s" [get_full_name $gate] \
+        [get_property [lindex $checks 0] slack] [get_full_name [get_property [lindex $checks 0] startpoint]]]
     }
     set scan_in [get_pins -of_objects $flop -filter "lib_pin_name == SI"]
     set ends [find_timing_paths -path_delay min -to $scan_in]

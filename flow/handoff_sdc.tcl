@@ -23,64 +23,52 @@ set sdc_file $::env(PROJECT_DIR)/constraints/$mode.sdc
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
-# Find the pins a held port reaches short of the clock gates it holds open
-# The kit's clock gate keeps only the falling edge from CLK to GCLK while its test enable (SE) is held at 1, and the registers behind it then have no rising clock. Such a port is held on the rest of its buffer tree instead, which leaves the gates' test enables timed.
-proc held_pins {net} {
-  set gates 0
-  set held {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    set library_cell [get_property $cell liberty_cell]
-    if {[get_property $cell is_clock_gate] && [get_property $pin lib_pin_name] eq "SE" \
-          && [sta::pin_sim_logic_value $pin] eq "1"} {
-      incr gates
-      continue
-    }
-    if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      lassign [held_pins [get_nets -of_objects $output]] below below_held
-      if {$below} {
-        incr gates $below
-        lappend held {*}$below_held
-        continue
-      }
-    }
-    lappend held $pin
-  }
-  if {$gates && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-    error "net [get_full_name $net] drives an output port and a clock gate test enable"
-  }
-  return [list $gates $held]
+# Read the test enables of the clock gates
+set gate_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "is_clock_gate == 1"] -filter "lib_pin_name == SE"]
+proc held_enables {pins} {
+  return [llength [lsearch -all [lmap pin $pins { sta::pin_sim_logic_value $pin }] 1]]
 }
 
-# Move such a port's case analysis onto those pins, each at the value it has now
-set moved {}
+# Release a held port that holds clock gate test enables at 1, and time it at its own input delay
+# The kit's clock gate passes only the falling edge of CLK while its test enable (SE) is held at 1, so the registers behind it would have no rising clock. Releasing the port keeps every instance name out of the files, which then fit any netlist of the block.
+set released {}
 set input [open $sdc_file]
 set lines [split [string trimright [read $input]] "\n"]
 close $input
 foreach line $lines {
-  if {![regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]\s*$} $line -> port]} continue
-  set net [get_nets -quiet $port]
-  if {$net eq ""} {
-    error "no net for the held port $port"
-  }
-  lassign [held_pins $net] gates held
-  if {!$gates} continue
-  set groups {}
-  foreach pin $held {
-    set level [sta::pin_sim_logic_value $pin]
-    set pin_name [get_full_name $pin]
-    if {$level ni {0 1} || [regexp {[\s{}\\]} $pin_name]} {
-      error "cannot hold $port at $pin_name (value $level)"
-    }
-    dict lappend groups $level $pin_name
-  }
+  if {![regexp {^\s*set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]\s*$} $line -> level port]} continue
+  set before [held_enables $gate_enables]
+  if {!$before} break
   unset_case_analysis [get_ports $port]
-  dict for {level names} $groups {
-    set_case_analysis $level [get_pins $names]
+  set after [held_enables $gate_enables]
+  if {$after == $before} {
+    set_case_analysis $level [get_ports $port]
+    continue
   }
-  dict set moved $port $groups
-  puts "Held $port on [llength $held] pins short of $gates clock gate test enables"
+  lappend released $port
+  puts "Released $port, which held [expr {$before - $after}] clock gate test enables at 1"
+}
+if {[held_enables $gate_enables]} {
+  error "[held_enables $gate_enables] clock gate test enables stay held at 1 in $mode"
+}
+
+# Find the other clocks that a released port reaches
+set crossings {}
+foreach port $released {
+  set slack [get_property [get_ports $port] slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e9} {
+    error "$port is released but has no input delay in $mode"
+  }
+  foreach clock [all_clocks] {
+    foreach path [find_timing_paths -from [get_ports $port] -to $clock -path_delay max] {
+      set start [get_name [get_property $path startpoint_clock]]
+      set end [get_name [get_property $path endpoint_clock]]
+      if {$start ne $end} {
+        dict lappend crossings $port $end
+        puts "Released $port reaches $end from $start with setup slack [format %.1f [get_property $path slack]] ps"
+      }
+    }
+  }
 }
 
 # Collect the registers whose data input is reached from a data port
@@ -164,19 +152,16 @@ foreach line $lines {
     set dropped 1
     continue
   }
-  if {[regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]\s*$} $line -> port] && [dict exists $moved $port]} {
-    set groups [dict get $moved $port]
-    lappend written "# Hold $port on its buffer tree short of the clock gates' test enables, because the kit's clock gate"
-    lappend written "# keeps only the falling clock edge while its test enable is held at 1"
-    if {[dict size $groups] > 1} {
-      lappend written "# Pins behind an inverter of the tree are held at the opposite value"
+  if {[regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]\s*$} $line -> port] && $port in $released} {
+    if {[string match "#*$port*" [lindex $written end]]} {
+      set written [lrange $written 0 end-1]
     }
-    dict for {level names} $groups {
-      lappend written "set_case_analysis $level \[get_pins \{"
-      foreach pin_name [lsort $names] {
-        lappend written "  $pin_name"
-      }
-      lappend written "\}\]"
+    lappend written "# Leave $port free and time it at its input delay below. Held at 1, it would hold the test enables of the"
+    lappend written "# clock gates at 1, and the kit's clock gate then passes no rising edge to the registers behind it."
+    if {[dict exists $crossings $port]} {
+      set clocks [lsort -unique [dict get $crossings $port]]
+      lappend written "# Cut $port from [join $clocks { and }], because it stays at 1 through the mode and its budget counts against its own clock only"
+      lappend written "set_false_path -from \[get_ports $port\] -to \[get_clocks \{$clocks\}\]"
     }
     continue
   }
