@@ -112,9 +112,10 @@ gds: final
 place-repair: place
 	$(FLOW) $(RESULTS)/3_6_place_repair_timing.odb
 
-# Hand-off views. Each corner's Liberty is written in a session of its own, from constraints without the driving cell,
+# Hand-off views, from the ECO's layout. Each corner's Liberty is written in a session of its own, from constraints without the driving cell,
 # because a session with both corners gives the fast view the slow clock-to-output.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_RESULTS = $(ECO_RESULTS)
 HANDOFF_REPORTS := $(BUILD)/reports/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func scan_shift
@@ -131,16 +132,16 @@ READ_BACK = $(HANDOFF_FLOW) OPENROAD_EXE=$(shell command -v openroad)
 handoff_run = $(1) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl > $(HANDOFF_REPORTS)/$(3).log 2>&1 \
   || { tail -20 $(HANDOFF_REPORTS)/$(3).log; exit 1; }
 
-handoff: final
+handoff: eco
 	rm -rf $(HANDOFF) $(HANDOFF_REPORTS)
 	mkdir -p $(HANDOFF) $(HANDOFF_REPORTS)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/cooma_eepp.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/cooma_eepp.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/cooma_eepp.spef
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/cooma_eepp.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/cooma_eepp.v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/cooma_eepp.spef
 	python3 scripts/scan_chains.py $(HANDOFF)/cooma_eepp.v --out $(HANDOFF)/cooma_eepp_scan_chains.txt
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_REPORTS)/abstract.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	  LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_CORNER=$$corner \
+	  LAYOUT_ODB=$(HANDOFF_RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF_RESULTS)/6_final.spef ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_REPORTS)/abstract.sdc $(HANDOFF_ENV) \
 	    $(call handoff_run,$(HANDOFF_FLOW),abstract,abstract_$$corner); \
 	done
@@ -158,6 +159,12 @@ handoff: final
 	  HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_model,model_$$corner); \
 	done
 	$(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_lef,lef)
+	mkdir -p $(HANDOFF_REPORTS)/release_1_1
+	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_CORNER=slow \
+	  ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_REPORTS)/abstract.sdc $(HANDOFF_ENV) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_REPORTS)/release_1_1 \
+	  $(call handoff_run,$(HANDOFF_FLOW),abstract,abstract_release_1_1)
+	cmp $(HANDOFF)/cooma_eepp.lef $(HANDOFF_REPORTS)/release_1_1/cooma_eepp.lef
+	@echo "The LEF abstract of the ECO's layout equals that of release 1.1"
 	python3 scripts/handoff_gds.py $(HANDOFF)/cooma_eepp.gds --lef $(HANDOFF)/cooma_eepp.lef
 	ls -l $(HANDOFF)
 
@@ -237,9 +244,11 @@ CI_DEF := $(BUILD)/reports/ci/placed.def
 LAYOUT_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
-.PHONY: ci ci-model ci-function ci-netlist ci-layout
+.PHONY: ci ci-model ci-function ci-netlist ci-layout ci-eco ci-eco-function ci-eco-layout
 
-ci: ci-model ci-function ci-netlist ci-layout
+# Run three parts at a time, so that the function checks go on while the flow runs
+ci:
+	$(MAKE) -j 3 --output-sync=target ci-model ci-function ci-netlist ci-layout ci-eco
 	@echo "CI PASS"
 
 ci-model:
@@ -299,8 +308,11 @@ $(ECO_NETLIST): $(ECO_BUILD)/design.json constraints/func.sdc tools/synth.tcl
 
 # Find the changed flops' fan-in cones in the patched netlist
 ECO_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*LVT_SS_nldm_2*.lib*))
+# Write the released netlist with the same edits too, which sign-off compares with the ECO's layout
+ECO_EDITED := $(ECO_BUILD)/netlist/cooma_eepp.v
 $(ECO_BUILD)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.py
-	python3 eco/cones.py $(NETLIST) $(ECO_NETLIST) --lef $(LAYOUT_LEFS) --lib $(ECO_LIBS) --out $@
+	mkdir -p $(dir $(ECO_EDITED))
+	python3 eco/cones.py $(NETLIST) $(ECO_NETLIST) --lef $(LAYOUT_LEFS) --lib $(ECO_LIBS) --out $@ --netlist $(ECO_EDITED)
 
 # Change release 1.1's final layout, then extract, time and stream it as the flow's last stage does
 eco: $(ECO_RESULTS)/6_final.gds
@@ -318,3 +330,12 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/final.done $(ECO_BUILD)/cones.tcl eco/eco.
 	    > $(ECO_REPORTS)/timing-$$mode.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing-$$mode.log; exit 1; }; \
 	  cat $(ECO_REPORTS)/$$mode/summary.txt; \
 	done
+
+# ECO: the patched copy's bench, coverage and mutants, then the ECO stage on the flow's layout with its frozen figures and goals
+ci-eco: ci-eco-function ci-eco-layout
+
+ci-eco-function: eco-src
+	signoff run signoff/cooma_eepp_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco-function -j 4
+
+ci-eco-layout: ci-layout eco
+	signoff run signoff/cooma_eepp_eco.toml --only bench,frozen,placement,goals --out $(BUILD)/signoff/ci-eco-layout -j 4

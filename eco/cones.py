@@ -13,6 +13,7 @@ parser.add_argument("patched", help="synthesized netlist of the patched RTL")
 parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs, for pin directions")
 parser.add_argument("--lib", nargs="+", required=True, help="cell Liberty files, for the gates' functions")
 parser.add_argument("--out", required=True, help="Tcl file of the cones for the ECO script")
+parser.add_argument("--netlist", help="released netlist with the cones brought in, to write")
 parser.add_argument("--max-cells", type=int, default=400, help="stop if the cones need more new cells")
 args = parser.parse_args()
 
@@ -276,12 +277,14 @@ for index, name in enumerate(sorted(gates)):
     cell_lines.append(f"  {{eco_cell_{index} {master} {{{connections}}}}}")
 
 flop_lines = []
+flop_peers = {}
 for name in added:
     master, pins = patched.cells[name]
     clock_net = next(n for p, n in pins.items() if p in clock_pins[master])
     peers = sorted(n for n, (m, p) in patched.cells.items()
                    if n in base.cells and is_sequential(m) and clock_net in [p.get(c) for c in clock_pins[m]])
     connections = " ".join(f"{{{p} {local(n)}}}" for p, n in sorted(pins.items()) if p not in clock_pins[master])
+    flop_peers[name] = peers
     flop_lines.append(f"  {{{{{name}}} {master} {{{connections}}} {{{' '.join('{' + peer + '}' for peer in peers[:64])}}}}}")
     if not peers:
         sys.exit(f"cones: added flop {name} shares its clock with no released flop")
@@ -309,3 +312,77 @@ for name, pin_name in changed:
 for name in added:
     print(f"cones: added {name} ({patched.cells[name][0]})")
 print(f"cones: {len(gates)} gates, {len(added)} flops, {len(leaves)} nets read from the released layout")
+
+
+# Write a name as Verilog reads it
+def verilog_name(name):
+    if name in base.ports or re.match(r"^[A-Za-z_][A-Za-z0-9_$]*$", name):
+        return name
+    return "\\" + name + " "
+
+
+# Write the released netlist with the same edits that the layout gets
+if args.netlist:
+    new_nets = {}
+
+    def released_net(name):
+        if not name.startswith("leaf:"):
+            new_nets[name] = True
+            return name
+        kind, owner, pin_name = leaves[name[5:]]
+        if kind == "port":
+            return owner
+        if owner not in base.cells:
+            name = f"eco_q_{added.index(owner)}"
+            new_nets[name] = True
+            return name
+        return base.cells[owner][1][pin_name]
+
+    cell_text = []
+    for index, name in enumerate(sorted(gates)):
+        master, pins = patched.cells[name]
+        connections = [f".{p}({verilog_name(released_net(local(n)))})" for p, n in sorted(pins.items())]
+        cell_text.append(f"  {master} eco_cell_{index} (\n    " + ",\n    ".join(connections) + "\n  );\n")
+    for name in added:
+        master, pins = patched.cells[name]
+        peer = flop_peers[name][0]
+        peer_master, peer_pins = base.cells[peer]
+        connections = []
+        for pin_name, net in sorted(pins.items()):
+            if pin_name in clock_pins[master]:
+                wire = peer_pins[next(iter(clock_pins[peer_master]))]
+            else:
+                wire = released_net(local(net))
+            connections.append(f".{pin_name}({verilog_name(wire)})")
+        cell_text.append(f"  {master} {verilog_name(name)} (\n    " + ",\n    ".join(connections) + "\n  );\n")
+    new_inputs = {name: local(patched.cells[name][1][pin_name]) for name, pin_name in changed}
+
+    removed_count = 0
+    with open(args.base) as source, open(args.netlist, "w") as target:
+        current = None
+        skipping = False
+        wires_written = False
+        start = re.compile(r"^\s+(\w+)\s+(\\\S+|\S+)\s*\($")
+        for line in source:
+            if current is None:
+                if not wires_written and line.startswith("  wire"):
+                    for net in sorted(new_nets):
+                        target.write(f"  wire {net};\n")
+                    wires_written = True
+                if line.startswith("endmodule"):
+                    target.writelines(cell_text)
+                match = start.match(line)
+                if match and match.group(1) not in ("module", "wire", "input", "output"):
+                    current = clean(match.group(2))
+                    skipping = current in private
+                    removed_count += skipping
+            elif line.strip() == ");":
+                current = None
+                if skipping:
+                    skipping = False
+                    continue
+            elif current in new_inputs and re.match(r"^\s*\.D\(", line):
+                line = re.sub(r"\.D\(.*\)", f".D({new_inputs[current]})", line)
+            if not skipping:
+                target.write(line)
+    print(f"cones: wrote {args.netlist} with {len(cell_text)} cells added and {removed_count} removed")

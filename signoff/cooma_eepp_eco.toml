@@ -6,7 +6,7 @@ results = "build/flow/results/asap7/cooma_eepp/eco"
 cases = "build/eco/src/tests/cases"
 
 [files]
-synth = "build/eco/synth/cooma_eepp.v"
+synth = "build/eco/netlist/cooma_eepp.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
