@@ -205,6 +205,7 @@ signoff-checks:
 eco-signoff-checks: eco
 	$(MAKE) signoff-checks SIGNOFF_CONFIG=signoff/cooma_eepp_eco.toml SIGNOFF_NAME=cooma_eepp_eco \
 	  SIGNOFF_RESULTS=$(ECO_RESULTS) SIGNOFF_FILES=$(ECO_BUILD)/files.f
+	$(EQUIV_CMD) -f $(ECO_BUILD)/files.f --stages $(ECO_BUILD)/synth/stages --work $(BUILD)/checks/cooma_eepp_eco/eqcheck $(ECO_RESULTS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)
@@ -246,9 +247,9 @@ LAYOUT_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef 
 
 .PHONY: ci ci-model ci-function ci-netlist ci-layout ci-eco ci-eco-function ci-eco-layout
 
-# Run three parts at a time, so that the function checks go on while the flow runs
+# Run four parts at a time, so that the function checks go on while the flow runs
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-model ci-function ci-netlist ci-layout ci-eco
+	$(MAKE) -j 4 --output-sync=target ci-layout ci-eco-function ci-function ci-model ci-netlist ci-eco-layout
 	@echo "CI PASS"
 
 ci-model:
@@ -337,5 +338,5 @@ ci-eco: ci-eco-function ci-eco-layout
 ci-eco-function: eco-src
 	signoff run signoff/cooma_eepp_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco-function -j 4
 
-ci-eco-layout: ci-layout eco
+ci-eco-layout: eco
 	signoff run signoff/cooma_eepp_eco.toml --only bench,frozen,placement,goals --out $(BUILD)/signoff/ci-eco-layout -j 4

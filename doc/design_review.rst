@@ -211,3 +211,28 @@ Release 1.0 was run again from a clean checkout as a new user would run it, and 
      - minor
      - Corrected.
      - Run record *Release sign-off from a clean checkout*
+
+Review of release 1.1
+---------------------
+
+The review of release 1.1 read its documents, the changed scripts and RTL and the layout picture, and ran no flow. Its two findings were fixed in release 1.2, beside the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - 30
+     - The hand-off ``scan_shift`` files held ``scan_en`` on 577 named pins of its buffer tree. An ECO changes that netlist, so the files would no longer fit the netlist they ship with.
+     - serious
+     - The files hold only ``scan_mode`` and time ``scan_en`` as a ``clk`` input at its budget of 4.5 ns, with its paths to ``ring_clk`` cut for a written reason. Every register is still clocked with the kit's Liberty. The read-back fails on a file that names an instance, pin or net.
+     - ``make handoff`` read-back on the ECO's netlist (``clocked_*.txt``); it failed on the 1.0 and 1.1 files
+   * - 31
+     - The power grid placed the upper arm's edge pair of M7 and M9 straps at a typed offset of 190.4 um, which would not follow a change of the floorplan.
+     - minor
+     - The offset is found from the right edge of the shift table and syndrome map column and the arm's core edge. It gives 190.4 um on this floorplan, and the rebuilt final DEF of release 1.1 is the same byte for byte.
+     - Flow run rebuilt from the floorplan; the query stops when it finds other than two macros
