@@ -44,3 +44,6 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 43,17-release-1-1,"92,268 cells",sign-off,21.0,0,5.6,24,0,16116,"make signoff from a clean checkout of 3967f8a with the release bars: SIGNOFF PASS, 29 pass; flow stage hashes equal to run 40's; IR 1.43%/1.60%; mutants 27/30 and 20/20; every own check passes"
 44,17-release-1-1,"92,268 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of 3967f8a: every view read back, 26 minutes; every register of clk and ring_clk clocked in both modes at both corners; models within 12.5 ps of the flat layout"
 45,17-release-1-1,"92,268 cells",sign-off,21.0,0,5.6,24,0,16116,"make signoff from a clean checkout of 06b8d2b with the release bars: SIGNOFF PASS, 29 pass, the same figures as run 43; every own check passes"
+46,18-eco,"92,373 cells",ECO to GDS,17.3,0,7.3,-,0,16124,"make eco on flow run 40: 108 cells added, 3 removed, none moved, 198 nets rerouted in the count of its record run (184 in release run 47); 2 minutes; sign-off figures recorded with --only and --record"
+47,19-release-1-2,"92,373 cells",sign-off,21.0,0,5.6,24,0,16124,"make signoff from a clean checkout of c0b9e36 with the release bars: SIGNOFF PASS on cooma_eepp (29 pass, the figures of run 43) and on cooma_eepp_eco (30 pass, frozen and goals included); every own check passes on both; 1 h 26 min"
+48,19-release-1-2,"92,373 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of c0b9e36: views from the ECO's database, LEF abstract equal to release 1.1's, every view read back, 19 minutes"
