@@ -1,6 +1,51 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``cooma_eepp`` is tagged ``v1.2``. ``make signoff`` from one clean checkout of commit c0b9e36 with the release bars rebuilt release 1.1's routed layout, ran the ECO on it, and gave SIGNOFF PASS on both levels: the ECO's layout under its own configuration, ``[frozen]`` and its goals included, with 30 checks passed, and release 1.1's layout with 29 passed, none failed on either. Every project check passed on both (run record *Release 1.2 sign-off from a clean checkout*). ``make handoff`` from a second clean checkout of c0b9e36 wrote every view from the ECO's database and read it back. The tagged commit differs from c0b9e36 in documents, run records and the layout picture only.
+
+What changed, and why:
+
+- The header beat of each flip list now carries the kind of the combination returned in bits 27:26 and a no-gain flag in bit 28, which the decoder's retry policy needs (*Cooma-EEPP specification*, Flip list). Release 1.1's netlist gives zero there.
+- The change was asked for as an ECO on the signed-off layout, so it stands in ``eco/`` as patches to the model, the RTL and the bench, and reaches the layout through a scripted ECO stage on release 1.1's routed database (*Cooma-EEPP ECO of release 1.2*). The stage added 108 cells, removed 3 gates, moved no start cell and rerouted 184 nets. Ports, pins, pin order, outline, clock tree and start placement are unchanged, and the LEF abstract equals release 1.1's byte for byte. The worst slacks, IR drop, five-cycle read and power are those of release 1.1 (run record *ECO of the header fields*).
+- The hand-off views come from the ECO's database. The ``scan_shift`` files now hold only ``scan_mode`` and time ``scan_en`` as an input on ``clk`` at its budget, so they name no instance pin and fit any netlist of the block. Their paths from ``scan_en`` to ``ring_clk`` registers are cut, with the reason in *Cooma-EEPP integration notes*. Those of release 1.1 named 577 pins of one netlist and do not fit the ECO's.
+- The power grid script finds the upper arm's edge strap pair from the shift table and syndrome map column and the arm's core edge, in place of a typed offset. ``make final`` from the tag ``v1.1`` and from c0b9e36 gives the same final DEF byte for byte.
+- Release 1.1's RTL, scripts and constraints are unchanged: ``make final`` and ``make signoff-checks`` still build and sign off release 1.1, and ``make eco`` and ``make eco-signoff-checks`` do the same for the ECO.
+
+=====================================  ===================  ===========================================
+Target                                 Limit                Release 1.2 (run 47, commit c0b9e36)
+=====================================  ===================  ===========================================
+Outline                                96,000 um2, ratio    393.12 x 244.08 um, 95,953 um2, ratio 1.61
+                                       about 1.6
+Setup at SS, ``func``                  709 ps               +21.0 ps
+Hold at FF, both modes                 0 ps                 +8.3 ps; removal +5.6 ps
+Five-cycle read, worst stage at SS     5 stages             5 on all 32 pairs, +273.5 ps
+Flip list latency                      11,000 cycles        10,256 cycles
+SLVT share                             25%                  21.3%
+Static IR drop, block                  2.0% (2.5% with      1.43% VDD, 1.60% VSS
+                                       the level above)
+Clock-pin slew at TT                   60 ps                25.2 ps
+Router violations                      none                 0
+ECO size                               120 added, 6         108 added, 3 removed, 0 moved,
+                                       removed, 0 moved,    184 nets rerouted
+                                       328 nets rerouted
+Coverage, lines and branches           90%                  99.4%, 99.1%
+Mutants, all and control               26 of 30, 14 of 20   27 of 30, 20 of 20
+Power at the workload                                       269.2 mW (estimate)
+=====================================  ===================  ===========================================
+
+Open items of release 1.2:
+
+- Global routing ends with 24 tracks over the adjusted capacity, each with free tracks left; the ECO added none. Detailed routing ends with no violation.
+- Mutant 7 (a job-kind bit read only by triple jobs) changes no port, pin or clock gate and survives. Mutants 18 and 22 are caught by the watch bench, which sign-off does not count at a release.
+- 396 of 54,994 compare points of the RTL check on the ECO's layout rest on random cycles. The project's equivalence checker proves the whole ECO layout equal to the patched RTL.
+- The ECO configuration's ``files.synth`` is release 1.1's netlist with the ECO's edits, which simulates equal to the patched RTL's own synthesis; with that netlist itself, 31 correlator registers were left undecided.
+- The ECO's goals were written after its first trial runs.
+- Sign-off's DRC samples 200 of the die's 1,000 windows.
+- ``dec_in_valid`` and ``dec_out_ready`` reach logic behind their registers within their input budget, and a level-above tool sees the notch only if its technology LEF defines an ``OVERLAP`` layer.
+
 Release 1.1
 -----------
 

@@ -13,7 +13,7 @@ Release 1.2 was signed off by ``make signoff`` from one clean checkout of commit
 
 In the clone, ``make final`` rebuilt release 1.1's routed layout, and sign-off and the project's own checks ran on it. ``make eco`` then applied the patches, synthesized the patched RTL and ran the ECO stage on that layout, and sign-off and the own checks ran on the ECO's layout under its own configuration, with ``[frozen]`` and the goals. The clone stood beside the folder of the locked limits, so the ``lock`` check compared them on both levels. The whole run took 1 hour 26 minutes. The ECO's record figures of ``runs/signoff.csv`` came from ECO run 46, and the ``record`` check found all 17 within their bounds on both levels.
 
-The rebuilt layout of release 1.1 gave every sign-off figure of release run 43 again, and its final DEF and netlist equal those of the hand-off clone byte for byte. The ECO's final DEF and netlist also equal the hand-off clone's byte for byte.
+The rebuilt layout of release 1.1 gave every sign-off figure of release run 43 again, and its final DEF and netlist equal those of the hand-off clone byte for byte. ``make final`` from a clean checkout of the tag ``v1.1`` (commit b479b4e) gave the same final DEF and netlist byte for byte, so the power grid script that now finds the upper arm's edge strap pair by query leaves release 1.1's layout unchanged. The ECO's final DEF and netlist also equal the hand-off clone's byte for byte.
 
 Sign-off of the ECO's layout
 ----------------------------
