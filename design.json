@@ -74,7 +74,8 @@
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=ring_config",
-      "+test=triples"
+      "+test=triples",
+      "+test=header_flags"
     ]
   },
   "spec": "doc/specification.rst",

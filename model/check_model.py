@@ -15,7 +15,7 @@ from eepp.code import BITS, BLOCK, SUB_BLOCK, SUB_BLOCKS, ShiftTable
 from eepp.config import RingNode, frame_bytes, frame_fields
 from eepp.frontend import event_metrics, flipped_bits, front_end, matched, residual, symbols
 from eepp.records import RECORDS, build_records, record_place, unpack
-from eepp.report import CORRECTED, split_beats
+from eepp.report import BEST_EFFORT, CORRECTED, EXPIRED, MALFORMED, answer, split_beats
 from eepp.scenario import Failure, Sector, make_config, make_table
 from eepp.search import JOB_OVERHEAD, LANES, WINDOW_CYCLES, candidate_jobs, job_list, search
 from eepp.timing import lane_schedule
@@ -23,7 +23,7 @@ from eepp.timing import lane_schedule
 TAPS = (6, 14, 17, 10, 3)
 EVENTS = [(0b001, 0b000), (0b011, 0b010), (0b011, 0b000), (0b111, 0b010),
           (0b101, 0b000), (0b101, 0b100), (0b111, 0b000), (0b111, 0b110)]
-FAULTS = ("flip", "duplicate", "syndrome", "case", "lanes", "table")
+FAULTS = ("flip", "duplicate", "syndrome", "case", "lanes", "table", "header")
 
 
 class Checker:
@@ -267,18 +267,28 @@ def brute_force(records, syndrome, config, table):
     return best, zeros, len(window)
 
 
+def header_fields(beat):
+    return {"status": (beat >> 8) & 3, "flips": (beat >> 10) & 0xF, "weight": (beat >> 14) & 0xFFF,
+            "kind": (beat >> 26) & 3, "no_gain": (beat >> 28) & 1, "top": beat >> 29}
+
+
 def check_search(checker):
     started = time.time()
     problems = []
     cases = [
-        (4, {"pair_pool": 40}, [(0, 700), (0, 5000), (2, 12001)]),
-        (5, {"triple_threshold": 10, "triple_pool": 18}, None),
-        (6, {"pair_pool": 300}, [(0, 900), (0, 9000), (2, 15000), (0, 25000)]),
-        (7, {"triple_threshold": 10, "triple_pool": 64}, [(2, 1200), (1, 8000), (0, 17000)]),
-        (8, {"pair_threshold": 4000, "triple_threshold": 4000}, None),
+        (4, {"pair_pool": 40}, [(0, 700), (0, 5000), (2, 12001)], False),
+        (5, {"triple_threshold": 10, "triple_pool": 18}, None, False),
+        (6, {"pair_pool": 300}, [(0, 900), (0, 9000), (2, 15000), (0, 25000)], False),
+        (7, {"triple_threshold": 10, "triple_pool": 64}, [(2, 1200), (1, 8000), (0, 17000)], False),
+        (8, {"pair_threshold": 4000, "triple_threshold": 4000}, None, False),
+        (9, {"pair_pool": 60}, [(0, 3000)], True),
     ]
-    for seed, changes, errors in cases:
+    for seed, changes, errors, single_bit_off in cases:
         table, config, sector, failure = small_report(seed, changes, errors)
+
+        # Turn off the single-bit event under a single-bit error
+        if single_bit_off:
+            config = config.but(masks=(0,) + config.masks[1:], energies=(0,) + config.energies[1:])
         ranked = front_end(sector.samples, failure.decisions, config)
         records = build_records(ranked, table, failure.syndrome, config)
         syndrome = failure.syndrome.copy()
@@ -290,7 +300,14 @@ def check_search(checker):
         want = (combination, key[0], -key[1], zeros, size)
         if got != want:
             problems.append(f"seed {seed}: search {got}, brute force {want}")
-    checker.result("search against brute force", problems, len(cases), started)
+
+        # Compare header fields with the brute-force combination
+        fields = header_fields(answer(sector.samples, failure.beats(), table, config).beats()[0])
+        got = (fields["status"], fields["weight"], fields["kind"], fields["no_gain"], fields["top"])
+        want = (int(key[0] > 0), key[0], len(combination), int(key[0] > 0 and key[0] >= failure.weight), 0)
+        if got != want:
+            problems.append(f"seed {seed}: header (status, weight, kind, no gain, top) {got}, brute force {want}")
+    checker.result("search and header fields against brute force", problems, len(cases), started)
 
 
 # Check ring framing
@@ -355,6 +372,7 @@ def check_cases(checker, folder):
     started = time.time()
     problems = []
     count = 0
+    seen = set()
     runs = sorted(name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name, "expect.hex")))
     for name in runs:
         inputs, expect = read_case(os.path.join(folder, name))
@@ -369,6 +387,39 @@ def check_cases(checker, folder):
             lines[0] = (lines[0][0], lines[0][1] ^ 1)
         if lines != expect[:-1] or expect[-1][0] != 3:
             problems.append(f"{name}: expected lines differ from a new evaluation")
+
+        # Check header fields of the expected lists
+        lists = [[]]
+        for kind, data in expect[:-1]:
+            if kind in (0, 1):
+                lists[-1].append(data)
+            if kind == 1:
+                lists.append([])
+        if len(lists) - 1 != len(answered) or lists[-1]:
+            problems.append(f"{name}: {len(lists) - 1} expected lists for {len(answered)} answers")
+        for report, beats in zip(answered, lists):
+            fields = header_fields(beats[0])
+            if checker.fault == "header":
+                fields["no_gain"] ^= 1
+            want = {"kind": 0, "no_gain": 0, "top": 0}
+            if report.answer.searched:
+                _, syndrome, _ = split_beats(report.beats)
+                records = report.answer.records
+                combination = report.answer.combination
+                flips = [position for index in sorted(combination) for position in records[index].flips()]
+                if list(report.answer.positions) != flips or any(records[index].empty for index in combination):
+                    problems.append(f"{name} report {report.number}: flips are not those of records {combination}")
+                want["kind"] = len(combination)
+                want["no_gain"] = int(fields["status"] == BEST_EFFORT and fields["weight"] >= int(syndrome.sum()))
+            elif fields["status"] in (EXPIRED, MALFORMED) and (fields["weight"] or fields["flips"]):
+                problems.append(f"{name} report {report.number}: {fields['status']} list with flips or weight")
+            got = {key: fields[key] for key in want}
+            if got != want:
+                problems.append(f"{name} report {report.number}: header {got}, expected {want}")
+            searched = "searched" if report.answer.searched else "not searched"
+            seen.add((searched, fields["status"], fields["kind"] if fields["status"] == CORRECTED else None,
+                      fields["no_gain"]))
+
         table = table_from_frames(inputs.ring)
         for report in answered:
             if not report.answer.searched:
@@ -385,7 +436,16 @@ def check_cases(checker, folder):
                 problems.append(f"{name} report {report.number}: flips leave weight {remaining}, "
                                 f"list says {report.answer.weight}")
         print(f"     {name}: {len(answered)} answers", flush=True)
-    checker.result("case folders and corrected syndromes", problems, count, started)
+    checker.result("case folders, header fields and corrected syndromes", problems, count, started)
+
+    # Require every header outcome in some folder
+    started = time.time()
+    needed = {("searched", CORRECTED, 1, 0), ("searched", CORRECTED, 2, 0), ("searched", CORRECTED, 3, 0),
+              ("searched", BEST_EFFORT, None, 0), ("searched", BEST_EFFORT, None, 1),
+              ("not searched", CORRECTED, 0, 0), ("not searched", EXPIRED, None, 0),
+              ("not searched", MALFORMED, None, 0)}
+    missing = [f"no list {item}" for item in sorted(needed - seen, key=str)]
+    checker.result("header outcomes in the case folders", missing, len(needed), started)
 
 
 def main():

@@ -39,7 +39,7 @@ ENERGY_OFFSET = 6000
 DECOY_GROUPS = (3, 9, 20, 41, 60)
 DECOY_GAIN = 4.0
 RUNS = ["workload", "zero_stop", "best_effort", "back_to_back", "expired", "malformed",
-        "backpressure", "reset_clk", "reset_ring", "ring_config", "triples"]
+        "backpressure", "reset_clk", "reset_ring", "ring_config", "triples", "header_flags"]
 
 
 def base_config(**changes):
@@ -94,6 +94,10 @@ def exact_zero(failure, result):
 
 def no_zero(failure, result):
     return result.status == BEST_EFFORT and result.zeros == 0
+
+
+def gained(failure, result):
+    return no_zero(failure, result) and result.weight < failure.weight
 
 
 def spread(events, first_block, step=7):
@@ -238,6 +242,19 @@ def overlapped_triple(case, sector, config, first, second, third):
     return None
 
 
+def unlowered(case, sector, full, config, block):
+    # Flip one bit while the single-bit event is off. Every event left flips two or three bits
+    # and the events of a combination start 3 or more positions apart, so no combination flips
+    # that bit alone.
+    position = block * SUB_BLOCK + 100
+    failure = Failure(sector, case.table, [(PLUS, position)], full)
+    failure.result = answer(sector.samples, failure.beats(), case.table, config)
+    change = failure.result.weight - failure.weight
+    if failure.result.status != BEST_EFFORT or change < 0:
+        raise RuntimeError(f"header_flags: best combination changes the weight by {change}")
+    return failure
+
+
 def zero_lanes(failure):
     # Lane that tests the zero, for every bank phase at the search start
     result = failure.result.result
@@ -263,6 +280,10 @@ def transfer(at):
 def intent_of(failure):
     result = failure.result
     return {"status": result.status, "positions": tuple(sorted(result.positions)), "kind": "normal"}
+
+
+def flagged(failure, combination_kind, no_gain):
+    return {**intent_of(failure), "combination_kind": combination_kind, "no_gain": no_gain}
 
 
 def differs(case, failure, other_config):
@@ -784,6 +805,50 @@ def triples(case):
     at = run.ring_time + COPY_SETTLE
     run.report(grouped.beats(), at, intent=intent_of(grouped))
     run.read(regs.REPORTS, at=settled(at, grouped))
+
+
+def header_flags(case):
+    run = case.run
+    full = base_config()
+    config = full.but(masks=(0,) + full.masks[1:], energies=(0,) + full.energies[1:])
+    done = run.configure(config, case.table)
+    sector = case.sector(0xB1)
+    run.sector(sector, 20000)
+    at = done + 1000
+
+    # Shape the searched reports
+    triple = case.failure(sector, config, spread([PLUS_PLUS, PLUS_MINUS, PLUS_PLUS], 1, step=13), exact_zero)
+    stuck = unlowered(case, sector, full, config, 20)
+    single = case.failure(sector, config, spread([PLUS_PLUS], 5), exact_zero)
+    lowered = case.failure(sector, config, spread([PLUS_PLUS] * 4, 4), gained)
+    pair = case.failure(sector, config, spread([PLUS_MINUS, PLUS_PLUS], 9), exact_zero)
+    empty = {"combination_kind": 0, "no_gain": 0}
+
+    # Send each list of kind 0 two reports after a list with a field set. Both then use one
+    # context, and a field left over from the earlier list shows up.
+    run.report(triple.beats(), at, intent=flagged(triple, 3, 0))
+    at = answered(at, triple) + GAP
+    run.report(stuck.beats(), at, intent=flagged(stuck, 1, 1))
+    at = answered(at, stuck) + GAP
+    end = run.report(pair.beats(), at, count=1, intent={"kind": "malformed", "status": MALFORMED, **empty})
+    at = end + 200
+    clean = Failure(sector, case.table, [], config)
+    run.report(clean.beats(), at, intent={"status": CORRECTED, "flips": 0, "weight": 0, **empty})
+    at = transfer(at) + GAP
+
+    # Answer a single and a best-effort list with gain
+    run.report(single.beats(), at, intent=flagged(single, 1, 0))
+    at = answered(at, single) + GAP
+    run.report(lowered.beats(), at, intent=flagged(lowered, 3, 0))
+    at = answered(at, lowered) + GAP
+
+    # Ask for a sector not held, then correct a pair
+    stranger = lowered.beats()
+    stranger[0] = 0x7E
+    run.report(stranger, at, intent={"kind": "expired", "status": EXPIRED, **empty})
+    at = transfer(at) + GAP
+    run.report(pair.beats(), at, intent=flagged(pair, 2, 0))
+    run.read(regs.REPORTS, at=settled(at, pair))
 
 
 def main():

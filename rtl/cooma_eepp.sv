@@ -536,6 +536,7 @@ module cooma_eepp #(
     .rst_n         (main_rst_n),
     .search_done   (search_done),
     .search_ctx    (run_ctx),
+    .search_w      (run_w),
     .done_status   (done_status),
     .done_weight   (done_weight),
     .done_count    (done_count),

@@ -232,7 +232,8 @@ def describe(report):
     if answer is not None:
         result.update({"status": answer.status, "weight": answer.weight, "flips": len(answer.positions),
                        "positions": tuple(sorted(answer.positions)), "zeros": answer.zeros,
-                       "tested": answer.tested, "combination": answer.combination})
+                       "tested": answer.tested, "combination": answer.combination,
+                       "combination_kind": answer.combination_kind, "no_gain": answer.no_gain})
     return result
 
 

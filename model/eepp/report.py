@@ -33,12 +33,13 @@ def split_beats(beats):
     return beats[0] & 0xFF, syndrome, decisions
 
 
-def header(sector, status, flips=0, weight=0):
-    return (sector & 0xFF) | (status << 8) | (flips << 10) | (weight << 14)
+def header(sector, status, flips=0, weight=0, combination_kind=0, no_gain=0):
+    return ((sector & 0xFF) | (status << 8) | (flips << 10) | (weight << 14) | (combination_kind << 26)
+            | (no_gain << 28))
 
 
-def flip_beats(sector, status, positions=(), weight=0):
-    beats = [header(sector, status, len(positions), weight)]
+def flip_beats(sector, status, positions=(), weight=0, combination_kind=0, no_gain=0):
+    beats = [header(sector, status, len(positions), weight, combination_kind, no_gain)]
     padded = list(positions) + ([PAD] if len(positions) % 2 else [])
     for place in range(0, len(padded), 2):
         beats.append(padded[place] | (padded[place + 1] << 16))
@@ -59,8 +60,16 @@ class Answer:
     records: list = field(default_factory=list, repr=False)
     result: object = field(default=None, repr=False)
 
+    @property
+    def combination_kind(self):
+        return len(self.combination)
+
+    @property
+    def no_gain(self):
+        return int(self.status == BEST_EFFORT and self.weight >= self.initial_weight)
+
     def beats(self):
-        return flip_beats(self.sector, self.status, self.positions, self.weight)
+        return flip_beats(self.sector, self.status, self.positions, self.weight, self.combination_kind, self.no_gain)
 
 
 def answer(samples, beats, table, config, context=0):
