@@ -159,12 +159,12 @@ handoff: eco
 	  HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_model,model_$$corner); \
 	done
 	$(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_lef,lef)
-	mkdir -p $(HANDOFF_REPORTS)/release_1_1
+	mkdir -p $(HANDOFF_REPORTS)/base
 	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_CORNER=slow \
-	  ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_REPORTS)/abstract.sdc $(HANDOFF_ENV) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_REPORTS)/release_1_1 \
-	  $(call handoff_run,$(HANDOFF_FLOW),abstract,abstract_release_1_1)
-	cmp $(HANDOFF)/cooma_eepp.lef $(HANDOFF_REPORTS)/release_1_1/cooma_eepp.lef
-	@echo "The LEF abstract of the ECO's layout equals that of release 1.1"
+	  ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_REPORTS)/abstract.sdc $(HANDOFF_ENV) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_REPORTS)/base \
+	  $(call handoff_run,$(HANDOFF_FLOW),abstract,abstract_base)
+	cmp $(HANDOFF)/cooma_eepp.lef $(HANDOFF_REPORTS)/base/cooma_eepp.lef
+	@echo "The LEF abstract of the ECO's layout equals that of the base"
 	python3 scripts/handoff_gds.py $(HANDOFF)/cooma_eepp.gds --lef $(HANDOFF)/cooma_eepp.lef
 	ls -l $(HANDOFF)
 
@@ -173,7 +173,7 @@ check-flow: final
 	python3 scripts/check_flow.py --results $(RESULTS) --reports $(FINAL_REPORTS) --pending signoff/pending \
 	  --lef $(filter $(PLATFORM_DIR)/lef/fakeram%,$(LAYOUT_LEFS))
 
-# Sign-off from a clean checkout: release 1.1's layout and the ECO on it, the sign-off command, then the project's own checks on both
+# Sign-off from a clean checkout: the base's layout and the ECO on it, the sign-off command, then the project's own checks on both
 CHECKOUT ?= $(BUILD)/checkout
 signoff:
 	rm -rf $(CHECKOUT)
@@ -202,7 +202,7 @@ signoff-checks:
 	$(RESET_X_CMD) -f $(SIGNOFF_FILES) --work $(BUILD)/checks/$(SIGNOFF_NAME)/xcheck --netlist $(SIGNOFF_RESULTS)/6_final.v
 
 # The same on the ECO's layout, with its own configuration and the patched RTL
-eco-signoff-checks: eco
+eco-signoff-checks: eco eco-synth
 	$(MAKE) signoff-checks SIGNOFF_CONFIG=signoff/cooma_eepp_eco.toml SIGNOFF_NAME=cooma_eepp_eco \
 	  SIGNOFF_RESULTS=$(ECO_RESULTS) SIGNOFF_FILES=$(ECO_BUILD)/files.f
 	$(EQUIV_CMD) -f $(ECO_BUILD)/files.f --stages $(ECO_BUILD)/synth/stages --work $(BUILD)/checks/cooma_eepp_eco/eqcheck $(ECO_RESULTS)
@@ -278,7 +278,7 @@ ci-layout: $(CI_FLOW_STAGE)
 	signoff run signoff/cooma_eepp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci-early
 
 
-# Release 1.2 ECO: the patches of eco/ on a copy of the sources, and the change on release 1.1's routed layout
+# Release 1.3 ECO: the patches of eco/ on a copy of the sources, and the metal-only change on the base's routed layout
 ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -300,28 +300,26 @@ $(ECO_BUILD)/design.json: $(ECO_PATCHES) $(RTL_FILES) design.json scripts/eco_de
 	for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 scripts/eco_design.py $(ECO_SRC) --json $@ --files $(ECO_BUILD)/files.f
 
-# Synthesize the patched RTL as release 1.1's RTL was
+# Synthesize the patched RTL as the base's RTL was, for the equivalence checker's hints
 eco-synth: $(ECO_NETLIST)
 $(ECO_NETLIST): $(ECO_BUILD)/design.json constraints/func.sdc tools/synth.tcl
 	mkdir -p $(dir $@)
 	$(SYNTH_CMD) $(ECO_BUILD)/files.f $(dir $@) > $(ECO_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth.log; false)
 	cat $(dir $@)unit_counts.txt
 
-# Find the changed flops' fan-in cones in the patched netlist
-ECO_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*LVT_SS_nldm_2*.lib*))
-# Write the released netlist with the same edits too, which sign-off compares with the ECO's layout
+# Write the base's synthesized netlist with the change's gates, which sign-off compares with the ECO's layout
 ECO_EDITED := $(ECO_BUILD)/netlist/cooma_eepp.v
-$(ECO_BUILD)/cones.tcl: $(NETLIST) $(ECO_NETLIST) eco/cones.py
-	mkdir -p $(dir $(ECO_EDITED))
-	python3 eco/cones.py $(NETLIST) $(ECO_NETLIST) --lef $(LAYOUT_LEFS) --lib $(ECO_LIBS) --out $@ --netlist $(ECO_EDITED)
+$(ECO_EDITED): $(NETLIST) eco/change.txt eco/edit_netlist.py
+	mkdir -p $(dir $@)
+	python3 eco/edit_netlist.py $(NETLIST) eco/change.txt --out $@
 
-# Change release 1.1's final layout, then extract, time and stream it as the flow's last stage does
+# Rewire spares in the base's final layout, then extract, time and stream it as the flow's last stage does
 eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/final.done $(ECO_BUILD)/cones.tcl eco/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(STAMPS)/final.done $(ECO_EDITED) eco/change.txt eco/eco.tcl
 	rm -rf $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/cooma_eepp/$(ECO_VARIANT) $(FLOW_DIR)/reports/asap7/cooma_eepp/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	START_ODB=$(RESULTS)/6_final.odb ECO_CONES=$(CURDIR)/$(ECO_BUILD)/cones.tcl ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	START_ODB=$(RESULTS)/6_final.odb ECO_CHANGE=$(CURDIR)/eco/change.txt ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS) $(ECO_FLOW) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl \
 	  2>&1 | tee $(ECO_REPORTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	$(ECO_FLOW) do-6_report do-gds > $(ECO_REPORTS)/finish.log 2>&1 || { tail -20 $(ECO_REPORTS)/finish.log; exit 1; }

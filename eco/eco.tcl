@@ -1,10 +1,10 @@
-# Cooma-EEPP functional ECO
+# Cooma-EEPP metal-only ECO
 
 set platform $::env(PLATFORM_DIR)
 set report_dir $::env(ECO_REPORT_DIR)
 file mkdir $report_dir
 
-# Load both corners and the released routed layout
+# Load both corners and the routed base
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -18,299 +18,256 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
-set db [ord::get_db]
-source $::env(ECO_CONES)
-puts "ECO: [llength $eco_cells] gates and [llength $eco_flops] flops to add, [llength $eco_ends] flop inputs to change"
 
-# Note where every start cell stands, to check at the end that none has moved
-set start_places [dict create]
+# Read the change
+set gates {}
+set change [open $::env(ECO_CHANGE)]
+foreach line [split [read $change] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string match "#*" $line]} continue
+  set inputs [lmap pair [lrange $line 3 end] { split $pair = }]
+  lappend gates [list [lindex $line 0] [lindex $line 1] [lindex $line 2] $inputs]
+}
+close $change
+puts "ECO: [llength $gates] gates in the change"
+
+# Note every cell's place, master and orientation, to check at the end that none changed
+set start_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-set start_count [dict size $start_places]
-
-# Escape a netlist name as the database holds it
-proc db_name {name} {
-  return [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
+  dict set start_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst [db_name $name]]
-  if {$inst eq "NULL"} { utl::error ECO 1 "no cell $name in the layout" }
-  return $inst
-}
-
-# Route the whole layout globally, so that the edits below are routed against its congestion
-source $platform/fastroute.tcl
-global_route -congestion_iterations 30 -allow_congestion
-global_route -start_incremental
-
-# Create the added flops as scan flops, as the flow's swap does, each with a net on its output
-set new_insts {}
-set flop_peers [dict create]
-foreach flop $eco_flops {
-  lassign $flop name master pins peers
-  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> size vt]} {
-    utl::error ECO 2 "added flop $name is a $master, which has no scan twin here"
+# Index the registers by their RTL name, which synthesis extends with a suffix after '$'
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set cut [string first "\$" $name]
+  if {$cut > 0 && [string match "SDF*" [[$inst getMaster] getName]]} {
+    dict set registers [string map {\\ {}} [string range $name 0 [expr {$cut - 1}]]] $inst
   }
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] [db_name $name]]
-  set output [odb::dbNet_create $block "eco_q_[llength $new_insts]"]
-  [$inst findITerm QN] connect $output
-  lappend new_insts $inst
-  dict set flop_peers [$inst getName] $peers
 }
 
-# Create the gates of the cones and their own nets
-foreach cell $eco_cells {
-  lassign $cell name master pins
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  if {$inst eq "NULL"} { utl::error ECO 3 "could not create $name ($master)" }
-  lappend new_insts $inst
+proc register {name} {
+  if {![dict exists $::registers $name]} { utl::error ECO 1 "no register $name in the layout" }
+  return [dict get $::registers $name]
 }
-proc eco_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+
+# Find the layout's net that carries a signal of the change
+proc signal_net {signal} {
+  lassign [split $signal :] kind name
+  switch $kind {
+    qn { set net [[[register $name] findITerm QN] getNet] }
+    d { set net [dict get $::old_data $name] }
+    gate { set net [dict get $::gate_net $name] }
+    port {
+      set net [[[ord::get_db_block] findBTerm $name] getNet]
+      set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+      if {[llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+    }
+    default { utl::error ECO 2 "unknown signal $signal" }
+  }
+  if {$net eq "NULL"} { utl::error ECO 3 "$signal has no net in the layout" }
   return $net
 }
 
-# Find the layout's net for each net that the cones read: a flop's or macro's output, or an input port behind its buffer
-set leaf_net [dict create]
-foreach leaf $eco_leaves {
-  lassign $leaf name kind owner pin
-  if {$kind eq "pin"} {
-    set net [[[find_inst $owner] findITerm $pin] getNet]
-  } else {
-    set net [[$block findBTerm $owner] getNet]
-    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    if {[llength $loads] == 1 && [string match "BUF*" [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
-    }
-  }
-  if {$net eq "NULL"} { utl::error ECO 4 "$owner $pin has no net in the layout" }
-  dict set leaf_net $name $net
-}
-proc cone_net {name} {
-  if {[string match "leaf:*" $name]} { return [dict get $::leaf_net $name] }
-  return [eco_net $name]
+# Note the old data nets of the registers that change
+set old_data [dict create]
+foreach gate $gates {
+  lassign $gate name type drives inputs
+  if {$drives eq "-"} continue
+  set reg [lindex [split $drives :] 1]
+  dict set old_data $reg [[[register $reg] findITerm D] getNet]
+  puts "ECO: $reg data input on [[dict get $old_data $reg] getName]"
 }
 
-# Wire the gates
-foreach cell $eco_cells {
-  lassign $cell name master pins
-  set inst [$block findInst $name]
-  foreach pin_net $pins {
-    lassign $pin_net pin net
-    [$inst findITerm $pin] connect [cone_net $net]
-  }
-}
-
-# Wire the added flops' data inputs
-foreach flop $eco_flops {
-  lassign $flop name master pins peers
-  set inst [find_inst $name]
-  foreach pin_net $pins {
-    lassign $pin_net pin net
-    if {$pin ne "QN"} { [$inst findITerm $pin] connect [cone_net $net] }
-  }
-}
-
-# Move each changed flop input to its new cone, and remove the gates that are left driving nothing
-set removed {}
-proc remove_dead {net} {
-  global removed
-  while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} return
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { odb::dbNet_destroy $net; return }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match "SDF*" [$master getName]] || [string match "ICG*" [$master getName]]} return
-    set inputs [lmap iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
-    }]
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    foreach input [lsort -unique $inputs] { remove_dead $input }
-    return
-  }
-}
-foreach end $eco_ends {
-  lassign $end name pin net
-  set iterm [[find_inst $name] findITerm $pin]
-  set old [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [cone_net $net]
-  remove_dead $old
-}
-puts "ECO: removed [llength $removed] gates that drove only the old flop inputs: [join $removed {, }]"
-
-# Place each new cell at the middle of the start cells that it connects, cells fed only by new ones after them
-proc centre_of {inst placed} {
-  set xs {}
-  set ys {}
+# Find the free spares: every signal input on a spare tie net, and the output driving nothing
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster type]} continue
+  set used 0
   foreach iterm [$inst getITerms] {
+    if {[$iterm isSupply]} continue
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
-      lassign [dict get $placed [$neighbour getName]] x y
-      lappend xs $x
-      lappend ys $y
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match "spare_*_lo" [$net getName]] && ![string match "spare_*_hi" [$net getName]])} { set used 1 }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} { set used 1 }
+  }
+  if {!$used} { dict lappend free $type $inst }
+}
+dict for {type insts} $free { puts "ECO: [llength $insts] free spare $type cells" }
+
+# Centre of the pins on a net, without the spares' own pins
+proc net_pins {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[string match "spare_*" [[$iterm getInst] getName]]} continue
+    lappend points [cell_centre [$iterm getInst]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
+proc centre {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Pick for each gate the nearest free spare of its type to the pins that it joins
+set gate_net [dict create]
+set gate_spare [dict create]
+foreach gate $gates {
+  lassign $gate name type drives inputs
+  set points {}
+  foreach input $inputs {
+    lassign $input pin signal
+    if {[string match "gate:*" $signal]} {
+      lappend points [cell_centre [dict get $gate_spare [lindex [split $signal :] 1]]]
+    } else {
+      lappend points {*}[net_pins [signal_net $signal]]
     }
   }
-  if {![llength $xs]} { return {} }
-  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-}
-set placed $start_places
-set waiting $new_insts
-for {set pass 0} {$pass < 10 && [llength $waiting]} {incr pass} {
-  set next {}
-  foreach inst $waiting {
-    set centre [centre_of $inst $placed]
-    if {![llength $centre]} { lappend next $inst; continue }
-    $inst setLocation {*}$centre
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] $centre
+  if {$drives ne "-"} {
+    lappend points [cell_centre [register [lindex [split $drives :] 1]]]
   }
-  set waiting $next
-}
-if {[llength $waiting]} { utl::error ECO 5 "[llength $waiting] new cells connect no placed cell" }
-
-# Clock each added flop from the leaf of its nearest flop on the same clock, and give it scan enable from there
-# The flop goes into that neighbour's scan chain just ahead of it, so the neighbour's shift path stays on one leaf.
-foreach inst [lrange $new_insts 0 [expr {[llength $eco_flops] - 1}]] {
-  lassign [$inst getLocation] x y
+  lassign [centre $points] target_x target_y
   set best ""
-  foreach name [dict get $flop_peers [$inst getName]] {
-    set peer [find_inst $name]
-    lassign [$peer getLocation] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
+  foreach inst [expr {[dict exists $free $type] ? [dict get $free $type] : {}}] {
+    lassign [cell_centre $inst] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $peer
+      set best $inst
       set best_distance $distance
     }
   }
-  [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$best findITerm SE] getNet]
-  set shift_in [[$best findITerm SI] getNet]
-  [$inst findITerm SI] connect $shift_in
-  [$best findITerm SI] disconnect
-  [$best findITerm SI] connect [[$inst findITerm QN] getNet]
-  puts "ECO: [$inst getName] clocked by [[[$best findITerm CLK] getNet] getName], in the scan chain ahead of [$best getName]"
-}
-global_connect
-
-# Repair the new nets' slew, capacitance and fanout, with the start cells and nets held as they are
-estimate_parasitics -placement
-set new_names [lmap inst $new_insts { $inst getName }]
-set new_nets [lmap net [$block getNets] { if {[string match "eco_*" [$net getName]]} { $net getName } else continue }]
-proc hold_start_cells {} {
-  set_dont_touch [get_cells *]
-  unset_dont_touch [get_cells $::new_names]
-  set_dont_touch [get_nets *]
-  unset_dont_touch [get_nets $::new_nets]
-}
-proc free_start_cells {} {
-  unset_dont_touch [get_nets *]
-  unset_dont_touch [get_cells *]
-}
-hold_start_cells
-repair_design
-free_start_cells
-
-# Time the new paths, and repair them only if one misses, since a timing repair also resizes cells that meet
-proc report_new_ends {} {
-  global eco_ends eco_flops
-  set worst 0.0
-  foreach end [concat [lmap end $eco_ends { lrange $end 0 1 }] [lmap flop $eco_flops { list [lindex $flop 0] D }]] {
-    set pin [get_pins [db_name [join $end /]]]
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    puts [format "ECO: %s setup %.1f hold %.1f" [join $end /] $setup $hold]
-    set worst [expr {min($worst, $setup, $hold)}]
-  }
-  return $worst
-}
-if {[report_new_ends] < 0} {
-  hold_start_cells
-  repair_timing -setup -hold -skip_pin_swap -skip_size_down
-  free_start_cells
-  report_new_ends
+  if {$best eq ""} { utl::error ECO 4 "no free spare $type for $name" }
+  dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $best]
+  dict set gate_spare $name $best
+  dict set gate_net $name [odb::dbNet_create $block "eco_$name"]
+  puts [format "ECO: %-14s %-6s %-18s %6.1f um from the centre of its pins" $name $type [$best getName] \
+    [expr {$best_distance / 1000.0}]]
 }
 
-# List the new cells again, since the repair may have added or replaced some
-set new_insts [lmap inst [$block getInsts] { if {![dict exists $start_places [$inst getName]]} { set inst } else continue }]
-puts "ECO: [llength $new_insts] new cells after repair"
-
-# Free the sites around the new cells by taking out the fill cells there, and only there
-# Start cells stay locked while the new cells are legalized, so no start cell moves. Taps are fixed and stay.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach_x [expr {100 * $site_width}]
-set reach_y [expr {4 * $row_height}]
-set fillers_removed 0
-foreach inst [$block getInsts] {
-  if {![string match "FILLER*" [$inst getName]]} continue
-  lassign [$inst getLocation] fx fy
-  foreach new $new_insts {
-    lassign [$new getLocation] x y
-    if {abs($fx - $x) < $reach_x && abs($fy - $y) < $reach_y} {
-      odb::dbInst_destroy $inst
-      incr fillers_removed
-      break
+# Rewire the spares: inputs off the tie nets onto the change's nets, and the output onto a net of its own
+set touched [dict create]
+foreach gate $gates {
+  lassign $gate name type drives inputs
+  set inst [dict get $gate_spare $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isSupply]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] $net
+      $iterm disconnect
+    }
+    if {[$iterm isOutputSignal]} {
+      $iterm connect [dict get $gate_net $name]
+      if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+      }
     }
   }
-}
-puts "ECO: took out $fillers_removed fill cells around the new cells"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  foreach input $inputs {
+    lassign $input pin signal
+    set net [signal_net $signal]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] $net
   }
+  dict set touched [[dict get $gate_net $name] getName] [dict get $gate_net $name]
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Stop if a start cell other than fill moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $start_places $name]} continue
-  if {[list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $start_places $name]} {
-    incr moved
-    puts "ECO: moved or changed [$inst getName]"
-  }
+# Move each changed register's data input onto its gate
+foreach gate $gates {
+  lassign $gate name type drives inputs
+  if {$drives eq "-"} continue
+  set data [[register [lindex [split $drives :] 1]] findITerm D]
+  $data disconnect
+  $data connect [dict get $gate_net $name]
 }
-if {$moved} { utl::error ECO 6 "$moved start cells moved" }
 
-# Reroute the nets whose pins changed
-set touched [dict create]
-foreach inst $new_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+# Report the distance from each used spare to its loads
+set report [open $report_dir/spares_used.txt w]
+puts $report [format "%-14s %-6s %-18s %s" gate type spare "loads (um)"]
+foreach gate $gates {
+  lassign $gate name type drives inputs
+  set inst [dict get $gate_spare $name]
+  lassign [cell_centre $inst] x y
+  set distances {}
+  foreach iterm [[dict get $gate_net $name] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    lassign [cell_centre [$iterm getInst]] load_x load_y
+    lappend distances [format "%s %.1f" [[$iterm getInst] getName]/[[$iterm getMTerm] getName] \
+      [expr {(abs($load_x - $x) + abs($load_y - $y)) / 1000.0}]]
   }
+  puts $report [format "%-14s %-6s %-18s %s" $name $type [$inst getName] [join $distances ", "]]
 }
+close $report
+
+# Count the spares left of each type
+set left [open $report_dir/spares_left.txt w]
+dict for {type insts} $free { puts $left [format "%-6s %4d" $type [llength $insts]] }
+close $left
+puts "ECO: spares used and left in $report_dir"
+
+# Time the changed registers before routing
+estimate_parasitics -placement
+set worst 1e9
+foreach gate $gates {
+  lassign $gate name type drives inputs
+  if {$drives eq "-"} continue
+  set inst [register [lindex [split $drives :] 1]]
+  set pin [get_pins "[$inst getName]/D"]
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  puts [format "ECO: %s/D setup %.1f ps, hold %.1f ps (placement estimate)" [$inst getName] $setup $hold]
+  set worst [expr {min($worst, $setup, $hold)}]
+}
+if {$worst < 0} { utl::error ECO 5 "a changed register misses by [format %.1f $worst] ps at the estimate: choose other spares" }
+
+# Reroute only the nets whose pins changed, against the present congestion
+source $platform/fastroute.tcl
+global_route -congestion_iterations 30 -allow_congestion
+global_route -start_incremental
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
+set rerouted [open $report_dir/nets_rerouted.txt w]
+puts $rerouted [join [lsort [dict keys $touched]] "\n"]
+close $rerouted
 puts "ECO: rerouting [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
 
-# Refill the freed sites
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
-global_connect
-
-# Count the change
-puts "ECO: added [llength $new_insts] cells, removed [llength $removed] gates, refilled the sites of $fillers_removed fill cells, moved none"
+# Stop if any cell was added, removed, moved, resized or swapped
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name] ||
+      [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]] ne [dict get $start_cells $name]} {
+    incr changed
+    puts "ECO: cell $name is new or changed"
+  }
+}
+set removed 0
+dict for {name place} $start_cells {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+if {$changed || $removed} { utl::error ECO 6 "$changed cells new or changed, $removed removed" }
+puts "ECO: [llength $gates] spares rewired, [dict size $touched] nets rerouted, no cell added, removed, moved or resized"
 write_db $::env(ECO_ODB)

@@ -30,31 +30,37 @@ model = ["models/fakeram_256x128.v"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.v"]
 
-# Activity from the sustained workload, fed at the block's M9 supply pins
-# Release 1.1's routed layout is the start of the ECO
+# The base's routed layout is the start of the metal-only ECO
 [frozen]
 start = "build/flow/results/asap7/cooma_eepp/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_flip.held_no_gain*", "u_flip._3165_", "u_flip._3166_", "u_flip._3167_"]
-reason = "The patch adds the two no-gain flops, which join the clock tree at an existing leaf, and leaves the three gates that drove the old inputs of header bits 26 to 28 without loads, so the ECO removes them"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "The ECO rewires spare gates and their tie cells in the metal layers alone, so every cell, fill and tap included, stays as it is in the base"
 
-# Bounds from the size of the patch
+# Bounds from the gate-level change of eco/change.txt, written before the first ECO run
+# No cell may be added, removed, moved or resized. The change has 16 gates, so the ECO's own nets are at most
+# their 16 outputs, the 9 nets that they read, the 8 old data nets of the changed registers and two tie nets
+# for each gate's cluster (32), or 65. The router may move one neighbouring net for each, which gives 130.
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 6
+max = 0
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
-max = 328
+figure = "cells_resized"
+max = 0
 
+[[goal]]
+figure = "nets_rerouted"
+max = 130
+
+# Activity from the sustained workload, fed at the block's M9 supply pins
 [power]
 workload = "+test=workload +cases=$cases"
 
