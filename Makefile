@@ -44,7 +44,7 @@ STAMPS := $(BUILD)/stamps
 STAGES := floorplan place cts groute route final
 INPUTS_floorplan := $(NETLIST) $(FLOORPLAN_DIR)/plan.tcl constraints/func.sdc \
   $(addprefix flow/,config.mk pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
-INPUTS_place := $(addprefix flow/,scan_stitch.tcl place_repair.tcl)
+INPUTS_place := $(addprefix flow/,scan_stitch.tcl place_repair.tcl place_prepare.tcl place_release.tcl)
 INPUTS_cts := $(addprefix flow/,clock_prepare.tcl post_cts.tcl)
 INPUTS_groute := flow/groute_prepare.tcl
 INPUTS_route :=

@@ -41,6 +41,8 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_prepare.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_release.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70

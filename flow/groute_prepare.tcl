@@ -26,3 +26,8 @@ foreach {synchronizer stages} {u_main_reset 2 u_ring_reset 3} {
 }
 detailed_placement
 puts "Delayed the resets into both synchronizers"
+
+# Derate M5 to M7 by 15% in place of the kit's 25%. No cell pin stands on them and their straps are already
+# blockages, so the full derate held back M6 tracks that the horizontal wires over the spine need.
+set_global_routing_layer_adjustment M5-M7 0.15
+puts "Derated M5 to M7 by 15%"

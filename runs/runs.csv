@@ -47,3 +47,8 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 46,18-eco,"92,373 cells",ECO to GDS,17.3,0,7.3,-,0,16124,"make eco on flow run 40: 108 cells added, 3 removed, none moved, 198 nets rerouted in the count of its record run (184 in release run 47); 2 minutes; sign-off figures recorded with --only and --record"
 47,19-release-1-2,"92,373 cells",sign-off,21.0,0,5.6,24,0,16124,"make signoff from a clean checkout of c0b9e36 with the release bars: SIGNOFF PASS on cooma_eepp (29 pass, the figures of run 43) and on cooma_eepp_eco (30 pass, frozen and goals included); every own check passes on both; 1 h 26 min"
 48,19-release-1-2,"92,373 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of c0b9e36: views from the ECO's database, LEF abstract equal to release 1.1's, every view read back, 19 minutes"
+49,20-routing-overflow,"92,487 cells",global route,9.0,0,10.0,10,-,15938,"committed flow on the folded RTL of release 1.3; 8 edges in the crossbar band, 2 in the spine; flow's timing at global route"
+50,20-routing-overflow,"92,487 cells",global route,9.5,0,10.0,25,-,15941,"density limit of 70% over the 16 um band above the candidate banks; crossbar band 2 edges, spine 13, corner gap 8"
+51,20-routing-overflow,"92,487 cells",global route,14.5,0,10.0,2,-,15943,"limit and M5 to M7 derated by 15%; 2 edges on M4 in the correlator's part of the spine"
+52,20-routing-overflow,"92,487 cells",global route,9.0,0,10.0,6,-,15941,"M5 to M7 derated by 15% alone; 6 edges in the crossbar band"
+53,20-routing-overflow,"92,487 cells",detailed route,14.5,0,10.0,2,0,15943,"run 51's settings as committed, same figures; detailed routing 0 violations"
