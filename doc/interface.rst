@@ -23,7 +23,8 @@ Decoder input           ``dec_in_ready`` is low on a header until the block has 
 Decoder flips           One flip list for every report taken, in the order taken. The block
                         holds a beat while ``dec_out_ready`` is low. A list held at the port
                         holds the next report's list and, once both contexts wait, the next
-                        header.
+                        header. A list that is the header alone carries ``dec_out_last`` on
+                        the header, and the next list's header can follow in a later cycle.
 ======================  =========================================================================
 
 Report outcomes
@@ -34,8 +35,10 @@ Situation                                                    Answer
 ==========================================================  ====================================================
 A zero-weight combination is in the window                   status 0 (corrected), weight 0, its flips, its kind,
                                                              no gain 0
-No zero-weight combination in the window                     status 1 (best effort), the best combination and its
-                                                             kind, no gain 1 if its weight is not below ``W``
+No zero-weight result, and the best one lowers the weight    status 1 (best effort), its weight, flips and kind,
+                                                             no gain 0
+No zero-weight result, and the best one gives no gain        status 1 (best effort), its weight and kind, no gain 1,
+                                                             the header alone with 0 flips and ``dec_out_last``
 No slot holds the sector                                     status 2 (expired), no flips, kind 0, no gain 0,
                                                              after the last beat
 The ingest overtakes the correlator on the report's slot     status 2 (expired), no flips, kind 0, no gain 0,
@@ -48,7 +51,7 @@ First beat without ``dec_in_first``                          no answer; beats dr
 Report in flight at a ``clk`` reset                          no answer
 ==========================================================  ====================================================
 
-The kind (header bits 27 to 26) counts the events of the combination returned, 0 to 3. The no-gain flag (bit 28) is set only on a best-effort list whose resulting weight ``W + dW`` is not lower than the report's initial weight ``W``. The netlist of release 1.1 gives zero in both fields, and release 1.2 adds them as an ECO.
+The kind (header bits 27 to 26) counts the events of the combination returned, 0 to 3. The no-gain flag (bit 28) is set only on a best-effort list whose resulting weight ``W + dW`` is not lower than the report's initial weight ``W``. The netlist of release 1.1 gives zero in both fields, and release 1.2 adds them as an ECO. A list with no gain 1 is the header alone, because the decoder's retry policy discards its flips. The base netlist of release 1.3 still sends its data beats, with their number in the header, and release 1.3's ECO removes them.
 
 The latency from the header beat to the last beat of the flip list is at most 11,000 cycles while ``dec_out_ready`` is held high. A second report whose header arrives while the first is searched waits at most until the first report's record builder has finished.
 

@@ -142,7 +142,7 @@ Bits     Header beat
 =======  ==============================================================
 7:0      sector number of the report
 9:8      status: 0 corrected, 1 best effort, 2 expired, 3 malformed
-13:10    number of flipped bits (0 to 9)
+13:10    number of flipped bits (0 to 9), 0 on a list with no gain 1
 25:14    resulting weight ``W + dW`` (0 for expired and malformed)
 27:26    kind of the combination returned: 0 no flips, 1 single, 2 pair, 3 triple
 28       no gain: 1 on a best-effort list whose resulting weight ``W + dW`` is not lower than ``W``, otherwise 0
@@ -151,7 +151,9 @@ Bits     Header beat
 
 An expired or malformed list, and the answer to a report with ``W = 0``, have kind 0 and no gain 0. A corrected list has no gain 0. Release 1.2 adds the kind and no-gain fields as an ECO on the routed layout of release 1.1, whose netlist gives zero in bits 31 to 26.
 
-Each data beat holds two 16-bit bit positions, the first in bits 15 to 0. The positions are listed event by event in ascending record index, and in ascending order within an event. An odd count leaves 16'hFFFF in the upper half of the last beat. A corrected list has weight 0. A best-effort list carries the best combination found, even when it does not lower the weight, and has at most five data beats. An expired or malformed list is the header alone.
+A best-effort list with no gain 1 is the header alone. Its number of flipped bits is 0 and the header carries ``dec_out_last``. Its kind, weight and no-gain fields still describe the best combination found. The decoder's retry policy discards the flips of such a list, so they are not sent. Release 1.3 makes this change as an ECO on its routed layout. The base netlist of release 1.3 still sends the data beats of a list with no gain 1, with their number in bits 13 to 10, and the ECO removes them.
+
+Each data beat holds two 16-bit bit positions, the first in bits 15 to 0. The positions are listed event by event in ascending record index, and in ascending order within an event. An odd count leaves 16'hFFFF in the upper half of the last beat. A corrected list has weight 0. A best-effort list that lowers the weight carries the flips of the best combination found and has at most five data beats. A best-effort list without gain, an expired or malformed list and the answer to a report with ``W = 0`` are the header alone.
 
 Timing of a report
 ~~~~~~~~~~~~~~~~~~
