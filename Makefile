@@ -245,11 +245,11 @@ CI_DEF := $(BUILD)/reports/ci/placed.def
 LAYOUT_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
-.PHONY: ci ci-model ci-function ci-netlist ci-layout ci-eco ci-eco-function ci-eco-layout
+.PHONY: ci ci-model ci-function ci-netlist ci-layout ci-eco ci-eco-model ci-eco-function ci-eco-layout
 
 # Run four parts at a time, so that the function checks go on while the flow runs
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-layout ci-eco-function ci-function ci-model ci-netlist ci-eco-layout
+	$(MAKE) -j 4 --output-sync=target ci-layout ci-eco-function ci-function ci-model ci-eco-model ci-netlist ci-eco-layout
 	@echo "CI PASS"
 
 ci-model:
@@ -330,8 +330,15 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/final.done $(ECO_EDITED) eco/change.txt ec
 	  cat $(ECO_REPORTS)/$$mode/summary.txt; \
 	done
 
-# ECO: the patched copy's bench, coverage and mutants, then the ECO stage on the flow's layout with its frozen figures and goals
-ci-eco: ci-eco-function ci-eco-layout
+# ECO: the patched copy's model, bench, coverage and mutants, then the ECO stage on the flow's layout with its frozen figures and goals
+ci-eco: ci-eco-model ci-eco-function ci-eco-layout
+
+# Check the patched copy's model and regenerate its cases, as ci-model does for the sources
+ci-eco-model: eco-src
+	cd $(ECO_SRC) && python3 model/check_model.py
+	rm -rf $(ECO_BUILD)/ci/cases
+	cd $(ECO_SRC) && python3 model/make_cases.py --out $(CURDIR)/$(ECO_BUILD)/ci/cases
+	diff -r -x checks -x README.rst $(ECO_BUILD)/ci/cases $(ECO_SRC)/tests/cases
 
 ci-eco-function: eco-src
 	signoff run signoff/cooma_eepp_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco-function -j 4
