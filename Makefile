@@ -44,7 +44,7 @@ STAMPS := $(BUILD)/stamps
 STAGES := floorplan place cts groute route final
 INPUTS_floorplan := $(NETLIST) $(FLOORPLAN_DIR)/plan.tcl constraints/func.sdc \
   $(addprefix flow/,config.mk pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl)
-INPUTS_place := $(addprefix flow/,scan_stitch.tcl place_repair.tcl place_prepare.tcl place_release.tcl)
+INPUTS_place := $(addprefix flow/,scan_stitch.tcl place_prepare.tcl spares.tcl place_release.tcl place_repair.tcl)
 INPUTS_cts := $(addprefix flow/,clock_prepare.tcl post_cts.tcl)
 INPUTS_groute := flow/groute_prepare.tcl
 INPUTS_route :=
@@ -192,6 +192,7 @@ signoff-checks:
 	python3 scripts/check_floorplan.py $(SIGNOFF_RESULTS)/6_final.def --lef $(LAYOUT_LEFS)
 	python3 scripts/check_pin_order.py $(SIGNOFF_RESULTS)/6_final.def
 	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.def
+	python3 scripts/spare_reach.py $(SIGNOFF_RESULTS)/6_final.def --lef $(LAYOUT_LEFS)
 	python3 scripts/count_read_stages.py $(SIGNOFF_RESULTS)/6_final.v --lanes 4
 	mkdir -p $(OWN_CHECKS)
 	LAYOUT_DEF=$(SIGNOFF_RESULTS)/6_final.def LAYOUT_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \

@@ -42,6 +42,7 @@ export REMOVE_ABC_BUFFERS = 1
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_prepare.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_release.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -5,7 +5,9 @@
 # drop hold on it. Without buffers rst_n missed by 6.5 ps at the fast corner. With two, ring_rst_n still missed by
 # 0.6 ps at sign-off on flow run 18, because the ring synchronizer sits on a leaf 14 ps later than the ring tree's
 # mean arrival, to which the port budget is referred; it gets a third buffer (about 11 ps at the fast corner).
-foreach {synchronizer stages} {u_main_reset 2 u_ring_reset 3} {
+# With the spares of release 1.3 the rst_n synchronizer's first stage sits on a leaf 43 ps after the mean arrival,
+# and two buffers missed by 30.9 ps at the fast corner (flow run 57), so rst_n gets seven (about 10 ps each).
+foreach {synchronizer stages} {u_main_reset 7 u_ring_reset 3} {
   set pins [get_pins "$synchronizer.first_stage*/RESETN $synchronizer.second_stage*/RESETN"]
   if {[llength $pins] != 2} {
     utl::error FLW 941 "found [llength $pins] reset pins in $synchronizer"

@@ -52,3 +52,6 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 51,20-routing-overflow,"92,487 cells",global route,14.5,0,10.0,2,-,15943,"limit and M5 to M7 derated by 15%; 2 edges on M4 in the correlator's part of the spine"
 52,20-routing-overflow,"92,487 cells",global route,9.0,0,10.0,6,-,15941,"M5 to M7 derated by 15% alone; 6 edges in the crossbar band"
 53,20-routing-overflow,"92,487 cells",detailed route,14.5,0,10.0,2,0,15943,"run 51's settings as committed, same figures; detailed routing 0 violations"
+54,21-spare-cells,"92,487 cells",GDS,15.6,0,7.3,17,0,16015,"make final without spares, reference for release 1.3's spares; utilization 76.2%; SLVT 21.69%"
+55,21-spare-cells,"92,487 cells",GDS,23.0,0,8.0,37,0,16268,"first spares: 39 clusters, 1,014 cells, each laid in a stack 1 um wide; reach worst 27.9 of 35.6 um; chains, scan shift, equivalence pass"
+56,21-spare-cells,"92,487 cells",GDS,9.5,0,5.5,29,0,16166,"flow/spares.tcl as delivered: clusters in four rows of 3.5 um; utilization 76.9% (76.4% without spares); reach worst 28.0 of 35.6 um; chains, scan shift 16 of 16, equivalence, check_flow pass; SLVT 19.40%"
