@@ -1,6 +1,7 @@
 # Release 1.3 ECO: a best-effort list with no gain is sent as its header alone
 #
 # One gate a line: name, spare type, the flop data input it drives (or -), and its inputs as PIN=SIGNAL.
+# Spares are picked in this order, so the deepest path, to dec_out_last, comes before the masks.
 # A signal is qn:REGISTER (the register's inverted output), d:REGISTER (the net on the register's data
 # input before the ECO), port:PORT (behind its input buffer) or gate:NAME (an earlier line's output).
 # A gate that drives a data input takes that register's old data net as an input, so the old logic stays.
@@ -16,6 +17,11 @@ no_gain_start and2   -                        A=gate:no_gain_held B=qn:u_flip.se
 keep_flips    oai21  -                        A1=qn:u_flip.dec_out_valid A2=port:dec_out_ready B=gate:no_gain_start
 header_only   inv    -                        A=gate:keep_flips
 
+# Mark the header as the last beat, out of reset only, which the valid flop's next state gives
+# The valid flop's data input is high exactly when reset is off at a header load, so it stands in for rst_n.
+last_valid    and2   -                        A=d:u_flip.dec_out_valid B=gate:header_only
+last          or2    d:u_flip.dec_out_last     A=d:u_flip.dec_out_last B=gate:last_valid
+
 # Clear the flip count of the header and the data beats
 count0        and2   d:u_flip.dec_out_data[10] A=d:u_flip.dec_out_data[10] B=gate:keep_flips
 count1        and2   d:u_flip.dec_out_data[11] A=d:u_flip.dec_out_data[11] B=gate:keep_flips
@@ -24,8 +30,3 @@ count3        and2   d:u_flip.dec_out_data[13] A=d:u_flip.dec_out_data[13] B=gat
 beats0        and2   d:u_flip.beats_left[0]    A=d:u_flip.beats_left[0] B=gate:keep_flips
 beats1        and2   d:u_flip.beats_left[1]    A=d:u_flip.beats_left[1] B=gate:keep_flips
 beats2        and2   d:u_flip.beats_left[2]    A=d:u_flip.beats_left[2] B=gate:keep_flips
-
-# Mark the header as the last beat, out of reset only, which the valid flop's next state gives
-# The valid flop's data input is high exactly when reset is off at a header load, so it stands in for rst_n.
-last_valid    and2   -                        A=d:u_flip.dec_out_valid B=gate:header_only
-last          or2    d:u_flip.dec_out_last     A=d:u_flip.dec_out_last B=gate:last_valid

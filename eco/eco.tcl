@@ -72,14 +72,17 @@ proc signal_net {signal} {
   return $net
 }
 
-# Note the old data nets of the registers that change
+# Note the old data nets of the registers that change or that the change reads
 set old_data [dict create]
 foreach gate $gates {
   lassign $gate name type drives inputs
-  if {$drives eq "-"} continue
-  set reg [lindex [split $drives :] 1]
-  dict set old_data $reg [[[register $reg] findITerm D] getNet]
-  puts "ECO: $reg data input on [[dict get $old_data $reg] getName]"
+  foreach signal [concat $drives [lmap input $inputs { lindex $input 1 }]] {
+    if {![string match "d:*" $signal]} continue
+    set reg [lindex [split $signal :] 1]
+    if {[dict exists $old_data $reg]} continue
+    dict set old_data $reg [[[register $reg] findITerm D] getNet]
+    puts "ECO: $reg data input on [[dict get $old_data $reg] getName]"
+  }
 }
 
 # Find the free spares: every signal input on a spare tie net, and the output driving nothing
@@ -87,8 +90,14 @@ set free [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_([a-z0-9]+)_\d+$} [$inst getName] -> cluster type]} continue
   set used 0
+  # A spare flop is free while its data input is tied, since its clock and scan pins are wired in the base
+  if {$type eq "sdf"} {
+    set data [[$inst findITerm D] getNet]
+    if {$data ne "NULL" && [string match "spare_*_lo" [$data getName]]} { dict lappend free $type $inst }
+    continue
+  }
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSupply]} continue
+    if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match "spare_*_lo" [$net getName]] && ![string match "spare_*_hi" [$net getName]])} { set used 1 }
     if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} { set used 1 }
@@ -163,12 +172,17 @@ foreach gate $gates {
 }
 
 # Rewire the spares: inputs off the tie nets onto the change's nets, and the output onto a net of its own
+# The base keeps spares and tie nets from repair with dont_touch, which also bars a connection, so lift it on what changes.
 set touched [dict create]
 foreach gate $gates {
   lassign $gate name type drives inputs
   set inst [dict get $gate_spare $name]
+  $inst setDoNotTouch 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSupply]} continue
+    if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
     set net [$iterm getNet]
     if {$net ne "NULL"} {
       dict set touched [$net getName] $net

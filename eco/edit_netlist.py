@@ -82,7 +82,7 @@ moved = {}
 for name, kind, drives, inputs in gates:
     pins = [f".{pin}({signal_net(signal)})" for pin, signal in inputs]
     pins.insert(0, f".Y(eco_{name})")
-    cells.append(f"  {MASTERS[kind]} eco_{name} (\n    " + ",\n    ".join(pins) + "\n  );\n")
+    cells.append(f"  {MASTERS[kind]} eco_cell_{name} (\n    " + ",\n    ".join(pins) + "\n  );\n")
     if drives != "-":
         moved[drives.split(":", 1)[1]] = f"eco_{name}"
 
@@ -94,9 +94,11 @@ for reg, net in moved.items():
 for start, end, body in sorted(edits, reverse=True):
     text = text[:start] + body + text[end:]
 
-wires = "".join(f"  wire eco_{name};\n" for name, *_ in gates)
+# Declare the new nets ahead of the first cell, since a net used before its declaration is implicit
 end = text.rindex("endmodule")
-text = text[:end] + wires + "".join(cells) + text[end:]
+text = text[:end] + "".join(cells) + text[end:]
+first = cell_pattern.search(text).start()
+text = text[:first] + "".join(f"  wire eco_{name};\n" for name, *_ in gates) + text[first:]
 
 with open(args.out, "w") as handle:
     handle.write(text)
