@@ -330,6 +330,7 @@ $(ECO_RESULTS)/6_final.gds: $(STAMPS)/final.done $(ECO_EDITED) eco/change.txt ec
 	    > $(ECO_REPORTS)/timing-$$mode.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing-$$mode.log; exit 1; }; \
 	  cat $(ECO_REPORTS)/$$mode/summary.txt; \
 	done
+	@! grep -E 'slack .* (setup|hold) -' $(ECO_REPORTS)/*/summary.txt || { echo "The ECO's extracted timing misses: choose other spares"; rm -f $@; exit 1; }
 
 # ECO: the patched copy's model, bench, coverage and mutants, then the ECO stage on the flow's layout with its frozen figures and goals
 ci-eco: ci-eco-model ci-eco-function ci-eco-layout

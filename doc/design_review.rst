@@ -236,3 +236,23 @@ The review of release 1.1 read its documents, the changed scripts and RTL and th
      - minor
      - The offset is found from the right edge of the shift table and syndrome map column and the arm's core edge. It gives 190.4 um on this floorplan, and the rebuilt final DEF of release 1.1 is the same byte for byte.
      - Flow run rebuilt from the floorplan; the query stops when it finds other than two macros
+
+Review of release 1.2
+---------------------
+
+The review of release 1.2 read its documents, the ECO stage, the RTL patch, the ECO's sign-off configuration and the layout picture, and ran no flow. Its finding was taken up in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - 32
+     - The block had no spare cells. Release 1.2's change needed 108 new cells and took out 1,575 fill cells around them, so it changed the base layers, and after tape-out it would have needed a new base-layer spin.
+     - serious
+     - The base of release 1.3 holds 40 clusters of spare gates, scan flops and tie cells (*Cooma-EEPP specification*, Spare cells). Release 1.3's change rewires 16 of them in the metal layers alone.
+     - ``scripts/spare_reach.py`` in ``make signoff-checks``; the ECO's sign-off with ``[frozen]`` ``base_layers`` and zero-cell goals (run record *Metal-only ECO*)

@@ -1,7 +1,9 @@
-Cooma-EEPP ECO of release 1.2
+Cooma-EEPP ECO of release 1.3
 =============================
 
-Release 1.2 adds the kind and no-gain fields to the header beat of every flip list (*Cooma-EEPP specification*, Flip list). The change was asked for as an ECO on the signed-off layout of release 1.1. Release 1.1's RTL, scripts and constraints are therefore unchanged in the repository, ``make`` still builds release 1.1's routed layout, and the change reaches the layout as a stage that edits that layout's database. No port, pin, clock or memory changes.
+Release 1.3 sends a best-effort list whose no-gain flag is 1 as its header alone (*Cooma-EEPP specification*, Flip list). The change goes into the metal layers of release 1.3's routed base, where it rewires spare gates and their tie cells. No cell is added, removed, moved or resized, and fill and taps stay. The base itself, with its spare cells, is described in the specification's floorplan section (Spare cells).
+
+The RTL, model, bench and cases in the repository describe the base, whose netlist still sends the data beats of a no-gain list. Release 1.2's ECO, which added the kind and no-gain fields, is folded into them, because the base was laid out again in all layers.
 
 The patch
 ---------
@@ -11,90 +13,72 @@ The change is kept in ``eco/`` as three patches, which ``make eco-src`` applies 
 ====================  ===============================================================================
 Patch                 Contents
 ====================  ===============================================================================
-``1-model.patch``     Reference model, its checks and the case generator, with every case folder
-                      regenerated and the new run ``header_flags``
-``2-rtl.patch``       ``flip_tx``: one no-gain flop for each report context, loaded with the search
-                      result, and header bits 28 to 26. The top connects the scheduler's ``W`` to it.
-``3-bench.patch``     Testbench checks of the new fields against ``W``, which the bench counts from the
-                      syndrome beats it sent, and the run ``header_flags`` in the design description
+``1-model.patch``     Reference model and case generator
+``2-rtl.patch``       ``flip_tx``: the flip count of the header, the last flag and the beat count come
+                      from ``flips_sent``, which is 0 for a no-gain list
+``3-bench.patch``     Testbench checks of the new rows, four reports added to the run ``header_flags``,
+                      and the case files that the change alters
 ====================  ===============================================================================
 
-``header_flags`` holds a corrected list of each kind, a best-effort list that lowers the weight and one that does not (``W + dW = W = 4``), an expired list, a malformed list and a report with ``W = 0``. The run fails unless it sees every status, every kind and both values of the no-gain flag.
+``scripts/eco_design.py`` then writes ``build/eco/design.json`` and a synthesis file list, with every path led by the copy's folder, so that synthesis and sign-off read the patched copy from the top of the repository.
 
-``scripts/eco_design.py`` then writes ``build/eco/design.json`` and a synthesis file list, with every path led by the copy's folder and ``+cases=`` added to each bench run, so that synthesis and sign-off read the patched copy from the top of the repository.
+The gate-level change
+---------------------
 
-Building
---------
+No tool computes a patch onto spare cells, so the change is written by hand in ``eco/change.txt`` against the base netlist, in terms of register pins and ports that keep their names through the layout flow. The patched RTL changes the next state of eight registers, and only while a header is loaded:
 
-=========================  ====================================================================
-Target                     Result
-=========================  ====================================================================
-``make final``             Release 1.1's routed layout, ``build/flow/results/.../base``
-``make eco-src``           The patched copy of the sources
-``make eco-synth``         The patched RTL synthesized with release 1.1's script and constraints
-``make eco``               The ECO stage on release 1.1's final database, then extraction, GDS and
-                           timing of both modes, in ``build/flow/results/.../eco``
-``make eco-signoff-checks``  Sign-off and the project's checks on the ECO's layout
-``make signoff``           Both levels from a clean checkout
-``make handoff``           The hand-off views, from the ECO's database
-=========================  ====================================================================
+===============================  ==========================================================
+Register                         Next state after the change
+===============================  ==========================================================
+``dec_out_data[13:10]``          the old next state, cleared while a no-gain header loads
+``beats_left[2:0]``              the old next state, cleared while a no-gain header loads
+``dec_out_last``                 the old next state, set while a no-gain header loads out of reset
+===============================  ==========================================================
+
+A no-gain header loads when the output can advance (``dec_out_valid`` low or ``dec_out_ready`` high), nothing is being sent, the context to send is held and its no-gain flop is set. The scan flops have inverted outputs only, so the context select is built as an AOI22 on the inverted outputs with one inverter for the select. ``dec_out_last`` has a synchronous reset, and the valid flop's old next state stands in for ``rst_n``, because it is high at a header load exactly when reset is off. The whole change is 16 gates:
+
+=========  =====  =========================================================================
+Type       Count  Use
+=========  =====  =========================================================================
+INV        2      context select, and the set term of ``dec_out_last``
+AOI22      2      no-gain flag and held flag of the context to send
+AND2       10     the load condition (2), clearing the eight bits (7), the reset term (1)
+OAI21      1      the advance term, giving the active-low clear
+OR2        1      setting ``dec_out_last``
+=========  =====  =========================================================================
+
+``eco/edit_netlist.py`` writes the base's synthesized netlist with the same 16 gates, and the equivalence checker proves that netlist equal to the patched RTL. The base netlist itself fails that proof.
 
 The ECO stage
 -------------
 
-``eco/cones.py`` compares the synthesized netlists of release 1.1 and of the patched RTL. Synthesis sizes and restructures the whole netlist anew on every run, so the cell structure of the two netlists differs almost everywhere (13,697 of 17,294 flop inputs in the first comparison). The script therefore simulates both netlists with the cells' Liberty functions on 256 random patterns, in which every flop output, macro output and input port gets a word taken from its name, and marks each flop and macro input whose patterns differ. It stops if the logic in front of an output port changed, if a flop is removed, or if the cones need more than 400 cells. For release 1.2 it finds:
+``eco/eco.tcl`` runs in the router's shell through the flow's ``run`` target on the base's final database and prints each step:
 
-=========================================================  =========================================
-Item                                                       Count
-=========================================================  =========================================
-Changed flop inputs                                        3 (``dec_out_data[26]`` to ``[28]``)
-Added flops                                                2 (``held_no_gain[0]`` and ``[1]``)
-Gates of the new cones                                     106
-Nets that the cones read from the layout                   50
-Released gates that feed only the changed inputs           3
-=========================================================  =========================================
+#. Read the change and find the nets that carry its signals: a register's inverted output, its old data net, or an input port behind its buffer.
+#. Find the free spares, whose inputs are all on their cluster's tie nets and whose output drives nothing.
+#. Pick for each gate, in the order of the change, the nearest free spare of its type to the centre of the pins that it joins.
+#. Take the spare's inputs off the tie nets onto the change's nets, give its output a net of its own, and move each changed register's data input onto its gate.
+#. Time the changed registers on the placement estimate, and stop if one misses, so that other spares can be chosen.
+#. Route the layout globally, remove the wires of every net whose pins changed, tie nets included, and route those nets globally and in detail.
+#. Check that no cell was added, removed, moved, resized or swapped, and write the database.
 
-The equivalence check of sign-off proves the result, so a difference that the random patterns missed would fail there.
-
-``eco/eco.tcl`` then edits the database in OpenROAD commands and prints each step:
-
-#. Route the layout globally and open an incremental session, so that the new routes take the present congestion into account.
-#. Create the added flops as scan flops of the same size, and the cones' gates and nets under new names.
-#. Connect the cones to the flop and macro outputs of the same names, and to input ports behind their port buffer.
-#. Move each changed flop input to its new cone, and remove the gates left without loads.
-#. Place every new cell at the middle of the start cells it connects.
-#. Clock each added flop from the clock-tree leaf of its nearest flop on the same clock, take scan enable from there, and put it into that flop's scan chain just ahead of it.
-#. Repair the new nets' slew, capacitance and fanout with every start cell and net held. The new paths are timed, and only a new path that misses would be repaired, because a timing repair also resizes cells that meet.
-#. Legalize the new cells, check that no start cell moved, and remove the wires of every net whose pins changed.
-#. Route those nets globally and in detail, refill and write the database.
-
-The flow's own final stage then extracts the layout and writes the GDS, as for release 1.1.
-
-Fill and taps
-~~~~~~~~~~~~~
-
-The routed layout has fill cells in every free site, so a new cell has no room until fill is taken out. The stage removes only the fill cells within 5.4 um and four rows of a new cell, and keeps every other start cell locked while the new cells are legalized, so no start cell moves and the rest of the fill stays. Tap cells are fixed and stay where they are, since the new cells go into rows between existing taps and the tap spacing does not change. The freed sites that the new cells leave empty are refilled after routing, under the name prefix ``ECO_FILLER_``, so that no new fill cell takes the name of a removed one.
+The flow's own final stage then extracts the layout and writes the GDS.
 
 Sign-off
 --------
 
-The ECO has its own configuration, ``signoff/cooma_eepp_eco.toml``. It includes the same locked limits and takes the patched copy as its design, so that the RTL check proves the ECO's layout against the patched RTL.
-
-Its ``files.synth`` is the patched RTL's netlist as the ECO builds it: ``eco/cones.py`` writes release 1.1's synthesized netlist with the same edits that the layout gets, and simulates it equal to the netlist that synthesis gives for the patched RTL. The equivalence check then compares the ECO's layout with it. With the resynthesized netlist itself as ``files.synth``, that check left 31 registers of the correlator undecided (``u_correlator.high2``), because the two syntheses built its sums differently, and an undecided point fails. The equivalence checker of the project proves the ECO's layout equal to the patched RTL in full, as ``make eco-signoff-checks`` runs it. Its ``[frozen]`` table starts from release 1.1's final DEF and keeps the ports, pins, pin order, outline, clock tree and the placement of every start cell. The two added flops (new clock-tree sinks) and the three removed gates are listed under ``except``.
-
-The goals bound the size of the change, and follow from the cone report above alone. Note that they were written after the first trial runs of the stage, not before.
+The ECO has its own configuration, ``signoff/cooma_eepp_eco.toml``. It includes the same locked limits and takes the patched copy as its design, so that the RTL check proves the ECO's layout against the patched RTL. Its ``files.synth`` is the edited netlist above. Its ``[frozen]`` table starts from the base's final DEF and keeps the ports, pins, pin order, outline, clock tree, the placement of every cell and the base layers. The goals were committed before the first ECO run.
 
 ==================  =====  ===========================================================================
 Figure              Bound  Derivation
 ==================  =====  ===========================================================================
-``cells_added``     120    The cones' 106 gates and 2 flops, and up to 12 cells (one for every nine new
-                           cells) for local repair
-``cells_removed``   6      The 3 released gates that feed only the changed inputs, and one buffer for
-                           each changed input that the layout's repair may have put in front of it
-``cells_moved``     0      No start cell may move
-``nets_rerouted``   328    Twice the 164 nets on the new cells' pins (106 gate outputs, 2 flop outputs,
-                           50 nets read, the 3 old input nets, the clock leaf, scan enable and the scan
-                           link), since the router may move one neighbouring net for each new one
+``cells_added``     0      A metal-only change
+``cells_removed``   0      A metal-only change
+``cells_moved``     0      A metal-only change
+``cells_resized``   0      A metal-only change
+``nets_rerouted``   130    The 16 gate outputs, the 9 nets that the gates read, the 8 old data nets and
+                           two tie nets for each gate's cluster give at most 65 nets of the ECO's own.
+                           The router may move one neighbouring net for each.
 ==================  =====  ===========================================================================
 
 ``make eco-signoff-checks`` also runs the project's own checks on the ECO's layout: the full equivalence proof against the patched RTL, the scan shift simulation through every chain, the four-state reset check on the patched RTL and the final netlist, the five-cycle read count and timing, and the Vt, floorplan and pin-order checks.

@@ -1,7 +1,7 @@
 # Release 1.3 ECO: a best-effort list with no gain is sent as its header alone
 #
 # One gate a line: name, spare type, the flop data input it drives (or -), and its inputs as PIN=SIGNAL.
-# Spares are picked in this order, so the deepest path, to dec_out_last, comes before the masks.
+# The gates that feed no register are picked in this order, and then the rest by their register's setup slack.
 # A signal is qn:REGISTER (the register's inverted output), d:REGISTER (the net on the register's data
 # input before the ECO), port:PORT (behind its input buffer) or gate:NAME (an earlier line's output).
 # A gate that drives a data input takes that register's old data net as an input, so the old logic stays.
