@@ -25,7 +25,7 @@ FLOW = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
   WORK_HOME=$(FLOW_DIR) BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS='$(DONT_USE)' -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks clean-flow ir-probe FORCE
+.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks clean-flow ir-probe spare-picture FORCE
 
 synth: $(NETLIST)
 
@@ -220,6 +220,17 @@ picture-%:
 # Small picture of the final layout for the README
 layout-picture: picture-6_final
 	convert $(BUILD)/reports/6_final/6_final.png -resize 720x -colors 128 doc/layout.png
+
+# Pictures of the base's final layout with the spare clusters ringed, and of the ECO's with the spares that it used marked
+spare-picture: eco
+	mkdir -p $(BUILD)/reports/spares
+	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(CURDIR)/$(BUILD)/reports/spares/base.png LAYOUT_WIDTH=1440 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	python3 scripts/mark_spares.py $(RESULTS)/6_final.def $(BUILD)/reports/spares/base.png --out runs/21-spare-cells.png
+	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(CURDIR)/$(BUILD)/reports/spares/eco.png LAYOUT_WIDTH=1440 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	python3 scripts/mark_spares.py $(ECO_RESULTS)/6_final.def $(BUILD)/reports/spares/eco.png \
+	  --used $(ECO_REPORTS)/spares_used.txt --out runs/22-metal-eco.png
 
 report-%:
 	LAYOUT_ODB=$(RESULTS)/$*.odb REPORT_DIR=$(BUILD)/reports/$* $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl

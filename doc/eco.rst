@@ -20,6 +20,8 @@ Patch                 Contents
                       and the case files that the change alters
 ====================  ===============================================================================
 
+The new checks are seen to fail on the base. With the model and bench patches but without ``2-rtl.patch``, the run ``header_flags`` fails with 17 errors, and ``model/check_model.py --fault alone`` puts the base behaviour back into the model and fails its checks.
+
 ``scripts/eco_design.py`` then writes ``build/eco/design.json`` and a synthesis file list, with every path led by the copy's folder, so that synthesis and sign-off read the patched copy from the top of the repository.
 
 The gate-level change
@@ -47,7 +49,7 @@ OAI21      1      the advance term, giving the active-low clear
 OR2        1      setting ``dec_out_last``
 =========  =====  =========================================================================
 
-``eco/edit_netlist.py`` writes the base's synthesized netlist with the same 16 gates, and the equivalence checker proves that netlist equal to the patched RTL. The base netlist itself fails that proof.
+``eco/edit_netlist.py`` writes the base's synthesized netlist with the same 16 gates, and the equivalence checker proves that netlist equal to the patched RTL. On the base netlist itself the proof ends without an answer after 880 s, which counts as a failure.
 
 The ECO stage
 -------------
@@ -56,13 +58,13 @@ The ECO stage
 
 #. Read the change and find the nets that carry its signals: a register's inverted output, its old data net, or an input port behind its buffer.
 #. Find the free spares, whose inputs are all on their cluster's tie nets and whose output drives nothing.
-#. Pick for each gate, in the order of the change, the nearest free spare of its type to the centre of the pins that it joins.
+#. Time the changed registers on the placement estimate. Pick for each condition gate, in the order of the change, the nearest free spare of its type to the centre of the pins that it joins. Then pick for each gate in front of a register, the register with the least setup slack first, the nearest free spare to that register and its old driver, because the gate lengthens their path, which is the late one.
 #. Take the spare's inputs off the tie nets onto the change's nets, give its output a net of its own, and move each changed register's data input onto its gate.
-#. Time the changed registers on the placement estimate, and stop if one misses, so that other spares can be chosen.
+#. Time the changed registers on the placement estimate again, and report any miss. The estimate gave 7 to 21 ps less slack than the extracted layout on a trial run, so the extracted timing decides.
 #. Route the layout globally, remove the wires of every net whose pins changed, tie nets included, and route those nets globally and in detail.
 #. Check that no cell was added, removed, moved, resized or swapped, and write the database.
 
-The flow's own final stage then extracts the layout and writes the GDS.
+The flow's own final stage then extracts the layout and writes the GDS, and ``make eco`` times both modes at both corners and fails if either misses, so that other spares can be chosen. ``scripts/eco_slack.tcl`` reports the slack of the changed registers alone.
 
 Sign-off
 --------

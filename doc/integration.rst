@@ -3,7 +3,7 @@ Cooma-EEPP integration notes
 
 The SoC holds two copies of ``cooma_eepp``, one for each actuator. Each copy is a hard block with an L-shaped outline. The top-right quarter of its bounding box is a notch that holds the decoder's input-buffer macros, and the decoder's two streams cross into the block at the notch's two inner edges. The behaviour at the ports is given in *Cooma-EEPP interface*, and the reasons for the floorplan in the Floorplan section of *Cooma-EEPP specification*.
 
-The clock arrivals and the counts of timed registers below were measured by ``make handoff`` on the ECO's layout of release 1.2 (hand-off run 48). The other figures were measured on the routed layout of flow run 40, the layout of release 1.1, which the ECO changes only inside ``flip_tx``. The reports of ``make handoff`` give them again for any layout (see Views).
+The clock arrivals and the counts of timed registers below were measured by ``make handoff`` on the ECO's layout of release 1.3 (hand-off run 66). The other figures were measured on the routed layout of flow run 40, the layout of release 1.1, unless a figure names another run. The reports of ``make handoff`` give them again for any layout (see Views).
 
 Placing the block
 -----------------
@@ -106,17 +106,17 @@ The hand-off SDC files give the same constraints as the block's own, with every 
 =====================================  ============  =======================
 File                                   Clock         Arrival assumed
 =====================================  ============  =======================
-``cooma_eepp_func_slow.sdc``           ``clk``       270.1 ps
-                                       ``ring_clk``  157.9 ps
-``cooma_eepp_func_fast.sdc``           ``clk``       161.8 ps
-                                       ``ring_clk``  98.3 ps
-``cooma_eepp_scan_shift_slow.sdc``     ``clk``       270.1 ps
-                                       ``ring_clk``  157.9 ps
-``cooma_eepp_scan_shift_fast.sdc``     ``clk``       161.8 ps
-                                       ``ring_clk``  98.3 ps
+``cooma_eepp_func_slow.sdc``           ``clk``       272.8 ps
+                                       ``ring_clk``  156.7 ps
+``cooma_eepp_func_fast.sdc``           ``clk``       162.3 ps
+                                       ``ring_clk``  100.8 ps
+``cooma_eepp_scan_shift_slow.sdc``     ``clk``       272.8 ps
+                                       ``ring_clk``  156.7 ps
+``cooma_eepp_scan_shift_fast.sdc``     ``clk``       162.3 ps
+                                       ``ring_clk``  100.8 ps
 =====================================  ============  =======================
 
-The arrivals are written at the head of each file and in ``latency_MODE_CORNER.txt`` in the reports. For example, the detector inputs of ``cooma_eepp_func_slow.sdc`` carry ``-max`` 590.1 ps, which is 320 ps plus 270.1 ps. Use the file of the corner that you time, because a plain number holds for one corner only.
+The arrivals are written at the head of each file and in ``latency_MODE_CORNER.txt`` in the reports. For example, the detector inputs of ``cooma_eepp_func_slow.sdc`` carry ``-max`` 592.8 ps, which is 320 ps plus 272.8 ps. Use the file of the corner that you time, because a plain number holds for one corner only.
 
 The block's own constraints count from the clock arrival at one reference register near the mean, as the timer sees it in each check, and not from the midway arrival. On flow run 40 the block's own checks were up to 24.7 ps stricter than these files on input paths and up to 24.7 ps looser on output paths.
 
@@ -124,21 +124,21 @@ In ``scan_shift`` the files hold ``scan_mode`` at 1, which bypasses the two rese
 
 ``scan_en`` also reaches the scan enables of the ``ring_clk`` registers. The files cut these paths with ``set_false_path -from [get_ports scan_en] -to [get_clocks {ring_clk}]``, because ``scan_en`` stays at 1 throughout the mode and has a budget on ``clk`` only. Timed against the 709 ps bound between the two clocks they would fail by up to 4.7 ns. They were not timed in earlier releases either, because ``scan_en`` was held there.
 
-``make handoff`` on the ECO's layout (hand-off run 48) gave these counts with the files of this form:
+``make handoff`` on the ECO's layout of release 1.3 (hand-off run 66) gave these counts with the files of this form. The ``clk`` registers include the 80 spare flops, which are clocked like the rest.
 
 ==============  ======  ===================  ===========  ==============  ====================  ======================
 Mode            Corner  ``clk`` registers    SRAM macros  ``ring_clk``    Setup at each clock   Hold to a scan input
                         with a rising clock  clocked      registers       gate's ``SE``         behind each gate
 ==============  ======  ===================  ===========  ==============  ====================  ======================
-``func``        slow    16,240 of 16,240     46 of 46     756 of 756      not required          not required
-``func``        fast    16,240 of 16,240     46 of 46     756 of 756      not required          not required
-``scan_shift``  slow    16,240 of 16,240     46 of 46     756 of 756      7 of 7, +4,133.5 ps   7 of 7, +35.1 ps
+``func``        slow    16,320 of 16,320     46 of 46     756 of 756      not required          not required
+``func``        fast    16,320 of 16,320     46 of 46     756 of 756      not required          not required
+``scan_shift``  slow    16,320 of 16,320     46 of 46     756 of 756      7 of 7, +4,578.7 ps   7 of 7, +32.4 ps
                                                                           or more               or more
-``scan_shift``  fast    16,240 of 16,240     46 of 46     756 of 756      7 of 7, +4,735.4 ps   7 of 7, +12.3 ps
+``scan_shift``  fast    16,320 of 16,320     46 of 46     756 of 756      7 of 7, +4,968.3 ps   7 of 7, +13.2 ps
                                                                           or more               or more
 ==============  ======  ===================  ===========  ==============  ====================  ======================
 
-The arrivals above are taken over all 347 port registers, gated ones included. Timed with these files in OpenROAD on the hand-off netlist and SPEF, ``scan_shift`` has the same worst slack as with the files of release 1.1, +397.8 ps for setup at the slow corner and +8.9 ps for hold at the fast one. The worst hold from ``scan_en`` is +22.1 ps at the fast corner, into the scan enable of a sample read register.
+The arrivals above are taken over the 347 port registers, gated ones included. On release 1.2's layout (hand-off run 48), timed with these files in OpenROAD on the hand-off netlist and SPEF, ``scan_shift`` had the same worst slack as with the files of release 1.1, +397.8 ps for setup at the slow corner and +8.9 ps for hold at the fast one, and the worst hold from ``scan_en`` was +22.1 ps at the fast corner, into the scan enable of a sample read register.
 
 Do not use the ``scan_shift`` files of earlier releases. Those of release 1.0 hold ``scan_en`` on its port, and in them 14,003 registers and 8 SRAM macros have no rising clock arrival. Those of release 1.1 hold it on 577 named pins of its buffer tree and fit only the netlist of flow run 40, not the ECO's.
 

@@ -573,56 +573,56 @@ Utilization is the cells' area over the rows' area. The cells after scan inserti
 Spare cells
 ~~~~~~~~~~~
 
-The layout of release 1.3 holds spare standard cells in 39 clusters, so that a small later change can be made in the metal layers alone. Such an ECO only rewires spares and their tie cells. It adds, removes, moves and resizes no cell. The spares are created after global placement, before the placed design is repaired and legalized, so that detailed placement fits them in with the rest.
+The layout of release 1.3 holds spare standard cells in 40 clusters, so that a small later change can be made in the metal layers alone. Such an ECO only rewires spares and their tie cells. It adds, removes, moves and resizes no cell. The spares are created after global placement, before the placed design is repaired and legalized, so that detailed placement fits them in with the rest.
 
 Each cluster holds 24 spares and one ``TIELOx1`` and one ``TIEHIx1`` cell. The most common small change in this block masks a register's input, which takes one AND2 or OR2 for each register bit and a few gates for the condition, so these lead the mix. Every spare is an LVT cell outside the flow's barred sizes.
 
 ==========  ==============  =========  =======  ===========  ==========================================
 Type        Cell            In each    In all   Inputs tied  Use
 ==========  ==============  =========  =======  ===========  ==========================================
-``and2``    ``AND2x2``      5          195      low          masking a bit to 0
-``or2``     ``OR2x2``       3          117      high         masking a bit to 1
-``inv``     ``INVx1``       3          117      low          condition, polarity
-``nand2``   ``NAND2x1``     2          78       low          condition
-``nor2``    ``NOR2x1``      2          78       high         condition
-``xor2``    ``XOR2x1``      1          39       low          parity, compare
-``xnor2``   ``XNOR2x1``     1          39       low          parity, compare
-``aoi21``   ``AOI21x1``     1          39       high         and-or condition
-``oai21``   ``OAI21x1``     1          39       low          or-and condition
-``aoi22``   ``AOI22x1``     1          39       low          2:1 multiplexer with an ``inv``
-``oai22``   ``OAI22x1``     1          39       low          2:1 multiplexer with an ``inv``
-``buf``     ``BUFx4``       1          39       high         a longer or heavier wire
-``sdf``     ``SDFHx1``      2          78       D low        a new register bit
+``and2``    ``AND2x2``      5          200      low          masking a bit to 0
+``or2``     ``OR2x2``       3          120      high         masking a bit to 1
+``inv``     ``INVx1``       3          120      low          condition, polarity
+``nand2``   ``NAND2x1``     2          80       low          condition
+``nor2``    ``NOR2x1``      2          80       high         condition
+``xor2``    ``XOR2x1``      1          40       low          parity, compare
+``xnor2``   ``XNOR2x1``     1          40       low          parity, compare
+``aoi21``   ``AOI21x1``     1          40       high         and-or condition
+``oai21``   ``OAI21x1``     1          40       low          or-and condition
+``aoi22``   ``AOI22x1``     1          40       low          2:1 multiplexer with an ``inv``
+``oai22``   ``OAI22x1``     1          40       low          2:1 multiplexer with an ``inv``
+``buf``     ``BUFx4``       1          40       high         a longer or heavier wire
+``sdf``     ``SDFHx1``      2          80       D low        a new register bit
 ==========  ==============  =========  =======  ===========  ==========================================
 
 A spare is named ``spare_CC_TYPE_K``, where ``CC`` is the two-digit cluster number from 01, ``TYPE`` is the type above and ``K`` counts from 1. The tie cells of a cluster are ``spare_CC_tielo`` and ``spare_CC_tiehi``, and their nets ``spare_CC_lo`` and ``spare_CC_hi``. The outputs of the spare gates are left unconnected. A spare flop's output drives the scan chain on a net named ``spare_CC_sdf_K_out``. Each gate's inputs are tied to the state in which the slow corner's Liberty gives the gate its least leakage. That is low for the NAND, AND, inverter, XOR, XNOR, OAI21, AOI22 and OAI22 cells and high for the NOR, OR, AOI21 and buffer cells, so both tie cells have loads and an ECO finds either constant in every cluster. The spare gates, the tie cells and the tie nets are marked ``dont_touch``, so that repair neither resizes, buffers nor removes them.
 
-The 39 clusters hold 1,014 cells and 116.0 um2. That is 1.01% of the 100,607 standard cells at global placement and 0.89% of the 114,371 in the final layout. The cluster count is 1% of the standard cells at global placement divided by the 26 cells of a cluster. In flow run 56 the cells of the final layout fill 76.9% of the rows with the spares and 76.4% without them, against 76.2% in flow run 54, the same flow without spares.
+The 40 clusters hold 1,040 cells and 119.0 um2. That is 1.04% of the 100,199 standard cells at global placement and 0.91% of the 113,969 in the final layout. The cluster count is 1% of the standard cells at global placement divided by the 26 cells of a cluster, and one cluster more stands at the flip output (below). In flow run 63, the base of release 1.3, the cells of the final layout fill 76.9% of the rows with the spares and 76.3% without them.
 
 Spare placement
 ^^^^^^^^^^^^^^^
 
-The clusters are placed where the logic is. The placed standard cells are summed by area into bins of 20 rows (5.4 um), and a weighted k-means over the bins gives the cluster centres. Each centre is then moved to the nearest row where a whole cluster fits inside the core, clear of the macros, their 1 um halos and the placement blockage. Rows are laid only where cells may go, so the channel mouths and the corner gap's floor stay free too. A cluster is laid out in four rows 3.5 um wide, and detailed placement legalizes it. In flow run 56 the widest cluster spans 5.1 by 2.7 um after legalization.
+The clusters are placed where the logic is. The placed standard cells are summed by area into bins of 20 rows (5.4 um), and a weighted k-means over the bins gives the cluster centres. Each centre is then moved to the nearest row where a whole cluster fits inside the core, clear of the macros, their 1 um halos and the placement blockage. Rows are laid only where cells may go, so the channel mouths and the corner gap's floor stay free too. A cluster is laid out in four rows 3.5 um wide, and detailed placement legalizes it. 
 
-Every register of the flip output, the scheduler, the configuration registers, the ring node, the tester lanes and the record builder must have a spare of each type within 35.6 um (Manhattan distance). The reach is set so that a spare gate put into a register's input, with the wire from the old driver to the spare and the wire from the spare to the register, adds at most 15% of the 709 ps cycle (106.3 ps) at SS. The delay is taken from the slow corner's LVT Liberty at an input transition of 40 ps, with an ``INVx1`` as the old driver and the platform's signal wire estimate of 32.3 ohm/um and 0.173 fF/um. Both wires are as long as the reach, and the old driver sees the first one as added load. ``XOR2x1`` is the slowest spare (40.4 ps before any wire) and gives the 35.6 um. The other gate types reach 38.4 to 45.9 um. In flow run 54, 91% of these units' registers had at least 106 ps of setup slack at SS (62% in the flip output). The placement adds clusters until every register of these units has a centre within 30.6 um, which leaves 5 um for the cluster's own size and for legalization. The 39 clusters of the first k-means already leave the farthest register 27.0 um from a centre.
+Every register of the flip output, the scheduler, the configuration registers, the ring node, the tester lanes and the record builder must have a spare of each type within 35.6 um (Manhattan distance). The reach is set so that a spare gate put into a register's input, with the wire from the old driver to the spare and the wire from the spare to the register, adds at most 15% of the 709 ps cycle (106.3 ps) at SS. The delay is taken from the slow corner's LVT Liberty at an input transition of 40 ps, with an ``INVx1`` as the old driver and the platform's signal wire estimate of 32.3 ohm/um and 0.173 fF/um. Both wires are as long as the reach, and the old driver sees the first one as added load. ``XOR2x1`` is the slowest spare (40.4 ps before any wire) and gives the 35.6 um. The other gate types reach 38.4 to 45.9 um. In flow run 54, 91% of these units' registers had at least 106 ps of setup slack at SS (62% in the flip output). The placement adds clusters until every register of these units has a centre within 30.6 um, which leaves 5 um for the cluster's own size and for legalization. The 39 clusters of the first k-means already leave the farthest register 27.0 um from a centre. The flip output's registers keep the least setup slack of these units, since the decoder's ready reaches them late within its input budget, so one more cluster stands at the centre of its 351 registers. A trial ECO with spares 15 to 25 um from such a register lengthened its path by about 75 ps.
 
 ====================  =========  ===================================================
 Unit                  Registers  Largest distance to the nearest spare of a type (um)
 ====================  =========  ===================================================
-Flip output           351        22.5
-Scheduler             1,279      27.2
-Configuration         633        26.2
-Ring node             754        22.1
-Tester lanes          2,680      28.0
-Record builder        1,106      24.2
+Flip output           351        22.9
+Scheduler             1,279      25.9
+Configuration         633        25.3
+Ring node             754        23.4
+Tester lanes          2,680      26.2
+Record builder        1,106      26.4
 ====================  =========  ===================================================
 
-The figures are those of ``scripts/spare_reach.py`` on the final layout of flow run 56, which fails if any of them exceeds the reach or if a unit or a type is missing.
+The figures are those of ``scripts/spare_reach.py`` on the final layout of flow run 63, which fails if any of them exceeds the reach or if a unit or a type is missing.
 
 Spare flops
 ^^^^^^^^^^^
 
-The spare flops are clocked from the ungated ``clk`` root before the clock tree is built, so that the tree builder balances them with every other register. An ECO that uses one then changes no clock net, because the ECO's sign-off holds the clock tree frozen. The D input of a spare flop is tied low. Each spare flop takes ``scan_en`` and goes into the scan chain just ahead of its nearest ``clk`` chain flop. The spare takes that flop's scan input, and the flop's scan input then takes the spare's ``QN``. A spare flop used later is then already scannable, and no chain has to change. A synchronizer's first stage is passed over, so that no spare comes ahead of one. The spare flops are not marked ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop. In flow run 56 the 78 spare flops lengthen the ``clk`` chains from 1,082 or 1,083 flops to between 1,084 and 1,094.
+The spare flops are clocked from the ungated ``clk`` root before the clock tree is built, so that the tree builder balances them with every other register. An ECO that uses one then changes no clock net, because the ECO's sign-off holds the clock tree frozen. The D input of a spare flop is tied low. Each spare flop takes ``scan_en`` and goes into the scan chain just ahead of its nearest ``clk`` chain flop. The spare takes that flop's scan input, and the flop's scan input then takes the spare's ``QN``. A spare flop used later is then already scannable, and no chain has to change. A synchronizer's first stage is passed over, so that no spare comes ahead of one. The spare flops are not marked ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop. The 80 spare flops lengthen the ``clk`` chains from 1,082 or 1,083 flops by up to a dozen.
 
 Clocks and power
 ----------------

@@ -14,5 +14,12 @@ set options {}
 foreach hidden {"Rows/*" "Nets/Power" "Nets/Ground" "Instances/Physical/*"} {
   lappend options -display_option [list $hidden false]
 }
-save_image -resolution 0.25 {*}$options $::env(LAYOUT_PNG)
+# Draw exactly the die at a given width, for marks placed from the DEF
+if {[info exists ::env(LAYOUT_WIDTH)]} {
+  set die [[ord::get_db_block] getDieArea]
+  set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+  save_image -area $area -width $::env(LAYOUT_WIDTH) {*}$options $::env(LAYOUT_PNG)
+} else {
+  save_image -resolution 0.25 {*}$options $::env(LAYOUT_PNG)
+}
 puts "Wrote $::env(LAYOUT_PNG)"

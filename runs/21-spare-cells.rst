@@ -4,7 +4,9 @@ Spare cells in the base layout
 Release 1.3 lays the block out again in all layers, with about 1% spare standard cells in clusters, so that a later small change can be made in metal alone. This record compares the flow without spares (flow run 54) with two runs that place them. Flow run 55 laid each cluster out in a stack of rows 1 um wide. Flow run 56 lays it out in four rows of 3.5 um and keeps the whole cluster clear of macros, halos and blockages, as ``flow/spares.tcl`` now does. All three are ``make final NUM_CORES=4`` on the same sources, runs 55 and 56 with ``flow/spares.tcl`` as the flow's ``POST_GLOBAL_PLACE_TCL``. The mix, the reach and the reasons for the spare flops' clock and scan are in the *Cooma-EEPP specification*, Floorplan, Spare cells.
 
 .. image:: 21-spare-cells.png
-   :alt: Final layout of flow run 56 with the 39 spare clusters ringed
+   :alt: Final layout of flow run 63, the base of release 1.3, with its 40 spare clusters ringed
+
+The picture is the final layout of flow run 63, the base of release 1.3, drawn by ``make spare-picture`` (``flow/picture.tcl`` and ``scripts/mark_spares.py``) with each spare cluster ringed.
 
 Spares
 ------
@@ -63,10 +65,32 @@ Runs 55 and 56 hold the same 1,014 spares (116.0 um2, 0.55% of the rows) at the 
 
 On flow run 56 the scan chain trace (``scripts/scan_chains.py``) passes on all 16 chains, and the ``clk`` chains now hold 1,084 to 1,094 flops each. The scan shift simulation passes 16 of 16 chains, and the equivalence checker proves the final layout equal to the RTL with ``scan_en`` and ``scan_mode`` held at 0. ``scripts/check_flow.py``, ``scripts/check_floorplan.py`` and ``scripts/check_pin_order.py`` pass as well. Flow run 55 passed the same checks. On flow run 54 the reach check fails, as it must, with no spare of any type. On ``tests/cases/checks/spare_far_register.def`` it fails on one flip-output register 165.7 to 182.5 um from every spare.
 
+The base of release 1.3
+-----------------------
+
+Flow runs 54 to 56 ran without the density limit and derate of the run record *Global-route overflow in the lane strip and the spine*. The base of release 1.3 has both, and the spares. Four more runs of ``make final`` on eight threads led to it.
+
+======================================  ============  ============  ============  ============
+Figure                                  Flow run 57   Flow run 58   Flow run 60   Flow run 63
+======================================  ============  ============  ============  ============
+Spare clusters                          39            39            40            40
+Delay buffers in front of ``rst_n``     2             7             7             7
+Setup at SS, ``func``                   +17.5 ps      +14.8 ps      +11.2 ps      +15.4 ps
+Hold at FF, ``func``                    +3.3 ps       +3.2 ps       +7.0 ps       +8.1 ps
+Hold and removal at FF, ``scan_shift``  -30.9 ps      +3.2 ps       +7.0 ps       +7.6 ps
+Global-route overflow                   2 tracks      1 track       0             3 tracks
+Router violations                       0             0             0             0
+======================================  ============  ============  ============  ============
+
+- Flow run 57 missed the removal check of ``rst_n`` at the first stage of its synchronizer by 30.9 ps at FF in ``scan_shift``. That flop was clocked 43 ps after the tree's mean arrival, to which the port budget is referred, and the two delay buffers of ``flow/groute_prepare.tcl`` no longer covered it. With seven buffers the check met on flow run 58. A first try to add buffers until the check met, timed in the flow's own session, read -333 ps with every number of buffers, because that session does not refer the port to the mean arrival, and it was dropped.
+- The metal-only ECO missed setup on flow run 58, whose nearest clusters stood 15 and 26 um from the changed registers of the flip output (run record *Metal-only ECO*). Flow run 60 adds a 40th cluster at the centre of the flip output's 34 decoder stream registers, and flow run 63 moves it to the centre of all 351 flip output registers, where the ECO met timing.
+- The overflow follows the placement, as before: 0 to 3 tracks on as many gcell edges, each with free tracks left.
+
+On flow run 63 ``scripts/spare_reach.py`` passes with the farthest register 26.4 um from its nearest spare of a type (record builder), ``scripts/check_vt.py`` gives 20.33% SLVT of 113,969 cells, and ``scripts/check_floorplan.py`` gives 76.9% of the rows. Sign-off of this base is in the run record *Release 1.3 sign-off from a clean checkout*.
+
 Open items
 ----------
 
-- Global-route overflow rose from 17 to 29 tracks, each on its own gcell edge with free tracks left. The router ended with no violation in every run. Where the new overflow lies was not examined.
-- Setup at SS fell from +15.6 to +9.5 ps and scan-shift hold at FF from +7.3 to +5.5 ps. Both stay positive in the flow's own timing, and sign-off has not judged them.
-- Sign-off did not run on flow run 56. ``signoff run`` with ``slack``, ``clocks``, ``crossings`` and ``lvs`` has not judged the spares, and ``signoff run --early`` was not run.
+- Between flow runs 54 and 56 the overflow rose from 17 to 29 tracks, each on its own gcell edge with free tracks left, and where it lay was not examined. The base of release 1.3 (flow run 63) ends with 3.
+- Sign-off did not run on flow runs 54 to 63 one by one. It judged the base of release 1.3 in release run 65.
 - The reach assumes that the register's old driver stands beside the register. A driver placed far away adds its own wire, which the reach does not cover.

@@ -55,3 +55,11 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 54,21-spare-cells,"92,487 cells",GDS,15.6,0,7.3,17,0,16015,"make final without spares, reference for release 1.3's spares; utilization 76.2%; SLVT 21.69%"
 55,21-spare-cells,"92,487 cells",GDS,23.0,0,8.0,37,0,16268,"first spares: 39 clusters, 1,014 cells, each laid in a stack 1 um wide; reach worst 27.9 of 35.6 um; chains, scan shift, equivalence pass"
 56,21-spare-cells,"92,487 cells",GDS,9.5,0,5.5,29,0,16166,"flow/spares.tcl as delivered: clusters in four rows of 3.5 um; utilization 76.9% (76.4% without spares); reach worst 28.0 of 35.6 um; chains, scan shift 16 of 16, equivalence, check_flow pass; SLVT 19.40%"
+57,21-spare-cells,"92,441 cells",GDS,17.5,0,3.3,2,0,-,"base of release 1.3: spares (39 clusters) with the overflow fix of runs 49 to 53; removal of rst_n in scan_shift at FF missed by 30.9 ps with two delay buffers"
+58,21-spare-cells,"92,441 cells",GDS,14.8,0,3.2,1,0,-,"seven delay buffers in front of rst_n; SLVT 22.72%; reach worst 27.5 um"
+59,22-metal-eco,"92,441 cells",ECO to GDS,-19.5,-47.3,3.2,-,0,-,"metal-only ECO trial on flow run 58 with the estimate stop lifted: 16 spares 16 to 26 um from the changed registers; estimate -38.5 ps, extracted -19.5 ps on four registers"
+60,21-spare-cells,"92,441 cells",GDS,11.2,0,7.0,0,0,-,"40th spare cluster at the centre of the 34 decoder stream registers; SLVT 21.09%"
+61,22-metal-eco,"92,441 cells",ECO,-,-,-,-,-,-,"ECO on flow run 60, picks in the change file's order; stopped at the placement estimate, -11.2 ps on beats_left[1]"
+62,22-metal-eco,"92,441 cells",ECO to GDS,-3.5,-3.5,7.0,-,0,-,"ECO on flow run 60, masks picked by their register's slack; estimate -5.1 ps, extracted -3.5 ps on beats_left[1]"
+63,21-spare-cells,"92,441 cells",GDS,15.4,0,7.6,3,0,-,"base of release 1.3: the 40th cluster at the centre of the 351 flip output registers; SLVT 20.33%; utilization 76.9% (76.3% without spares); reach worst 26.4 um"
+64,22-metal-eco,"92,441 cells",ECO to GDS,15.4,0,7.6,-,0,-,"metal-only ECO of release 1.3 on flow run 63: 16 spares rewired, 37 nets rerouted, no cell changed; changed registers +17.0 ps setup at SS, +25.2 ps hold at FF"
