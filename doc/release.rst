@@ -1,6 +1,53 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``cooma_eepp`` is tagged ``v1.3``. ``make signoff`` from one clean checkout of commit e7d59e4 with the release bars laid out the base of release 1.3, ran the metal-only ECO on its routed database, and gave SIGNOFF PASS on both levels: the base with 29 checks passed, and the ECO's layout under its own configuration, ``[frozen]`` with ``base_layers`` and the zero-cell goals included, with 30 passed, none failed on either. Every project check passed on both (run record *Release 1.3 sign-off from a clean checkout*). ``make handoff`` from a second clean checkout of e7d59e4 wrote every view from the ECO's database and read it back, and its LEF abstract equals the base's. The tagged commit differs from e7d59e4 in documents, run records, pictures, the make target that draws them and a by-hand slack script only.
+
+What changed, and why:
+
+- The block now carries spare cells, so that a small change after tape-out can go into the metal layers alone (*Cooma-EEPP design review*, case 32). The base holds 40 clusters of 26 cells: AND2, OR2, inverters, NAND2, NOR2, XOR2, XNOR2, AOI21, OAI21, AOI22, OAI22, a BUFx4, two scan flops and a tie cell of each kind, 1,040 cells and 119.0 um2 in all. They are spread by the placed logic, with one more cluster at the flip output, whose registers keep the least slack. Every register of the units that may change has each spare type within 35.6 um, the reach that a spare gate and its two wires can take in 15% of the cycle at SS (*Cooma-EEPP specification*, Spare cells).
+- A best-effort list whose no-gain flag is 1 is now sent as its header alone, with flip count 0 and ``dec_out_last`` on the header, because the decoder's retry policy discards its flips (*Cooma-EEPP specification*, Flip list). The change is an ECO that rewires 16 spare gates and 4 tie nets in the metal layers of the base's routed database. No cell is added, removed, moved or resized, fill and taps stay, and 38 nets were rerouted against a goal of 130 (*Cooma-EEPP ECO of release 1.3*, run record *Metal-only ECO*).
+- Release 1.2's ECO is folded into the RTL, model, bench and cases, because the base was laid out again in all layers. The base's netlist still sends the data beats of a no-gain list, and the patches in ``eco/`` hold release 1.3's change alone.
+- The crossbar's band of the lane strip above the candidate banks is held to 70% density during global placement, and M5 to M7 are derated by 15% in place of 25%. The global-route overflow fell from 10 tracks to 2 on the same netlist and ends at 3 on the base (run record *Global-route overflow in the lane strip and the spine*).
+- ``rst_n`` takes seven delay buffers in front of its synchronizer in place of two, because its first stage sits on a late leaf in the new placement and the removal check in ``scan_shift`` missed by 30.9 ps with two.
+- The ECO's goals were committed before its first run, and the ECO's make target fails if its extracted timing misses.
+- Release 1.2 is still built from its tag. ``git checkout v1.2`` and ``make handoff`` rebuild its layouts and views, and its LEF abstract equals release 1.3's byte for byte.
+
+=====================================  ===================  ===========================================
+Target                                 Limit                Release 1.3 (run 65, commit e7d59e4)
+=====================================  ===================  ===========================================
+Outline                                96,000 um2, ratio    393.12 x 244.08 um, 95,953 um2, ratio 1.61
+                                       about 1.6
+Setup at SS, ``func``                  709 ps               +19.3 ps base, +18.8 ps ECO
+Hold at FF, both modes                 0 ps                 +6.8 ps base, +6.9 ps ECO; removal +4.9 ps
+Five-cycle read, worst stage at SS     5 stages             5 on all 32 pairs, +240.6 ps
+Flip list latency                      11,000 cycles        10,256 cycles
+SLVT share                             25%                  20.33%
+Static IR drop, block                  2.0% (2.5% with      1.51% VDD, 1.64% VSS
+                                       the level above)
+Clock-pin slew at TT                   60 ps                28.6 ps
+Router violations                      none                 0
+Spare cells                            about 1%             1,040 cells (1.04%), farthest register
+                                                            26.4 um from a type, reach 35.6 um
+ECO size                               0 cells changed,     0 added, removed, moved or resized,
+                                       130 nets rerouted    38 nets rerouted
+Coverage, lines and branches           90%                  99.4%, 99.1%
+Mutants, all and control               26 of 30, 14 of 20   27 of 30, 20 of 20
+Power at the workload                                       269.1 mW (estimate)
+=====================================  ===================  ===========================================
+
+Open items of release 1.3:
+
+- Global routing of the base ends with 3 tracks over the adjusted capacity, each with free tracks left. Detailed routing ends with no violation.
+- Mutant 7 (a job-kind bit read only by triple jobs) changes no port, pin or clock gate and survives. Mutants 18 and 22 are caught by the watch bench, which sign-off does not count at a release.
+- 393 of 55,074 compare points of the RTL check on the base rest on random cycles. The project's equivalence checker proves the whole layout equal to the RTL, and the ECO's layout equal to the patched RTL.
+- The spares' reach is set for paths with 106 ps of setup slack. Registers with less, as in the flip output, may need spares from more than one cluster or a cluster of their own.
+- Sign-off's DRC samples 200 of the die's 1,000 windows.
+- ``dec_in_valid`` and ``dec_out_ready`` reach logic behind their registers within their input budget, and a level-above tool sees the notch only if its technology LEF defines an ``OVERLAP`` layer.
+
 Release 1.2
 -----------
 

@@ -63,3 +63,5 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 62,22-metal-eco,"92,441 cells",ECO to GDS,-3.5,-3.5,7.0,-,0,-,"ECO on flow run 60, masks picked by their register's slack; estimate -5.1 ps, extracted -3.5 ps on beats_left[1]"
 63,21-spare-cells,"92,441 cells",GDS,15.4,0,7.6,3,0,-,"base of release 1.3: the 40th cluster at the centre of the 351 flip output registers; SLVT 20.33%; utilization 76.9% (76.3% without spares); reach worst 26.4 um"
 64,22-metal-eco,"92,441 cells",ECO to GDS,15.4,0,7.6,-,0,-,"metal-only ECO of release 1.3 on flow run 63: 16 spares rewired, 37 nets rerouted, no cell changed; changed registers +17.0 ps setup at SS, +25.2 ps hold at FF"
+65,23-release-1-3,"92,441 cells",sign-off,18.8,0,4.9,3,0,16093,"make signoff from a clean checkout of e7d59e4 with the release bars: SIGNOFF PASS on cooma_eepp (29 pass) and on cooma_eepp_eco (30 pass, frozen with base_layers and the zero-cell goals, 38 nets rerouted); every own check passes on both; 2 h 40 min"
+66,23-release-1-3,"92,441 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of e7d59e4: views from the ECO's database, LEF abstract equal to the base's and to release 1.2's, every view read back, 27 minutes"
