@@ -112,10 +112,10 @@ gds: final
 place-repair: place
 	$(FLOW) $(RESULTS)/3_6_place_repair_timing.odb
 
-# Hand-off views, from the ECO's layout. Each corner's Liberty is written in a session of its own, from constraints without the driving cell,
+# Hand-off views, from the released layout. Each corner's Liberty is written in a session of its own, from constraints without the driving cell,
 # because a session with both corners gives the fast view the slow clock-to-output.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RESULTS = $(ECO_RESULTS)
+HANDOFF_RESULTS = $(RESULTS)
 HANDOFF_REPORTS := $(BUILD)/reports/handoff
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func scan_shift
@@ -132,7 +132,7 @@ READ_BACK = $(HANDOFF_FLOW) OPENROAD_EXE=$(shell command -v openroad)
 handoff_run = $(1) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl > $(HANDOFF_REPORTS)/$(3).log 2>&1 \
   || { tail -20 $(HANDOFF_REPORTS)/$(3).log; exit 1; }
 
-handoff: eco
+handoff: final
 	rm -rf $(HANDOFF) $(HANDOFF_REPORTS)
 	mkdir -p $(HANDOFF) $(HANDOFF_REPORTS)
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/cooma_eepp.gds
@@ -159,26 +159,20 @@ handoff: eco
 	  HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_model,model_$$corner); \
 	done
 	$(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_lef,lef)
-	mkdir -p $(HANDOFF_REPORTS)/base
-	LAYOUT_ODB=$(RESULTS)/6_final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef ABSTRACT_CORNER=slow \
-	  ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_REPORTS)/abstract.sdc $(HANDOFF_ENV) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_REPORTS)/base \
-	  $(call handoff_run,$(HANDOFF_FLOW),abstract,abstract_base)
-	cmp $(HANDOFF)/cooma_eepp.lef $(HANDOFF_REPORTS)/base/cooma_eepp.lef
-	@echo "The LEF abstract of the ECO's layout equals that of the base"
 	python3 scripts/handoff_gds.py $(HANDOFF)/cooma_eepp.gds --lef $(HANDOFF)/cooma_eepp.lef
 	ls -l $(HANDOFF)
 
-# Flow checks for CI, against the rows of signoff/pending
+# Flow checks for CI, against the rows of tb/pending
 check-flow: final
-	python3 scripts/check_flow.py --results $(RESULTS) --reports $(FINAL_REPORTS) --pending signoff/pending \
+	python3 scripts/check_flow.py --results $(RESULTS) --reports $(FINAL_REPORTS) --pending tb/pending \
 	  --lef $(filter $(PLATFORM_DIR)/lef/fakeram%,$(LAYOUT_LEFS))
 
-# Sign-off from a clean checkout: the base's layout and the ECO on it, the sign-off command, then the project's own checks on both
+# Sign-off from a clean checkout: the layout, the sign-off command, then the project's own checks
 CHECKOUT ?= $(BUILD)/checkout
 signoff:
 	rm -rf $(CHECKOUT)
 	git clone --quiet $(CURDIR) $(CHECKOUT)
-	$(MAKE) -C $(CHECKOUT) final signoff-checks eco eco-signoff-checks
+	$(MAKE) -C $(CHECKOUT) final signoff-checks
 
 SIGNOFF_CONFIG ?= signoff/cooma_eepp.toml
 SIGNOFF_NAME ?= cooma_eepp
@@ -202,12 +196,6 @@ signoff-checks:
 	$(SCAN_SHIFT_CMD) --work $(BUILD)/checks/$(SIGNOFF_NAME)/scan_shift $(SIGNOFF_RESULTS)/6_final.odb
 	$(RESET_X_CMD) -f $(SIGNOFF_FILES) --work $(BUILD)/checks/$(SIGNOFF_NAME)/xcheck --netlist $(SIGNOFF_RESULTS)/6_final.v
 
-# The same on the ECO's layout, with its own configuration and the patched RTL
-eco-signoff-checks: eco eco-synth
-	$(MAKE) signoff-checks SIGNOFF_CONFIG=signoff/cooma_eepp_eco.toml SIGNOFF_NAME=cooma_eepp_eco \
-	  SIGNOFF_RESULTS=$(ECO_RESULTS) SIGNOFF_FILES=$(ECO_BUILD)/files.f
-	$(EQUIV_CMD) -f $(ECO_BUILD)/files.f --stages $(ECO_BUILD)/synth/stages --work $(BUILD)/checks/cooma_eepp_eco/eqcheck $(ECO_RESULTS)
-
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)
 
@@ -221,16 +209,12 @@ picture-%:
 layout-picture: picture-6_final
 	convert $(BUILD)/reports/6_final/6_final.png -resize 720x -colors 128 doc/layout.png
 
-# Pictures of the base's final layout with the spare clusters ringed, and of the ECO's with the spares that it used marked
-spare-picture: eco
+# Picture of the final layout with the spare clusters ringed
+spare-picture: final
 	mkdir -p $(BUILD)/reports/spares
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(CURDIR)/$(BUILD)/reports/spares/base.png LAYOUT_WIDTH=1440 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 	python3 scripts/mark_spares.py $(RESULTS)/6_final.def $(BUILD)/reports/spares/base.png --out runs/21-spare-cells.png
-	LAYOUT_DEF=$(ECO_RESULTS)/6_final.def LAYOUT_PNG=$(CURDIR)/$(BUILD)/reports/spares/eco.png LAYOUT_WIDTH=1440 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	python3 scripts/mark_spares.py $(ECO_RESULTS)/6_final.def $(BUILD)/reports/spares/eco.png \
-	  --used $(ECO_REPORTS)/spares_used.txt --out runs/22-metal-eco.png
 
 report-%:
 	LAYOUT_ODB=$(RESULTS)/$*.odb REPORT_DIR=$(BUILD)/reports/$* $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl
@@ -257,11 +241,11 @@ CI_DEF := $(BUILD)/reports/ci/placed.def
 LAYOUT_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
-.PHONY: ci ci-model ci-function ci-netlist ci-layout ci-eco ci-eco-model ci-eco-function ci-eco-layout
+.PHONY: ci ci-model ci-function ci-netlist ci-layout
 
 # Run four parts at a time, so that the function checks go on while the flow runs
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-layout ci-eco-function ci-function ci-model ci-eco-model ci-netlist ci-eco-layout
+	$(MAKE) -j 4 --output-sync=target ci-layout ci-function ci-model ci-netlist
 	@echo "CI PASS"
 
 ci-model:
@@ -288,73 +272,3 @@ ci-layout: $(CI_FLOW_STAGE)
 	$(SCAN_SHIFT_CMD) $(RESULTS)
 	$(EQUIV_CMD) $(RESULTS)
 	signoff run signoff/cooma_eepp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci-early
-
-
-# Release 1.3 ECO: the patches of eco/ on a copy of the sources, and the metal-only change on the base's routed layout
-ECO_BUILD := $(BUILD)/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_NETLIST := $(ECO_BUILD)/synth/cooma_eepp.v
-ECO_VARIANT := eco
-ECO_RESULTS := $(FLOW_DIR)/results/asap7/cooma_eepp/$(ECO_VARIANT)
-ECO_REPORTS := $(BUILD)/reports/eco
-ECO_FLOW = $(FLOW) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_THREADS ?= 8
-
-.PHONY: eco-src eco-synth eco eco-final eco-signoff-checks
-
-# Copy the sources and apply the patches in order
-eco-src: $(ECO_BUILD)/design.json
-$(ECO_BUILD)/design.json: $(ECO_PATCHES) $(RTL_FILES) design.json scripts/eco_design.py $(shell find model tb tests/cases -type f -not -name '*.pyc')
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests models design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do echo "Applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 scripts/eco_design.py $(ECO_SRC) --json $@ --files $(ECO_BUILD)/files.f
-
-# Synthesize the patched RTL as the base's RTL was, for the equivalence checker's hints
-eco-synth: $(ECO_NETLIST)
-$(ECO_NETLIST): $(ECO_BUILD)/design.json constraints/func.sdc tools/synth.tcl
-	mkdir -p $(dir $@)
-	$(SYNTH_CMD) $(ECO_BUILD)/files.f $(dir $@) > $(ECO_BUILD)/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/synth.log; false)
-	cat $(dir $@)unit_counts.txt
-
-# Write the base's synthesized netlist with the change's gates, which sign-off compares with the ECO's layout
-ECO_EDITED := $(ECO_BUILD)/netlist/cooma_eepp.v
-$(ECO_EDITED): $(NETLIST) eco/change.txt eco/edit_netlist.py
-	mkdir -p $(dir $@)
-	python3 eco/edit_netlist.py $(NETLIST) eco/change.txt --out $@
-
-# Rewire spares in the base's final layout, then extract, time and stream it as the flow's last stage does
-eco: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(STAMPS)/final.done $(ECO_EDITED) eco/change.txt eco/eco.tcl
-	rm -rf $(ECO_RESULTS) $(FLOW_DIR)/logs/asap7/cooma_eepp/$(ECO_VARIANT) $(FLOW_DIR)/reports/asap7/cooma_eepp/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	START_ODB=$(RESULTS)/6_final.odb ECO_CHANGE=$(CURDIR)/eco/change.txt ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	  ECO_REPORT_DIR=$(CURDIR)/$(ECO_REPORTS) $(ECO_FLOW) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl \
-	  2>&1 | tee $(ECO_REPORTS)/eco.log; test $${PIPESTATUS[0]} -eq 0
-	$(ECO_FLOW) do-6_report do-gds > $(ECO_REPORTS)/finish.log 2>&1 || { tail -20 $(ECO_REPORTS)/finish.log; exit 1; }
-	for mode in func scan_shift; do \
-	  LAYOUT_ODB=$(ECO_RESULTS)/6_final.odb LAYOUT_SPEF=$(ECO_RESULTS)/6_final.spef TIMING_MODE=$$mode \
-	    REPORT_DIR=$(CURDIR)/$(ECO_REPORTS)/$$mode $(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl \
-	    > $(ECO_REPORTS)/timing-$$mode.log 2>&1 || { tail -20 $(ECO_REPORTS)/timing-$$mode.log; exit 1; }; \
-	  cat $(ECO_REPORTS)/$$mode/summary.txt; \
-	done
-	@! grep -E 'slack .* (setup|hold) -' $(ECO_REPORTS)/*/summary.txt || { echo "The ECO's extracted timing misses: choose other spares"; rm -f $@; exit 1; }
-
-# ECO: the patched copy's model, bench, coverage and mutants, then the ECO stage on the flow's layout with its frozen figures and goals
-ci-eco: ci-eco-model ci-eco-function ci-eco-layout
-
-# Check the patched copy's model and regenerate its cases, as ci-model does for the sources
-ci-eco-model: eco-src
-	cd $(ECO_SRC) && python3 model/check_model.py
-	rm -rf $(ECO_BUILD)/ci/cases
-	cd $(ECO_SRC) && python3 model/make_cases.py --out $(CURDIR)/$(ECO_BUILD)/ci/cases
-	diff -r -x checks -x README.rst $(ECO_BUILD)/ci/cases $(ECO_SRC)/tests/cases
-
-ci-eco-function: eco-src
-	signoff run signoff/cooma_eepp_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco-function -j 4
-
-ci-eco-layout: eco
-	signoff run signoff/cooma_eepp_eco.toml --only bench,frozen,placement,goals --out $(BUILD)/signoff/ci-eco-layout -j 4

@@ -1,9 +1,11 @@
 Cooma-EEPP ECO of release 1.3
 =============================
 
+This ECO was last run on release 1.3. Release 1.4 folds its change into the RTL, model, bench and cases and lays the block out again in all layers, so the patches are no longer kept on main, and the make targets that applied them and ran the stage are gone with them. You rebuild and rerun it from commit e7d59e4, where ``make eco`` applies the patches to a copy of the sources and runs ``eco/eco.tcl`` on that commit's base. The stage's scripts, ``eco/eco.tcl``, ``eco/change.txt`` and ``eco/edit_netlist.py``, stay on main as they were run.
+
 Release 1.3 sends a best-effort list whose no-gain flag is 1 as its header alone (*Cooma-EEPP specification*, Flip list). The change goes into the metal layers of release 1.3's routed base, where it rewires spare gates and their tie cells. No cell is added, removed, moved or resized, and fill and taps stay. The base itself, with its spare cells, is described in the specification's floorplan section (Spare cells).
 
-The RTL, model, bench and cases in the repository describe the base, whose netlist still sends the data beats of a no-gain list. Release 1.2's ECO, which added the kind and no-gain fields, is folded into them, because the base was laid out again in all layers.
+At release 1.3 the RTL, model, bench and cases described the base, whose netlist still sent the data beats of a no-gain list, and release 1.2's ECO, which added the kind and no-gain fields, was folded into them.
 
 The patch
 ---------

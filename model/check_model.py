@@ -15,7 +15,7 @@ from eepp.code import BITS, BLOCK, SUB_BLOCK, SUB_BLOCKS, ShiftTable
 from eepp.config import RingNode, frame_bytes, frame_fields
 from eepp.frontend import event_metrics, flipped_bits, front_end, matched, residual, symbols
 from eepp.records import RECORDS, build_records, record_place, unpack
-from eepp.report import BEST_EFFORT, CORRECTED, EXPIRED, MALFORMED, answer, split_beats
+from eepp.report import BEST_EFFORT, CORRECTED, EXPIRED, MALFORMED, answer, flip_beats, split_beats
 from eepp.scenario import Failure, Sector, make_config, make_table
 from eepp.search import JOB_OVERHEAD, LANES, WINDOW_CYCLES, candidate_jobs, job_list, search
 from eepp.timing import lane_schedule
@@ -23,7 +23,7 @@ from eepp.timing import lane_schedule
 TAPS = (6, 14, 17, 10, 3)
 EVENTS = [(0b001, 0b000), (0b011, 0b010), (0b011, 0b000), (0b111, 0b010),
           (0b101, 0b000), (0b101, 0b100), (0b111, 0b000), (0b111, 0b110)]
-FAULTS = ("flip", "duplicate", "syndrome", "case", "lanes", "table", "header")
+FAULTS = ("flip", "duplicate", "syndrome", "case", "lanes", "table", "header", "alone")
 
 
 class Checker:
@@ -301,12 +301,18 @@ def check_search(checker):
         if got != want:
             problems.append(f"seed {seed}: search {got}, brute force {want}")
 
-        # Compare header fields with the brute-force combination
-        fields = header_fields(answer(sector.samples, failure.beats(), table, config).beats()[0])
-        got = (fields["status"], fields["weight"], fields["kind"], fields["no_gain"], fields["top"])
-        want = (int(key[0] > 0), key[0], len(combination), int(key[0] > 0 and key[0] >= failure.weight), 0)
+        # Compare header fields and list length with the brute-force combination. A list without
+        # gain is its header alone.
+        beats = answer(sector.samples, failure.beats(), table, config).beats()
+        fields = header_fields(beats[0])
+        got = (fields["status"], fields["weight"], fields["kind"], fields["no_gain"], fields["top"], fields["flips"],
+               len(beats))
+        no_gain = int(key[0] > 0 and key[0] >= failure.weight)
+        flips = 0 if no_gain else sum(len(records[index].flips()) for index in combination)
+        want = (int(key[0] > 0), key[0], len(combination), no_gain, 0, flips, 1 + (flips + 1) // 2)
         if got != want:
-            problems.append(f"seed {seed}: header (status, weight, kind, no gain, top) {got}, brute force {want}")
+            problems.append(f"seed {seed}: header (status, weight, kind, no gain, top, flips, beats) {got}, "
+                            f"brute force {want}")
     checker.result("search and header fields against brute force", problems, len(cases), started)
 
 
@@ -398,6 +404,11 @@ def check_cases(checker, folder):
         if len(lists) - 1 != len(answered) or lists[-1]:
             problems.append(f"{name}: {len(lists) - 1} expected lists for {len(answered)} answers")
         for report, beats in zip(answered, lists):
+            # Put back the data beats of a list without gain, as the base netlist sends them
+            if checker.fault == "alone" and report.answer.no_gain:
+                result = report.answer
+                beats = flip_beats(result.sector, result.status, result.positions, result.weight,
+                                   result.combination_kind, result.no_gain)
             fields = header_fields(beats[0])
             if checker.fault == "header":
                 fields["no_gain"] ^= 1
@@ -416,9 +427,14 @@ def check_cases(checker, folder):
             got = {key: fields[key] for key in want}
             if got != want:
                 problems.append(f"{name} report {report.number}: header {got}, expected {want}")
+
+            # Require a list without gain to be its header alone
+            if fields["no_gain"] and (fields["flips"] or len(beats) != 1):
+                problems.append(f"{name} report {report.number}: list without gain has {fields['flips']} flips "
+                                f"and {len(beats)} beats, expected the header alone")
             searched = "searched" if report.answer.searched else "not searched"
-            seen.add((searched, fields["status"], fields["kind"] if fields["status"] == CORRECTED else None,
-                      fields["no_gain"]))
+            kind = fields["kind"] if fields["status"] == CORRECTED or fields["no_gain"] else None
+            seen.add((searched, fields["status"], kind, fields["no_gain"]))
 
         table = table_from_frames(inputs.ring)
         for report in answered:
@@ -441,7 +457,8 @@ def check_cases(checker, folder):
     # Require every header outcome in some folder
     started = time.time()
     needed = {("searched", CORRECTED, 1, 0), ("searched", CORRECTED, 2, 0), ("searched", CORRECTED, 3, 0),
-              ("searched", BEST_EFFORT, None, 0), ("searched", BEST_EFFORT, None, 1),
+              ("searched", BEST_EFFORT, None, 0), ("searched", BEST_EFFORT, 1, 1),
+              ("searched", BEST_EFFORT, 2, 1), ("searched", BEST_EFFORT, 3, 1),
               ("not searched", CORRECTED, 0, 0), ("not searched", EXPIRED, None, 0),
               ("not searched", MALFORMED, None, 0)}
     missing = [f"no list {item}" for item in sorted(needed - seen, key=str)]

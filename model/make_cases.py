@@ -40,6 +40,8 @@ DECOY_GROUPS = (3, 9, 20, 41, 60)
 DECOY_GAIN = 4.0
 RUNS = ["workload", "zero_stop", "best_effort", "back_to_back", "expired", "malformed",
         "backpressure", "reset_clk", "reset_ring", "ring_config", "triples", "header_flags"]
+# Cycles of dec_out_ready low between the no-gain list and the list behind it
+FOLLOW_HOLD = 50
 
 
 def base_config(**changes):
@@ -253,6 +255,20 @@ def unlowered(case, sector, full, config, block):
     if failure.result.status != BEST_EFFORT or change < 0:
         raise RuntimeError(f"header_flags: best combination changes the weight by {change}")
     return failure
+
+
+def without_gain(case, sector, full, config, blocks, kind, attempts=8):
+    # Flip one bit in each given sub-block while the single-bit event is off. An event over an
+    # error flips it and one right bit, so the best combination takes one such event for each
+    # error and leaves the weight at W.
+    for attempt in range(attempts):
+        errors = [(PLUS, (block + 3 * attempt) * SUB_BLOCK + 100 + 61 * attempt) for block in blocks]
+        failure = Failure(sector, case.table, errors, full)
+        result = answer(sector.samples, failure.beats(), case.table, config)
+        if no_zero(failure, result) and result.no_gain and result.combination_kind == kind:
+            failure.result = result
+            return failure
+    raise RuntimeError(f"header_flags: no list of kind {kind} without gain")
 
 
 def zero_lanes(failure):
@@ -850,6 +866,41 @@ def header_flags(case):
     run.report(pair.beats(), at, intent=flagged(pair, 2, 0))
     run.read(regs.REPORTS, at=settled(at, pair))
 
+    # Halve the energies, so that the events over a single-bit error rank first in their
+    # sub-blocks and a pair or triple of them has a larger summed metric than one alone. Raise
+    # the thresholds, so that W of 4 searches singles only, 8 pairs and 12 triples.
+    halved = config.but(pair_threshold=5, triple_threshold=10,
+                        energies=tuple(energy // 2 for energy in config.energies))
+    run.write_config(halved)
+    at = run.ring_time + COPY_SETTLE
+    pair_stuck = without_gain(case, sector, full, halved, (3, 12), 2)
+    triple_stuck = without_gain(case, sector, full, halved, (2, 9, 16), 3)
+    single_stuck = without_gain(case, sector, full, halved, (44,), 1)
+    corrected = case.failure(sector, halved, spread([PLUS_PLUS], 30), exact_zero)
+
+    # Answer a pair and a triple without gain
+    for failure, kind in ((pair_stuck, 2), (triple_stuck, 3)):
+        run.report(failure.beats(), at, intent=flagged(failure, kind, 1))
+        at = answered(at, failure) + GAP
+
+    # Hold a single without gain at the port until the corrected list behind it is ready. One
+    # cycle of ready takes its header, and the next list then waits with ready low.
+    end = run.report(single_stuck.beats(), at, intent=flagged(single_stuck, 1, 1))
+    run.ready(at + 4000, 0)
+    run.report(corrected.beats(), end + 1, intent=flagged(corrected, 1, 0))
+    release = answered(at + FRONT_END, corrected) + 200
+    run.ready(release, 1)
+    run.ready(release + 1, 0)
+    run.ready(release + 1 + FOLLOW_HOLD, 1)
+    run.read(regs.REPORTS, at=settled(release, corrected))
+
+    # Check that both lists wait at the port before the single's header is taken
+    def check():
+        waiting = [report.ready_at[1] for report in run.reports[-2:]]
+        if max(waiting) >= release:
+            raise RuntimeError(f"header_flags: a list is ready only at {max(waiting)}, after the release at {release}")
+    return check
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench case folders")
@@ -864,8 +915,10 @@ def main():
         start = time.time()
         print(f"{name}: building", flush=True)
         case = Case(name, 1000 + seed)
-        globals()[name](case)
+        check = globals()[name](case)
         reports = case.run.evaluate()
+        if check is not None:
+            check()
         failures = case.run.check_intents()
         if failures:
             for line in failures:

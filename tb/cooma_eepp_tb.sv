@@ -156,6 +156,9 @@ module cooma_eepp_tb;
   logic        last_last = 1'b0;
   int          stalled_cycles = 0;
   int          header_counts [0:3][0:3][0:1];
+  logic        after_no_gain = 1'b0;
+  logic        follow_held = 1'b0;
+  int          no_gain_followed = 0;
 
   ring_player ring (
     .ring_clk   (ring_clk),
@@ -373,6 +376,12 @@ module cooma_eepp_tb;
       foreach (pending[i]) pending[i].stalled++;
     end
 
+    // Note a header held while dec_out_ready has stayed low since a list without gain ended
+    if (after_no_gain && list_beats.size() == 0) begin
+      if (dec_out_valid === 1'b1 && !dec_out_ready) follow_held = 1'b1;
+      else if (dec_out_valid !== 1'b1 && dec_out_ready) after_no_gain = 1'b0;
+    end
+
     if (rst_n && dec_out_valid === 1'b1 && dec_out_ready) take_beat(dec_out_data, dec_out_last);
 
     last_valid = dec_out_valid === 1'b1;
@@ -399,6 +408,12 @@ module cooma_eepp_tb;
                                beat[7:0], pending[0].sector));
       if (beat[31:29] != 3'd0) report_error($sformatf("header %08h has bits 31:29 set", beat));
       if (flips > 9) report_error($sformatf("header %08h gives %0d flips", beat, flips));
+
+      // Require a list without gain to be its header alone
+      if (status == 2'd1 && beat[28]) begin
+        if (flips != 0) report_error($sformatf("no-gain header %08h gives %0d flips, expected 0", beat, flips));
+        if (!last) report_error($sformatf("no-gain header %08h without dec_out_last", beat));
+      end
       check_header_fields(beat);
       if (status >= 2'd2 && (flips != 0 || weight != 0))
         report_error($sformatf("expired or malformed header %08h has flips or weight", beat));
@@ -430,9 +445,11 @@ module cooma_eepp_tb;
     logic       no_gain = beat[28];
     int         initial_weight;
 
-    if ((kind == 0) != (flips == 0))
+    if (no_gain && kind == 0)
+      report_error($sformatf("no-gain header %08h has kind 0", beat));
+    else if (!no_gain && (kind == 0) != (flips == 0))
       report_error($sformatf("header %08h has kind %0d with %0d flips", beat, kind, flips));
-    else if (kind > 0 && (flips < kind || flips > 3 * kind))
+    else if (!no_gain && kind > 0 && (flips < kind || flips > 3 * kind))
       report_error($sformatf("header %08h has %0d flips, outside %0d to %0d for kind %0d",
                              beat, flips, kind, 3 * kind, kind));
     if (no_gain && status != 2'd1)
@@ -475,6 +492,15 @@ module cooma_eepp_tb;
     latency = cycle - report.header_cycle - report.stalled;
     if (latency > max_latency) max_latency = latency;
     header_counts[header[9:8]][header[27:26]][header[28]]++;
+
+    // Count a list held with dec_out_ready low right behind a list without gain
+    if (follow_held) begin
+      no_gain_followed++;
+      $display("%0d list for report %0d held with dec_out_ready low right behind a no-gain list",
+               cycle, report.number);
+    end
+    follow_held = 1'b0;
+    after_no_gain = header[9:8] == 2'd1 && header[28];
     fields = $sformatf("status %0d flips %0d weight %0d (W %0d) kind %0d no gain %0d",
                        header[9:8], header[13:10], header[25:14], report.weight, header[27:26], header[28]);
     $display("%0d list for report %0d received: sector %02h %s, latency %0d cycles%s",
@@ -538,6 +564,8 @@ module cooma_eepp_tb;
         pending.delete();
         list_beats.delete();
         transfer_report = 0;
+        after_no_gain = 1'b0;
+        follow_held = 1'b0;
       end
       if (which[1]) begin
         ring_reset_length[ring_asserts % 256] = length;
@@ -616,7 +644,8 @@ module cooma_eepp_tb;
                  status, kind, no_gain, header_counts[status][kind][no_gain]);
   endtask
 
-  // Fail a header_flags run that missed a status, a kind or a no-gain value
+  // Fail a header_flags run that missed a status, a kind, a no-gain value, a no-gain list of
+  // each kind or a list held right behind a no-gain list
   task automatic check_header_cover();
     int status_seen [0:3] = '{default: 0};
     int kind_seen [0:3] = '{default: 0};
@@ -632,6 +661,10 @@ module cooma_eepp_tb;
       if (kind_seen[kind] == 0) report_error($sformatf("no list of kind %0d", kind));
     foreach (gain_seen[no_gain])
       if (gain_seen[no_gain] == 0) report_error($sformatf("no best-effort list with no gain %0d", no_gain));
+    for (int kind = 1; kind <= 3; kind++)
+      if (header_counts[1][kind][1] == 0) report_error($sformatf("no no-gain list of kind %0d", kind));
+    $display("no-gain lists followed by a list held with dec_out_ready low: %0d", no_gain_followed);
+    if (no_gain_followed == 0) report_error("no list held with dec_out_ready low right behind a no-gain list");
   endtask
 
   // Run the closing checks and print the verdict

@@ -69,7 +69,9 @@ class Answer:
         return int(self.status == BEST_EFFORT and self.weight >= self.initial_weight)
 
     def beats(self):
-        return flip_beats(self.sector, self.status, self.positions, self.weight, self.combination_kind, self.no_gain)
+        # Send a no-gain list as its header alone, which the decoder's retry policy discards
+        positions = () if self.no_gain else self.positions
+        return flip_beats(self.sector, self.status, positions, self.weight, self.combination_kind, self.no_gain)
 
 
 def answer(samples, beats, table, config, context=0):

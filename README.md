@@ -69,7 +69,7 @@ The release run was `make signoff CHECKOUT=/work/signoff-v13 SIGNOFF_FLAGS=--rel
 
 ## RTL freeze
 
-The RTL is frozen at commit 48afec7. From then on an RTL change needs a reason from a report, a review or a failing test. Two changes have been made to the RTL itself since freeze. Commit 6e68aca selects the sample read word in two register stages, so that the sample banks can join the register tree (the 204 ps miss in the record of the clock tree and routing). Commit 0155c0a folds release 1.2's ECO, the kind and no-gain header fields, into the RTL, model, bench and cases, because release 1.3 lays the base out again in all layers and release 1.2's patches would otherwise have to be carried on. Release 1.3's own change stands apart from the frozen RTL, as a patch in `eco/` that reaches the layout as a metal-only ECO ([doc/eco.rst](doc/eco.rst)). At freeze the synthesized cells took 12,144 um2 and, counted at the size of their scan twins, 14,113 um2. The outline was fixed from these cells at 96,000 um2 at most, and the macro plan was redrawn for it ([runs/14-fixed-outline.rst](runs/14-fixed-outline.rst)).
+The RTL is frozen at commit 48afec7. From then on an RTL change needs a reason from a report, a review or a failing test. Three changes have been made to the RTL itself since freeze. Commit 6e68aca selects the sample read word in two register stages, so that the sample banks can join the register tree (the 204 ps miss in the record of the clock tree and routing). Commit 0155c0a folds release 1.2's ECO, the kind and no-gain header fields, into the RTL, model, bench and cases, because release 1.3 lays the base out again in all layers and release 1.2's patches would otherwise have to be carried on. Release 1.4 folds release 1.3's change, a no-gain list sent as its header alone, into the RTL, model, bench and cases for the same reason: its layout is built again in all layers, so a patch on a copy of the sources would only have to be carried on. The metal-only ECO stage stays in `eco/` as it was last run on release 1.3 ([doc/eco.rst](doc/eco.rst)). At freeze the synthesized cells took 12,144 um2 and, counted at the size of their scan twins, 14,113 um2. The outline was fixed from these cells at 96,000 um2 at most, and the macro plan was redrawn for it ([runs/14-fixed-outline.rst](runs/14-fixed-outline.rst)).
 
 ## Tools this project needs
 
