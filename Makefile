@@ -5,6 +5,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 BUILD ?= build
+
+# Main clock period of the layout in ps, the 1.5 GHz grade's. The 1.41 GHz grade is signed off on the same layout at 709.
+export CLK_PERIOD_PS ?= 666
 FILE_LIST ?= rtl/files.f
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
@@ -25,7 +28,7 @@ FLOW = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
   WORK_HOME=$(FLOW_DIR) BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS='$(DONT_USE)' -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks clean-flow ir-probe spare-picture FORCE
+.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks own-checks clean-flow ir-probe spare-picture FORCE
 
 synth: $(NETLIST)
 
@@ -57,7 +60,7 @@ $(STAMPS)/floorplan.hash: | $(NETLIST) $(FLOORPLAN_DIR)/plan.tcl
 # Generated inputs are named without the build folder, so that a build moved or renamed is not redone.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(INPUTS_$*) /dev/null | sed 's| $(BUILD)/| BUILD/|'; echo '$(DONT_USE)'; } > $@.new
+	@{ sha256sum $(INPUTS_$*) /dev/null | sed 's| $(BUILD)/| BUILD/|'; echo '$(DONT_USE) $(CLK_PERIOD_PS)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
 
 # Remove a stage's results and all later ones, so that the flow starts again there
@@ -174,27 +177,40 @@ signoff:
 	git clone --quiet $(CURDIR) $(CHECKOUT)
 	$(MAKE) -C $(CHECKOUT) final signoff-checks
 
-SIGNOFF_CONFIG ?= signoff/cooma_eepp.toml
-SIGNOFF_NAME ?= cooma_eepp
+# Sign off both grades on the one layout, each under its own configuration, whose modes set the period.
+# CLK_PERIOD_PS is taken out of sign-off's environment, so that only the configuration gives it.
 SIGNOFF_RESULTS ?= $(RESULTS)
-SIGNOFF_FILES ?= rtl/files.f
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := $(BUILD)/reports/$(SIGNOFF_NAME)
+GRADES := cooma_eepp:709 cooma_eepp_1g5:666
+OWN_CHECKS := $(BUILD)/reports/own
 signoff-checks:
-	signoff run $(SIGNOFF_CONFIG) -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/$(SIGNOFF_NAME) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	for grade in $(GRADES); do \
+	  name=$${grade%%:*}; period=$${grade##*:}; \
+	  env -u CLK_PERIOD_PS signoff run signoff/$$name.toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/$$name \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || exit 1; \
+	done
+	$(MAKE) own-checks
+
+# The project's own checks on the layout: floorplan, pins, Vt, spares, read stages, read timing at each grade, scan shift and reset
+own-checks:
 	python3 scripts/check_floorplan.py $(SIGNOFF_RESULTS)/6_final.def --lef $(LAYOUT_LEFS)
 	python3 scripts/check_pin_order.py $(SIGNOFF_RESULTS)/6_final.def
 	python3 scripts/check_vt.py $(SIGNOFF_RESULTS)/6_final.def
 	python3 scripts/spare_reach.py $(SIGNOFF_RESULTS)/6_final.def --lef $(LAYOUT_LEFS)
 	python3 scripts/count_read_stages.py $(SIGNOFF_RESULTS)/6_final.v --lanes 4
 	mkdir -p $(OWN_CHECKS)
-	LAYOUT_DEF=$(SIGNOFF_RESULTS)/6_final.def LAYOUT_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
-	  openroad -no_init -exit scripts/read_timing.tcl > $(OWN_CHECKS)/read_timing.log 2>&1 \
-	  || { tail -20 $(OWN_CHECKS)/read_timing.log; exit 1; }
-	grep -E '^(lane|[0-9]+ +[0-9]+ |worst|PASS|FAIL)' $(OWN_CHECKS)/read_timing.log
-	$(SCAN_SHIFT_CMD) --work $(BUILD)/checks/$(SIGNOFF_NAME)/scan_shift $(SIGNOFF_RESULTS)/6_final.odb
-	$(RESET_X_CMD) -f $(SIGNOFF_FILES) --work $(BUILD)/checks/$(SIGNOFF_NAME)/xcheck --netlist $(SIGNOFF_RESULTS)/6_final.v
+	for grade in $(GRADES); do \
+	  name=$${grade%%:*}; period=$${grade##*:}; \
+	  echo "Read timing of $$name at $$period ps"; \
+	  CLK_PERIOD_PS=$$period LAYOUT_DEF=$(SIGNOFF_RESULTS)/6_final.def LAYOUT_SPEF=$(SIGNOFF_RESULTS)/6_final.spef \
+	    openroad -no_init -exit scripts/read_timing.tcl > $(OWN_CHECKS)/read_timing_$$name.log 2>&1 \
+	    || { tail -20 $(OWN_CHECKS)/read_timing_$$name.log; exit 1; }; \
+	  grep -E '^(lane|[0-9]+ +[0-9]+ |worst|PASS|FAIL)' $(OWN_CHECKS)/read_timing_$$name.log; \
+	done
+	$(SCAN_SHIFT_CMD) --work $(BUILD)/checks/scan_shift $(SIGNOFF_RESULTS)/6_final.odb
+	$(RESET_X_CMD) -f rtl/files.f --work $(BUILD)/checks/xcheck --netlist $(SIGNOFF_RESULTS)/6_final.v
+	$(EQUIV_CMD) $(SIGNOFF_RESULTS)
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)
@@ -218,6 +234,13 @@ spare-picture: final
 
 report-%:
 	LAYOUT_ODB=$(RESULTS)/$*.odb REPORT_DIR=$(BUILD)/reports/$* $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl
+
+# Worst path of each endpoint near or below zero slack at a stage, sorted into classes
+paths-%:
+	LAYOUT_ODB=$(RESULTS)/$*.odb REPORT_DIR=$(CURDIR)/$(BUILD)/reports/paths/$* $(if $(filter 6_final,$*),LAYOUT_SPEF=$(RESULTS)/6_final.spef) \
+	  $(FLOW) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/flow/path_dump.tcl > $(BUILD)/reports/paths-$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/reports/paths-$*.log; exit 1; }
+	python3 scripts/path_classes.py $(BUILD)/reports/paths/$*/paths.tsv
 
 # Static drop of a grid variant on the final placement, fed at the M9 straps, with a sign-off run's workload power.
 # PROBE_HALO redraws the planned rows cut at that halo (x and y) before the grid is built.
@@ -272,3 +295,4 @@ ci-layout: $(CI_FLOW_STAGE)
 	$(SCAN_SHIFT_CMD) $(RESULTS)
 	$(EQUIV_CMD) $(RESULTS)
 	signoff run signoff/cooma_eepp.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci-early
+	signoff run signoff/cooma_eepp_1g5.toml --early $(CI_DEF) --out $(BUILD)/signoff/ci-early-1g5

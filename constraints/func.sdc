@@ -3,7 +3,9 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name clk -period 709 [get_ports clk]
+# Take the main clock's period from CLK_PERIOD_PS, 666 for the 1.5 GHz grade and 709 for the 1.41 GHz grade, since both grades share one layout
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -52,7 +54,7 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out[*]}]
 
 # Asynchronous resets
 # Bound the assertion of rst_n to one clk cycle, so that the handshake outputs fall within the first cycle of a reset. Release is timed from the synchronizer.
-set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Drop hold on rst_n, because it is asynchronous to clk
 set_false_path -hold -from [get_ports rst_n]
 # Bound the assertion of ring_rst_n to one ring_clk cycle
@@ -62,9 +64,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 
 # Crossings between clk and ring_clk
 # Bound the configuration, status and table handshakes to one clk cycle. The data is held until the synchronized request or acknowledge arrives two cycles later.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound the acknowledges and status snapshots into the ring domain to one clk cycle
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Drop hold between the two clocks, because they are asynchronous
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Drop hold the other way for the same reason

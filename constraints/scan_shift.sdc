@@ -50,10 +50,12 @@ set_output_delay {*}$ring_edge -max 4500 $ring_out
 set_output_delay {*}$ring_edge -min 0 $ring_out
 
 # Crossings between clk and ring_clk
+# Take the functional mode's clk period of the grade from CLK_PERIOD_PS, as there
+set clk_period $::env(CLK_PERIOD_PS)
 # Bound the functional handshakes that remain between the two clocks to one clk cycle of the functional mode, as there
-set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Bound the other direction the same way
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Drop hold between the two clocks, because they are asynchronous
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Drop hold the other way for the same reason

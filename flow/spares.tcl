@@ -63,7 +63,6 @@ set cluster_count [expr {max(1, round(0.01 * $cell_count / $cluster_cells))}]
 set bin [expr {20 * $row_height}]
 set bins [dict create]
 set unit_registers {}
-set flip_registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni $standard_types} continue
@@ -81,9 +80,6 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* [$master getName]] &&
       [regexp {^(u_flip|u_scheduler|u_config|u_ring|g_lane\\?\[\d+\\?\]|u_builder)\.} [$inst getName]]} {
     lappend unit_registers [list $x $y]
-  }
-  if {[string match SDFH* [$master getName]] && [string match "u_flip.*" [$inst getName]]} {
-    lappend flip_registers [list $x $y]
   }
 }
 set points {}
@@ -212,8 +208,9 @@ proc farthest_register {registers centres} {
 }
 
 # Add clusters until every unit register has a centre within the reach, less room for the cluster's own spread.
-# The reach, 35.6 um, is the wire that a spare gate in a register's input can take at SS in 15% of the cycle.
-set reach [expr {round(35.6 * $dbu)}]
+# The reach, 32.6 um, is the wire that a spare gate in a register's input can take at SS in 15% of the 666 ps cycle
+# of the 1.5 GHz grade, the shorter of the two grades' cycles.
+set reach [expr {round(32.6 * $dbu)}]
 set cover [expr {$reach - round(5.0 * $dbu)}]
 while {1} {
   set centres [lmap centre [weighted_kmeans $points $cluster_count] {
@@ -225,17 +222,6 @@ while {1} {
   if {$cluster_count >= 99} { utl::error FLW 942 "99 spare clusters leave a unit register beyond the reach" }
   incr cluster_count
 }
-
-# Add one cluster at the centre of the flip output's registers
-# Their inputs leave the least setup slack of these units (62% with the reach's 106 ps, against 91% in all), since the
-# decoder's ready reaches them late within its input budget. A spare 15 to 25 um away cost such a path about 75 ps at
-# SS on a trial ECO, so they get spares within a few microns.
-if {![llength $flip_registers]} { utl::error FLW 945 "no register of the flip output" }
-set flip_x [expr {round([tcl::mathop::+ {*}[lmap point $flip_registers { lindex $point 0 }]] / double([llength $flip_registers]))}]
-set flip_y [expr {round([tcl::mathop::+ {*}[lmap point $flip_registers { lindex $point 1 }]] / double([llength $flip_registers]))}]
-lappend centres [snap_to_rows $flip_x $flip_y $segments $cluster_width [expr {$cluster_rows * $row_height}] $core $blocked]
-incr cluster_count
-puts "Spares: cluster $cluster_count at the centre of the [llength $flip_registers] flip output registers"
 
 # Find the row segment of a point, for the orientation of the cells placed there
 proc row_orient {x y segments} {

@@ -29,7 +29,7 @@ SPARE_MASTERS = {
 }
 
 # Reach budget: the main clock's cycle and the share that a spare gate and its two wires may take
-CYCLE_PS = 709.0
+CYCLE_PS = 666.0
 SHARE = 0.15
 INPUT_SLEW_PS = 40.0
 DRIVER = "INVx1"
