@@ -33,3 +33,9 @@ puts "Delayed the resets into both synchronizers"
 # blockages, so the full derate held back M6 tracks that the horizontal wires over the spine need.
 set_global_routing_layer_adjustment M5-M7 0.15
 puts "Derated M5 to M7 by 15%"
+
+# Keep the repair after global routing to LVT cells
+# On flow run 68 it met 20 endpoints that missed by at most 9 ps, yet its sizing pass swapped 15,779 cells to SLVT and took
+# the share from 19.0% to 25.5%, over the limit of 25%. LVT sizes and buffers mend misses of that size.
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+puts "Barred SLVT cells from the repair after global routing"

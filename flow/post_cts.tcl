@@ -63,7 +63,16 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/func.sdc
 estimate_parasitics -placement
 
-# Repair setup and hold against the real tree
-repair_timing_helper
+# Repair setup against the real tree
+repair_timing_helper -setup
+
+# Repair hold with the kit's hold buffers allowed
+# The platform bars the HB cells together with every other *xp* cell, so on flow run 69 hold repair took 6,594 BUFx2
+# and 4,774 BUFx4, 970 um2 or 5.8% of the cell area, and the cells filled 80.1% of the rows. An HB cell holds more
+# delay in less area. They stay barred for setup repair, which must not pick a slow buffer, and after this step.
+set hold_cells [get_lib_cells HB*xp67_ASAP7_75t_L]
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -14,7 +14,6 @@ UNITS = [
     ("lane", r"g_lane\[\d+\]\."), ("scheduler", r"u_scheduler\."), ("flip", r"u_flip\."),
     ("config", r"u_config\."), ("ring", r"u_ring\."), ("reset", r"u_(main|ring)_reset\."),
 ]
-SRAM = re.compile(r"u_\w+\.(g_\w+\[\d+\]\.)?u_(ram|sram|bank|macro)|fakeram")
 PORT = re.compile(r"^[a-z_]+(\[\d+\])?$")
 
 
@@ -33,15 +32,17 @@ def classify(start, end, macros):
         return f"input {start.split('[')[0]} to {unit_of(end)}"
     if PORT.match(end) and "/" not in end:
         return f"{unit_of(start)} to output {end.split('[')[0]}"
-    if end_pin in ("ENA", "SE") or "gate" in end.split("/")[0]:
+    if end_pin in ("ENA", "SE") or re.search(r"_gate\b", end.split("/")[0]):
         return f"{unit_of(start)} to clock gate"
     if macros and start.split("/")[0] in macros.split(","):
         return f"SRAM read into {unit_of(end)}"
-    if end_pin in ("ce", "we", "addr_in", "wd_in", "w_mask_in") or re.match(r"(addr_in|wd_in|w_mask_in)\[", end_pin):
+    if re.match(r"(addr_in|wd_in|w_mask_in|we_in|ce_in)(\[|$)", end_pin):
         return f"{unit_of(start)} into SRAM"
     if start.startswith("u_main_reset") or start.startswith("u_ring_reset") or start == "rst_n":
         return f"reset to {unit_of(end)}"
     first, last = unit_of(start), unit_of(end)
+    if first == last == "crossbar":
+        return "five-cycle read in the crossbar"
     return f"{first} registers" if first == last else f"{first} to {last}"
 
 
