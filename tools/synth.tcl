@@ -2,6 +2,11 @@
 
 # Take the arguments from the Makefile
 lassign $argv file_list out_dir
+
+# Stop without the grade's clock period, because the constraint reader only warns on a line that it cannot run
+if {![info exists ::env(CLK_PERIOD_PS)]} {
+  error "CLK_PERIOD_PS is not set: the functional constraints take the main clock's period from it"
+}
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 file mkdir $out_dir
 
