@@ -230,7 +230,7 @@ spare-picture: final
 	mkdir -p $(BUILD)/reports/spares
 	LAYOUT_DEF=$(RESULTS)/6_final.def LAYOUT_PNG=$(CURDIR)/$(BUILD)/reports/spares/base.png LAYOUT_WIDTH=1440 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	python3 scripts/mark_spares.py $(RESULTS)/6_final.def $(BUILD)/reports/spares/base.png --out runs/21-spare-cells.png
+	python3 scripts/mark_spares.py $(RESULTS)/6_final.def $(BUILD)/reports/spares/base.png --out runs/24-spare-cells.png
 
 report-%:
 	LAYOUT_ODB=$(RESULTS)/$*.odb REPORT_DIR=$(BUILD)/reports/$* $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report.tcl

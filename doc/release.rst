@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds a 1.5 GHz speed grade to the block on the footprint of release 1.3. One layout, built and repaired with the main clock at 666 ps, is signed off under two configurations: ``signoff/cooma_eepp.toml`` with the limits of the 1.41 GHz grade (709 ps) and ``signoff/cooma_eepp_1g5.toml`` with those of the 1.5 GHz grade.
+
+What changed, and why:
+
+- The block has two speed grades on one layout (*Cooma-EEPP specification*, Clocks and modes). The constraints take the main clock's period from ``CLK_PERIOD_PS``, and synthesis and the layout flow run at the shorter period, so the 1.41 GHz grade is judged on the same layout. The port budgets keep their absolute delays, and the static IR drop of the faster grade is judged with its own macro powers.
+- Release 1.3's change, a best-effort list with no gain sent as its header alone, is folded into the RTL, model, bench and cases, because the layout is built again in all layers. The ECO patches and the ECO's sign-off configuration have left main. The ECO stage's scripts stay as they were last run on release 1.3 (*Cooma-EEPP ECO of release 1.3*).
+- The spares are placed by the rule alone, fixed before any change is known (*Cooma-EEPP design review*, case 33). The base has no cluster for a particular change. The clusters start at 1% of the cells, and more are added until every register of the named units is within reach. The reach is 32.6 um, taken from 15% of the 666 ps cycle at SS, where release 1.3 took 35.6 um from 709 ps (*Cooma-EEPP specification*, Spare cells).
+- The list of open items stands in ``tb/pending`` in place of ``signoff/pending``.
+- Each release is named by its commits below, because the repository carries no tags (*Cooma-EEPP design review*, case 34).
+
+
+Releases and their commits
+--------------------------
+
+The repository holds no release tags, and a clone of main has none, so ``git checkout v1.2`` fails. Check out a release by its commit instead. The table gives the commit that each tag stands on, the commit that its release run checked out, and the commands that rebuild the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 18 48
+
+   * - Release
+     - Tag's commit
+     - Release run
+     - Rebuild from
+     - Commands, after ``git checkout`` of that commit
+   * - 1.0
+     - e259da3 (inferred)
+     - 28f7bbf, run 36
+     - c36d9ea
+     - ``make final``, ``make signoff``, ``make handoff``
+   * - 1.1
+     - b479b4e
+     - 3967f8a, run 43
+     - 3967f8a
+     - ``make final``, ``make signoff``, ``make handoff``
+   * - 1.2
+     - 4853abe (inferred)
+     - c0b9e36, run 47
+     - c0b9e36
+     - ``make final``, ``make eco``, ``make signoff`` (release 1.1's layout and the ECO), ``make handoff``
+   * - 1.3
+     - f0aa217 (inferred)
+     - e7d59e4, run 65
+     - e7d59e4
+     - ``make final``, ``make eco``, ``make signoff`` (the base and the metal-only ECO), ``make handoff``
+
+Rebuild from the commit that a release run checked out, because that is the commit that was signed off. For releases 1.1 to 1.3 the tag's commit differs from it in documents, run records and pictures only, and for 1.3 also in the make target that draws the pictures and a by-hand slack script. Release 1.0 is rebuilt from c36d9ea, from which ``make signoff`` and ``make handoff`` were run a second time with the same verdict (runs 38 and 39). Its release run on 28f7bbf came before the LEF abstract left the strip at the notch pins open, and its first hand-off ran from 7b9f068 (run record *Release sign-off from a clean checkout*).
+
+The tags' commits were found as follows:
+
+- ``v1.1`` stands on b479b4e, which the run record *Release 1.2 sign-off from a clean checkout* names.
+- ``v1.2`` and ``v1.3`` are taken to stand on the last commit before the next release's first change: 4853abe before 0155c0a, and f0aa217 before 8a9d53e. The release notes say only that the tagged commit differs from the release run's commit in documents and pictures, and ``git diff`` from c0b9e36 to 4853abe and from e7d59e4 to f0aa217 touches nothing else.
+- ``v1.0`` cannot be placed on one commit from the records. They say that c36d9ea differs from the tag in documents only, and the README first calls the release tagged at cc3360b, so the tag stands on cc3360b, 3ceda8f, 709c05d or e259da3. The table gives e259da3, the last commit before release 1.1's first change (eb03976), by the rule used for 1.2 and 1.3. The four commits hold the same sources, so any of them rebuilds the same release.
+
+Make ``build/`` a link to a folder outside the repository before you build, and give ``make signoff`` a ``CHECKOUT`` folder beside the one that holds the locked limits, as each release's README says. Beside today's lock, sign-off's ``lock`` check fails for every release before 1.4, because the lock now holds release 1.4's bench and the limits of the 1.5 GHz grade. ``signoff run signoff/cooma_eepp.toml --only lock`` from checkouts of c36d9ea, 3967f8a, c0b9e36 and e7d59e4 failed on ``signoff/cooma_eepp_1g5.limits.toml`` (missing) and ``tb/cooma_eepp_tb.sv`` (changed), so no such rebuild can give SIGNOFF PASS. ``make final`` and ``make handoff`` were not run again from these commits for these notes.
+
 Release 1.3
 -----------
 
@@ -8,13 +67,15 @@ Release 1.3 of ``cooma_eepp`` is tagged ``v1.3``. ``make signoff`` from one clea
 
 What changed, and why:
 
-- The block now carries spare cells, so that a small change after tape-out can go into the metal layers alone (*Cooma-EEPP design review*, case 32). The base holds 40 clusters of 26 cells: AND2, OR2, inverters, NAND2, NOR2, XOR2, XNOR2, AOI21, OAI21, AOI22, OAI22, a BUFx4, two scan flops and a tie cell of each kind, 1,040 cells and 119.0 um2 in all. They are spread by the placed logic, with one more cluster at the flip output, whose registers keep the least slack. Every register of the units that may change has each spare type within 35.6 um, the reach that a spare gate and its two wires can take in 15% of the cycle at SS (*Cooma-EEPP specification*, Spare cells).
+- The block now carries spare cells, so that a small change after tape-out can go into the metal layers alone (*Cooma-EEPP design review*, case 32). The base holds 40 clusters of 26 cells: AND2, OR2, inverters, NAND2, NOR2, XOR2, XNOR2, AOI21, OAI21, AOI22, OAI22, a BUFx4, two scan flops and a tie cell of each kind, 1,040 cells and 119.0 um2 in all. They are spread by the placed logic, with one more cluster at the centre of the flip output's registers, placed for release 1.3's own change (below). Every register of the units that may change has each spare type within 35.6 um, the reach that a spare gate and its two wires can take in 15% of the cycle at SS (*Cooma-EEPP specification*, Spare cells).
 - A best-effort list whose no-gain flag is 1 is now sent as its header alone, with flip count 0 and ``dec_out_last`` on the header, because the decoder's retry policy discards its flips (*Cooma-EEPP specification*, Flip list). The change is an ECO that rewires 16 spare gates and 4 tie nets in the metal layers of the base's routed database. No cell is added, removed, moved or resized, fill and taps stay, and 38 nets were rerouted against a goal of 130 (*Cooma-EEPP ECO of release 1.3*, run record *Metal-only ECO*).
 - Release 1.2's ECO is folded into the RTL, model, bench and cases, because the base was laid out again in all layers. The base's netlist still sends the data beats of a no-gain list, and the patches in ``eco/`` hold release 1.3's change alone.
 - The crossbar's band of the lane strip above the candidate banks is held to 70% density during global placement, and M5 to M7 are derated by 15% in place of 25%. The global-route overflow fell from 10 tracks to 2 on the same netlist and ends at 3 on the base (run record *Global-route overflow in the lane strip and the spine*).
 - ``rst_n`` takes seven delay buffers in front of its synchronizer in place of two, because its first stage sits on a late leaf in the new placement and the removal check in ``scan_shift`` missed by 30.9 ps with two.
 - The ECO's goals were committed before its first run, and the ECO's make target fails if its extracted timing misses.
-- Release 1.2 is still built from its tag. ``git checkout v1.2`` and ``make handoff`` rebuild its layouts and views, and its LEF abstract equals release 1.3's byte for byte.
+- Release 1.2 is still built from its own commit (see Releases and their commits). ``make handoff`` there rebuilds its layouts and views, and its LEF abstract equals release 1.3's byte for byte.
+
+The ECO's result rests on a spare cluster that was placed with this change in view. The cluster at the centre of the flip output's registers went into the base after ECO attempts of this same change had missed setup. It was added in flow run 60 after a miss of 19.5 ps, and moved in flow run 63 after misses of 11.2 and 3.5 ps (run records *Spare cells in the base layout* and *Metal-only ECO*). It was placed for this change, not for the flip output's lower slack alone. So the ECO shows what spares placed with the change in view can do, not what the spare rule gives a change that was not foreseen (*Cooma-EEPP design review*, case 33). Release 1.4 places its spares by the rule alone.
 
 =====================================  ===================  ===========================================
 Target                                 Limit                Release 1.3 (run 65, commit e7d59e4)
@@ -58,7 +119,7 @@ What changed, and why:
 - The header beat of each flip list now carries the kind of the combination returned in bits 27:26 and a no-gain flag in bit 28, which the decoder's retry policy needs (*Cooma-EEPP specification*, Flip list). Release 1.1's netlist gives zero there.
 - The change was asked for as an ECO on the signed-off layout, so it stands in ``eco/`` as patches to the model, the RTL and the bench, and reaches the layout through a scripted ECO stage on release 1.1's routed database (*Cooma-EEPP ECO of release 1.2*). The stage added 108 cells, removed 3 gates, moved no start cell and rerouted 184 nets. Ports, pins, pin order, outline, clock tree and start placement are unchanged, and the LEF abstract equals release 1.1's byte for byte. The worst slacks, IR drop, five-cycle read and power are those of release 1.1 (run record *ECO of the header fields*).
 - The hand-off views come from the ECO's database. The ``scan_shift`` files now hold only ``scan_mode`` and time ``scan_en`` as an input on ``clk`` at its budget, so they name no instance pin and fit any netlist of the block. Their paths from ``scan_en`` to ``ring_clk`` registers are cut, with the reason in *Cooma-EEPP integration notes*. Those of release 1.1 named 577 pins of one netlist and do not fit the ECO's.
-- The power grid script finds the upper arm's edge strap pair from the shift table and syndrome map column and the arm's core edge, in place of a typed offset. ``make final`` from the tag ``v1.1`` and from c0b9e36 gives the same final DEF byte for byte.
+- The power grid script finds the upper arm's edge strap pair from the shift table and syndrome map column and the arm's core edge, in place of a typed offset. ``make final`` from the tag ``v1.1`` (commit b479b4e) and from c0b9e36 gives the same final DEF byte for byte.
 - Release 1.1's RTL, scripts and constraints are unchanged: ``make final`` and ``make signoff-checks`` still build and sign off release 1.1, and ``make eco`` and ``make eco-signoff-checks`` do the same for the ECO.
 
 =====================================  ===================  ===========================================
@@ -148,7 +209,7 @@ The release contains:
 - the run records;
 - ``make handoff``, which builds the GDS, the LEF abstract, Liberty models at the slow and fast corners, the netlist with its scan chains, the SPEF and stand-alone constraints of both modes at both corners.
 
-No view is committed. You build them from the tag.
+No view is committed. You build them from the release's commit (see Releases and their commits).
 
 Release 1.0 sign-off figures
 ----------------------------

@@ -3,7 +3,7 @@ Cooma-EEPP specification
 
 Cooma-EEPP is the error-event post-processor of the read channel. The SoC has one per actuator. It keeps the equalized samples of the last two sectors from the detector. When the LDPC decoder fails a sector, the decoder sends a failure report with the unsatisfied checks and its hard decisions. The block correlates the error signal with eight programmable error events, keeps the best 16 events of each of the 64 sub-blocks, builds a record with each event's check footprint, and tests singles, pairs and triples of those records against the syndrome. It returns the flip list of the first combination that reaches zero syndrome weight, or else of the best one found, and the decoder decodes again with those bits flipped.
 
-The block is one flat level named ``cooma_eepp`` in ASAP7. The main clock ``clk`` runs at 1.41 GHz (0.709 ns), and the configuration ring runs on its own 100 MHz clock ``ring_clk``, which is asynchronous to ``clk``.
+The block is one flat level named ``cooma_eepp`` in ASAP7. The main clock ``clk`` runs at 1.41 GHz or at 1.5 GHz, the block's two speed grades on one layout, and the configuration ring runs on its own 100 MHz clock ``ring_clk``, which is asynchronous to ``clk``.
 
 The selection of candidates by sub-block with a comparison tree, the number of flipped events chosen by syndrome weight, the early stop at zero weight and the breaking of trapping sets follow *LDPC codes: fast and low error-floor decoding algorithms* (thesis abstract), sections "parallel bit selection", "multiple-bit flipping" and "stable trapping sets".
 
@@ -151,7 +151,7 @@ Bits     Header beat
 
 An expired or malformed list, and the answer to a report with ``W = 0``, have kind 0 and no gain 0. A corrected list has no gain 0. Release 1.2 adds the kind and no-gain fields as an ECO on the routed layout of release 1.1, whose netlist gives zero in bits 31 to 26.
 
-A best-effort list with no gain 1 is the header alone. Its number of flipped bits is 0 and the header carries ``dec_out_last``. Its kind, weight and no-gain fields still describe the best combination found. The decoder's retry policy discards the flips of such a list, so they are not sent. Release 1.3 makes this change as an ECO on its routed layout. The base netlist of release 1.3 still sends the data beats of a list with no gain 1, with their number in bits 13 to 10, and the ECO removes them.
+A best-effort list with no gain 1 is the header alone. Its number of flipped bits is 0 and the header carries ``dec_out_last``. Its kind, weight and no-gain fields still describe the best combination found. The decoder's retry policy discards the flips of such a list, so they are not sent. Release 1.3 made this change as an ECO on its routed layout, whose base netlist still sent the data beats of a list with no gain 1, with their number in bits 13 to 10. Release 1.4 has the change in the RTL.
 
 Each data beat holds two 16-bit bit positions, the first in bits 15 to 0. The positions are listed event by event in ascending record index, and in ascending order within an event. An odd count leaves 16'hFFFF in the upper half of the last beat. A corrected list has weight 0. A best-effort list that lowers the weight carries the flips of the best combination found and has at most five data beats. A best-effort list without gain, an expired or malformed list and the answer to a report with ``W = 0`` are the header alone.
 
@@ -174,7 +174,7 @@ Flip list, header and up to five data beats        10
 Total of one report, against the limit of 11,000   about 10,250
 =================================================  ======
 
-The figures were measured in the bench runs. At the line rate, reports of consecutive sectors arrive at least 12,995 cycles apart, so a search never overlaps the next front end. A report whose header arrives while the previous report is searched waits for that search to end before its own starts. So when three reports arrive back to back, each with a full window of pairs and overlapped by the next report's record writes, the second report's latency is about the sum of two searches. That case measured 10,246 cycles.
+The figures were measured in the bench runs. At the line rate, reports of consecutive sectors arrive at least 12,995 cycles apart at 1.41 GHz and 13,824 at 1.5 GHz, so a search never overlaps the next front end. A report whose header arrives while the previous report is searched waits for that search to end before its own starts. So when three reports arrive back to back, each with a full window of pairs and overlapped by the next report's record writes, the second report's latency is about the sum of two searches. That case measured 10,246 cycles.
 
 The bench measures the longest latency and prints it as ``FIGURE flip_latency_cycles N``.
 
@@ -194,7 +194,7 @@ Each sample bank has one port. When the ingest writes a bank in the cycle in whi
 Overwrite of the slot under correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingest never waits. If it writes word ``w`` of the slot that a report is correlating and the correlator has not yet read word ``w``, the report is aborted: its correlation stops, its remaining beats are counted and dropped, and it is answered expired. A report whose correlation has not started when the ingest reaches word 0 of its slot is aborted the same way. Once the correlator is ahead of the ingest it stays ahead, because it reads a word every cycle and the line rate brings one every 2.82 cycles.
+The ingest never waits. If it writes word ``w`` of the slot that a report is correlating and the correlator has not yet read word ``w``, the report is aborted: its correlation stops, its remaining beats are counted and dropped, and it is answered expired. A report whose correlation has not started when the ingest reaches word 0 of its slot is aborted the same way. Once the correlator is ahead of the ingest it stays ahead, because it reads a word every cycle and the line rate brings one every 2.82 cycles at 1.41 GHz and every 3.0 at 1.5 GHz.
 
 Record writes against lane reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,7 +297,7 @@ Ports
 =====================  ===  =====  ======================================================
 Port                   Dir  Width  Function
 =====================  ===  =====  ======================================================
-``clk``                in   1      main clock, 0.709 ns
+``clk``                in   1      main clock, period by speed grade
 ``rst_n``              in   1      main reset, active low, asynchronous assertion
 ``ring_clk``           in   1      ring clock, 10 ns, asynchronous to ``clk``
 ``ring_rst_n``         in   1      ring reset, active low
@@ -332,10 +332,12 @@ Clocks and modes
 ==============  ==============  ====================================  ======================================
 Clock           Port            Period                                Domain
 ==============  ==============  ====================================  ======================================
-``clk``         ``clk``         0.709 ns in ``func``, 10 ns in        everything but the ring node
-                                ``scan_shift``
+``clk``         ``clk``         by speed grade in ``func`` (below),   everything but the ring node
+                                10 ns in ``scan_shift``
 ``ring_clk``    ``ring_clk``    10 ns                                 ring node, shadow and status registers
 ==============  ==============  ====================================  ======================================
+
+The block has two speed grades on one layout. In ``func`` the main clock runs at 709 ps (1.41 GHz) in the first grade and at 666 ps (1.5 GHz) in the second. The constraints of both modes take this period from the environment variable ``CLK_PERIOD_PS``, and the one-cycle bounds on the reset and on the crossings between the two clocks follow it. Synthesis and the layout flow, repair included, run at 666 ps, and each grade is signed off on that one layout with its own limits. The port budgets are the same absolute delays in both grades: 320 ps at the detector ports, 250 ps at the decoder ports and 4.5 ns at the ring ports. The faster grade therefore leaves the logic at the ports 43 ps less of the cycle.
 
 In ``scan_shift`` both ``scan_en`` and ``scan_mode`` are 1, both clocks run at 100 MHz and the clock gates are forced on. There are 16 chains, 15 on ``clk`` and one on ``ring_clk``. No chain crosses domains or ends on a synchronizer's first stage.
 
@@ -573,56 +575,59 @@ Utilization is the cells' area over the rows' area. The cells after scan inserti
 Spare cells
 ~~~~~~~~~~~
 
-The layout of release 1.3 holds spare standard cells in 40 clusters, so that a small later change can be made in the metal layers alone. Such an ECO only rewires spares and their tie cells. It adds, removes, moves and resizes no cell. The spares are created after global placement, before the placed design is repaired and legalized, so that detailed placement fits them in with the rest.
+The layout holds spare standard cells in clusters, so that a small later change can be made in the metal layers alone. Such an ECO only rewires spares and their tie cells. It adds, removes, moves and resizes no cell. The spares are created after global placement, before the placed design is repaired and legalized, so that detailed placement fits them in with the rest.
 
 Each cluster holds 24 spares and one ``TIELOx1`` and one ``TIEHIx1`` cell. The most common small change in this block masks a register's input, which takes one AND2 or OR2 for each register bit and a few gates for the condition, so these lead the mix. Every spare is an LVT cell outside the flow's barred sizes.
 
-==========  ==============  =========  =======  ===========  ==========================================
-Type        Cell            In each    In all   Inputs tied  Use
-==========  ==============  =========  =======  ===========  ==========================================
-``and2``    ``AND2x2``      5          200      low          masking a bit to 0
-``or2``     ``OR2x2``       3          120      high         masking a bit to 1
-``inv``     ``INVx1``       3          120      low          condition, polarity
-``nand2``   ``NAND2x1``     2          80       low          condition
-``nor2``    ``NOR2x1``      2          80       high         condition
-``xor2``    ``XOR2x1``      1          40       low          parity, compare
-``xnor2``   ``XNOR2x1``     1          40       low          parity, compare
-``aoi21``   ``AOI21x1``     1          40       high         and-or condition
-``oai21``   ``OAI21x1``     1          40       low          or-and condition
-``aoi22``   ``AOI22x1``     1          40       low          2:1 multiplexer with an ``inv``
-``oai22``   ``OAI22x1``     1          40       low          2:1 multiplexer with an ``inv``
-``buf``     ``BUFx4``       1          40       high         a longer or heavier wire
-``sdf``     ``SDFHx1``      2          80       D low        a new register bit
-==========  ==============  =========  =======  ===========  ==========================================
+==========  ==============  =========  ===========  ==========================================
+Type        Cell            In each    Inputs tied  Use
+==========  ==============  =========  ===========  ==========================================
+``and2``    ``AND2x2``      5          low          masking a bit to 0
+``or2``     ``OR2x2``       3          high         masking a bit to 1
+``inv``     ``INVx1``       3          low          condition, polarity
+``nand2``   ``NAND2x1``     2          low          condition
+``nor2``    ``NOR2x1``      2          high         condition
+``xor2``    ``XOR2x1``      1          low          parity, compare
+``xnor2``   ``XNOR2x1``     1          low          parity, compare
+``aoi21``   ``AOI21x1``     1          high         and-or condition
+``oai21``   ``OAI21x1``     1          low          or-and condition
+``aoi22``   ``AOI22x1``     1          low          2:1 multiplexer with an ``inv``
+``oai22``   ``OAI22x1``     1          low          2:1 multiplexer with an ``inv``
+``buf``     ``BUFx4``       1          high         a longer or heavier wire
+``sdf``     ``SDFHx1``      2          D low        a new register bit
+==========  ==============  =========  ===========  ==========================================
+
 
 A spare is named ``spare_CC_TYPE_K``, where ``CC`` is the two-digit cluster number from 01, ``TYPE`` is the type above and ``K`` counts from 1. The tie cells of a cluster are ``spare_CC_tielo`` and ``spare_CC_tiehi``, and their nets ``spare_CC_lo`` and ``spare_CC_hi``. The outputs of the spare gates are left unconnected. A spare flop's output drives the scan chain on a net named ``spare_CC_sdf_K_out``. Each gate's inputs are tied to the state in which the slow corner's Liberty gives the gate its least leakage. That is low for the NAND, AND, inverter, XOR, XNOR, OAI21, AOI22 and OAI22 cells and high for the NOR, OR, AOI21 and buffer cells, so both tie cells have loads and an ECO finds either constant in every cluster. The spare gates, the tie cells and the tie nets are marked ``dont_touch``, so that repair neither resizes, buffers nor removes them.
 
-The 40 clusters hold 1,040 cells and 119.0 um2. That is 1.04% of the 100,199 standard cells at global placement and 0.91% of the 113,969 in the final layout. The cluster count is 1% of the standard cells at global placement divided by the 26 cells of a cluster, and one cluster more stands at the flip output (below). In flow run 63, the base of release 1.3, the cells of the final layout fill 76.9% of the rows with the spares and 76.3% without them.
+The placement starts from 1% of the standard cells at global placement divided by the 26 cells of a cluster, and adds clusters until every register of the units below is within reach (Spare placement). In flow run 71, the base of release 1.4, the first k-means gives 41 clusters, whose farthest register stands 27.9 um from a centre, so the rule adds one. The 42 clusters hold 1,092 cells and 124.9 um2, 1.03% of the 105,599 standard cells at global placement, and the cells of the final layout fill 78.4% of the rows with the spares and 77.8% without them.
 
 Spare placement
 ^^^^^^^^^^^^^^^
 
 The clusters are placed where the logic is. The placed standard cells are summed by area into bins of 20 rows (5.4 um), and a weighted k-means over the bins gives the cluster centres. Each centre is then moved to the nearest row where a whole cluster fits inside the core, clear of the macros, their 1 um halos and the placement blockage. Rows are laid only where cells may go, so the channel mouths and the corner gap's floor stay free too. A cluster is laid out in four rows 3.5 um wide, and detailed placement legalizes it. 
 
-Every register of the flip output, the scheduler, the configuration registers, the ring node, the tester lanes and the record builder must have a spare of each type within 35.6 um (Manhattan distance). The reach is set so that a spare gate put into a register's input, with the wire from the old driver to the spare and the wire from the spare to the register, adds at most 15% of the 709 ps cycle (106.3 ps) at SS. The delay is taken from the slow corner's LVT Liberty at an input transition of 40 ps, with an ``INVx1`` as the old driver and the platform's signal wire estimate of 32.3 ohm/um and 0.173 fF/um. Both wires are as long as the reach, and the old driver sees the first one as added load. ``XOR2x1`` is the slowest spare (40.4 ps before any wire) and gives the 35.6 um. The other gate types reach 38.4 to 45.9 um. In flow run 54, 91% of these units' registers had at least 106 ps of setup slack at SS (62% in the flip output). The placement adds clusters until every register of these units has a centre within 30.6 um, which leaves 5 um for the cluster's own size and for legalization. The 39 clusters of the first k-means already leave the farthest register 27.0 um from a centre. The flip output's registers keep the least setup slack of these units, since the decoder's ready reaches them late within its input budget, so one more cluster stands at the centre of its 351 registers. A trial ECO with spares 15 to 25 um from such a register lengthened its path by about 75 ps.
+Every register of the flip output, the scheduler, the configuration registers, the ring node, the tester lanes and the record builder must have a spare of each type within 32.6 um (Manhattan distance). The reach is set so that a spare gate put into a register's input, with the wire from the old driver to the spare and the wire from the spare to the register, adds at most 15% of the faster grade's cycle (99.9 ps) at SS. The delay is taken from the slow corner's LVT Liberty at an input transition of 40 ps, with an ``INVx1`` as the old driver and the platform's signal wire estimate of 32.3 ohm/um and 0.173 fF/um. Both wires are as long as the reach, and the old driver sees the first one as added load. ``XOR2x1`` is the slowest spare (40.4 ps before any wire) and gives the 32.6 um. The other gate types reach 35.4 to 42.1 um. Release 1.3 took its reach of 35.6 um from the slower grade's cycle. The placement adds clusters until every register of these units has a centre within 27.6 um, which leaves 5 um for the cluster's own size and for legalization.
 
-====================  =========  ===================================================
-Unit                  Registers  Largest distance to the nearest spare of a type (um)
-====================  =========  ===================================================
-Flip output           351        22.9
-Scheduler             1,279      25.9
-Configuration         633        25.3
-Ring node             754        23.4
-Tester lanes          2,680      26.2
-Record builder        1,106      26.4
-====================  =========  ===================================================
+The rule is the same for every unit and is fixed before any change is known. No cluster is placed for a particular change or unit. A register whose input keeps less setup slack at SS than the reach's share of the cycle may need a spare nearer than the reach, or spares from more than one cluster. The flip output's registers keep the least setup slack of these units, because the decoder's ready reaches them late within its input budget. Release 1.3 added one more cluster near the flip output's registers, and then moved it to their centre, after ECO attempts of its own change had missed setup (run record *Metal-only ECO*). That ECO therefore shows what spares placed with the change in view can do, not what this rule gives a change that was not foreseen.
 
-The figures are those of ``scripts/spare_reach.py`` on the final layout of flow run 63, which fails if any of them exceeds the reach or if a unit or a type is missing.
+====================  ===========  ====================================================
+Unit                  Registers    Largest distance to the nearest spare of a type (um)
+====================  ===========  ====================================================
+Flip output           351          22.2
+Scheduler             1,279        25.1
+Configuration         633          23.5
+Ring node             754          23.0
+Tester lanes          2,680        28.4
+Record builder        1,106        25.2
+====================  ===========  ====================================================
+
+The figures are those of ``scripts/spare_reach.py`` on the final layout of flow run 71, which fails if any of them exceeds the reach or if a unit or a type is missing.
 
 Spare flops
 ^^^^^^^^^^^
 
-The spare flops are clocked from the ungated ``clk`` root before the clock tree is built, so that the tree builder balances them with every other register. An ECO that uses one then changes no clock net, because the ECO's sign-off holds the clock tree frozen. The D input of a spare flop is tied low. Each spare flop takes ``scan_en`` and goes into the scan chain just ahead of its nearest ``clk`` chain flop. The spare takes that flop's scan input, and the flop's scan input then takes the spare's ``QN``. A spare flop used later is then already scannable, and no chain has to change. A synchronizer's first stage is passed over, so that no spare comes ahead of one. The spare flops are not marked ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop. The 80 spare flops lengthen the ``clk`` chains from 1,082 or 1,083 flops by up to a dozen.
+The spare flops are clocked from the ungated ``clk`` root before the clock tree is built, so that the tree builder balances them with every other register. An ECO that uses one then changes no clock net, because the ECO's sign-off holds the clock tree frozen. The D input of a spare flop is tied low. Each spare flop takes ``scan_en`` and goes into the scan chain just ahead of its nearest ``clk`` chain flop. The spare takes that flop's scan input, and the flop's scan input then takes the spare's ``QN``. A spare flop used later is then already scannable, and no chain has to change. A synchronizer's first stage is passed over, so that no spare comes ahead of one. The spare flops are not marked ``dont_touch``, because the tree builder stops on a ``dont_touch`` flop. The spare flops lengthen the ``clk`` chains from 1,082 or 1,083 flops by up to a dozen.
 
 Clocks and power
 ----------------
@@ -645,4 +650,14 @@ M9      1.6         16.2        vertical    straps over the whole core, and one 
 
 The regular M7 and M9 pairs stop 8 um short of the upper arm's right edge, where the next pair would fall in the notch, so one more pair stands over the shift table and syndrome map, with its M9 straps centred at 191.48 um (VSS) and 194.68 um (VDD). Every crossing of two straps is joined by a via array. The arrays between M6 and M7 and between M7 and M8 have a cut pitch of 78 nm, and those between M8 and M9 of 114 nm, because the default arrays break the deck's cut spacing. A macro's supply reaches the M9 straps through its own M5 straps and the M6 to M9 mesh above it, so the macro corners are no farther from a strap than any row.
 
-The static IR drop is judged at the slow corner with 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro added to the workload's power. Its limit is 2.5% on each rail for the block and the level above together. The block takes at most 2.0%, measured with the supply fed at its M9 straps, and leaves 0.5% (3.2 mV) to the level above. The first grid, at twice these pitches, dropped 46% in the flow's estimate. On the outline before this one the block dropped 1.85% on VDD and 1.91% on VSS at sign-off. On the fixed outline release 1.0 (flow run 34) dropped 2.36% on VDD and 2.20% on VSS, worst at the SRAM clock buffers at the end of the corner gap's lowest row and at the syndrome map. The rows there ended 0.3 um short of an M5 strap, and the column's right half drew its supply along 12 um of M6. With the rows kept at the 1 um halo and the edge pair above, the block drops 1.43% on VDD and 1.60% on VSS (flow run 40), within its share.
+The static IR drop is judged at the slow corner for each speed grade, with the workload's power at that grade's clock and each macro's power at full rate added to it.
+
+==========  ==================  ================
+Macro       At 1.41 GHz (mW)    At 1.5 GHz (mW)
+==========  ==================  ================
+256x64      2.0                 2.13
+256x128     3.0                 3.2
+128x64      1.2                 1.28
+==========  ==================  ================
+
+The powers of the faster grade are those of the slower one scaled by 1.5 / 1.41. The drop's limit is 2.5% on each rail for the block and the level above together. The block takes at most 2.0%, measured with the supply fed at its M9 straps, and leaves 0.5% (3.2 mV) to the level above. The first grid, at twice these pitches, dropped 46% in the flow's estimate. On the outline before this one the block dropped 1.85% on VDD and 1.91% on VSS at sign-off. On the fixed outline release 1.0 (flow run 34) dropped 2.36% on VDD and 2.20% on VSS, worst at the SRAM clock buffers at the end of the corner gap's lowest row and at the syndrome map. The rows there ended 0.3 um short of an M5 strap, and the column's right half drew its supply along 12 um of M6. With the rows kept at the 1 um halo and the edge pair above, the block drops 1.43% on VDD and 1.60% on VSS (flow run 40), within its share.

@@ -65,3 +65,8 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 64,22-metal-eco,"92,441 cells",ECO to GDS,15.4,0,7.6,-,0,-,"metal-only ECO of release 1.3 on flow run 63: 16 spares rewired, 37 nets rerouted, no cell changed; changed registers +17.0 ps setup at SS, +25.2 ps hold at FF"
 65,23-release-1-3,"92,441 cells",sign-off,18.8,0,4.9,3,0,16093,"make signoff from a clean checkout of e7d59e4 with the release bars: SIGNOFF PASS on cooma_eepp (29 pass) and on cooma_eepp_eco (30 pass, frozen with base_layers and the zero-cell goals, 38 nets rerouted); every own check passes on both; 2 h 40 min"
 66,23-release-1-3,"92,441 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of e7d59e4: views from the ECO's database, LEF abstract equal to the base's and to release 1.2's, every view read back, 27 minutes"
+67,24-speed-grade,"96,517 cells",GDS,6.1,0,9.0,2,0,16738,"release 1.4: folded RTL synthesized and laid out at 666 ps with release 1.3's flow and spares; every class meets; SLVT 21.97%, rows 80.0%"
+68,24-speed-grade,"96,517 cells",GDS,20.9,0,8.4,11,0,16707,"spares by the rule alone (42 clusters, reach 32.6 um); SLVT 25.51% after the repair at global route swapped 15,779 cells; sign-off at 666 ps: setup +27.5 ps, hold +8.1 ps, electrical fails on ring_in[4]"
+69,24-speed-grade,"96,517 cells",GDS,7.3,0,8.6,11,0,16759,"SLVT barred from the repair after global routing: SLVT 17.64%; rows 80.1%, over the guard"
+70,24-speed-grade,"96,517 cells",GDS,10.9,0,6.3,9,0,16441,"HB cells for hold repair after the tree: 5,195 hold buffers there in place of 9,378; rows 78.6%, SLVT 17.99%"
+71,24-speed-grade,"96,517 cells",GDS,8.6,0,6.3,7,0,16394,"port buffers dont_touch; the layout of release 1.4; rows 78.4%, SLVT 17.62%, spares within 28.4 um"
