@@ -124,6 +124,13 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func scan_shift
 COMPARE_PORTS := det_data[0] det_valid dec_in_data[0] dec_out_ready ring_in[0] det_ready dec_in_ready dec_out_data[0] dec_out_valid ring_out[0]
 
+# Write constraints for each grade that sign-off names, as name:period
+HANDOFF_GRADES = $(GRADES)
+
+# SHA-256 of release 1.3's LEF abstract, written from its base rebuilt at commit e7d59e4. The abstract must stay the same,
+# so that both grades drop into release 1.3's slot, and a difference stops the hand-off until it is explained.
+RELEASE_1_3_LEF := 1d7d69229648fa51b7b394b727f4d3313d8e9363cd084355ba11eb87cddaa90b
+
 # Run every hand-off session on four threads
 HANDOFF_FLOW = $(FLOW) NUM_CORES=4
 HANDOFF_ENV = HANDOFF_DIR=$(CURDIR)/$(HANDOFF) REPORT_DIR=$(CURDIR)/$(HANDOFF_REPORTS) COMPARE_PORTS='$(COMPARE_PORTS)'
@@ -135,6 +142,8 @@ READ_BACK = $(HANDOFF_FLOW) OPENROAD_EXE=$(shell command -v openroad)
 handoff_run = $(1) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl > $(HANDOFF_REPORTS)/$(3).log 2>&1 \
   || { tail -20 $(HANDOFF_REPORTS)/$(3).log; exit 1; }
 
+# Write the Liberty models and the LEF abstract once, at the layout's period, because they do not depend on it.
+# Write the constraints at each grade's period, and read them back without CLK_PERIOD_PS to fail a file that still needs it.
 handoff: final
 	rm -rf $(HANDOFF) $(HANDOFF_REPORTS)
 	mkdir -p $(HANDOFF) $(HANDOFF_REPORTS)
@@ -144,25 +153,40 @@ handoff: final
 	python3 scripts/scan_chains.py $(HANDOFF)/cooma_eepp.v --out $(HANDOFF)/cooma_eepp_scan_chains.txt
 	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_REPORTS)/abstract.sdc
 	for corner in $(HANDOFF_CORNERS); do \
+	  echo "Liberty model at the $$corner corner"; \
 	  LAYOUT_ODB=$(HANDOFF_RESULTS)/6_final.odb LAYOUT_SPEF=$(HANDOFF_RESULTS)/6_final.spef ABSTRACT_CORNER=$$corner \
 	    ABSTRACT_SDC=$(CURDIR)/$(HANDOFF_REPORTS)/abstract.sdc $(HANDOFF_ENV) \
 	    $(call handoff_run,$(HANDOFF_FLOW),abstract,abstract_$$corner); \
 	done
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) \
-	    LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF)/cooma_eepp.v LAYOUT_SPEF=$(CURDIR)/$(HANDOFF)/cooma_eepp.spef \
-	    $(call handoff_run,$(READ_BACK),handoff_sdc,sdc_$${mode}_$$corner); \
-	done; done
-	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
-	  CHECK_SDC=$(CURDIR)/$(HANDOFF)/cooma_eepp_$${mode}_$$corner.sdc CHECK_NETLIST=$(CURDIR)/$(HANDOFF)/cooma_eepp.v \
-	    CHECK_SPEF=$(CURDIR)/$(HANDOFF)/cooma_eepp.spef HANDOFF_CORNER=$$corner $(HANDOFF_ENV) \
-	    $(call handoff_run,$(READ_BACK),handoff_check,check_$${mode}_$$corner); \
-	done; done
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner $(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_model,model_$$corner); \
+	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    echo "Constraints of $$name at $$period ps, $$mode, $$corner corner"; \
+	    CLK_PERIOD_PS=$$period HANDOFF_GRADE=$$name HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(HANDOFF_ENV) \
+	      LAYOUT_NETLIST=$(CURDIR)/$(HANDOFF)/cooma_eepp.v LAYOUT_SPEF=$(CURDIR)/$(HANDOFF)/cooma_eepp.spef \
+	      $(call handoff_run,$(READ_BACK),handoff_sdc,sdc_$${name}_$${mode}_$$corner); \
+	  done; done; \
+	done
+	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; period=$${grade##*:}; \
+	  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	    echo "Read back $${name}_$${mode}_$$corner.sdc"; \
+	    env -u CLK_PERIOD_PS CHECK_SDC=$(CURDIR)/$(HANDOFF)/$${name}_$${mode}_$$corner.sdc CHECK_PERIOD_PS=$$period \
+	      CHECK_NETLIST=$(CURDIR)/$(HANDOFF)/cooma_eepp.v CHECK_SPEF=$(CURDIR)/$(HANDOFF)/cooma_eepp.spef \
+	      HANDOFF_CORNER=$$corner $(HANDOFF_ENV) \
+	      $(call handoff_run,$(READ_BACK),handoff_check,check_$${name}_$${mode}_$$corner); \
+	    grep -E '^(Grade period|Every register)' $(HANDOFF_REPORTS)/check_$${name}_$${mode}_$$corner.log; \
+	  done; done; \
+	done
+	for grade in $(HANDOFF_GRADES); do name=$${grade%%:*}; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    env -u CLK_PERIOD_PS HANDOFF_GRADE=$$name HANDOFF_CORNER=$$corner $(HANDOFF_ENV) \
+	      $(call handoff_run,$(READ_BACK),handoff_model,model_$${name}_$$corner); \
+	    grep -E '^Model' $(HANDOFF_REPORTS)/model_$${name}_$$corner.log; \
+	  done; \
 	done
 	$(HANDOFF_ENV) $(call handoff_run,$(READ_BACK),handoff_lef,lef)
+	grep -E 'read-back' $(HANDOFF_REPORTS)/lef.log
 	python3 scripts/handoff_gds.py $(HANDOFF)/cooma_eepp.gds --lef $(HANDOFF)/cooma_eepp.lef
+	echo "$(RELEASE_1_3_LEF)  $(HANDOFF)/cooma_eepp.lef" | sha256sum --check
 	ls -l $(HANDOFF)
 
 # Flow checks for CI, against the rows of tb/pending

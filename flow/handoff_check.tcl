@@ -1,6 +1,7 @@
 # Cooma-EEPP hand-off constraints read back
 
 set sdc_file $::env(CHECK_SDC)
+set period $::env(CHECK_PERIOD_PS)
 set corner $::env(HANDOFF_CORNER)
 set report_dir $::env(REPORT_DIR)
 set name [file rootname [file tail $sdc_file]]
@@ -33,19 +34,53 @@ if {[llength $complaints]} {
 puts "$sdc_file read with no message"
 
 # Refuse a constraint that names an instance, a pin or a net, because it fits only the netlist it was written from
+# Refuse one that reads the environment or another file too, since the file must stand alone.
 set input [open $sdc_file]
 set named {}
+set outside {}
 foreach line [split [read $input] "\n"] {
   if {[regexp {^\s*#} $line]} continue
   if {[regexp {\m(get_pins|get_cells|get_nets|all_fanout|all_fanin)\M} $line -> command]} {
     lappend named $command
+  }
+  if {[regexp {env\(|\mgetenv\M|^\s*source\M} $line]} {
+    lappend outside [string trim $line]
   }
 }
 close $input
 if {[llength $named]} {
   error "$sdc_file names netlist objects ([llength $named] times, with [lsort -unique $named])"
 }
-puts "$sdc_file names ports, clocks and library cells only"
+if {[llength $outside]} {
+  error "$sdc_file does not stand alone: [join $outside {; }]"
+}
+puts "$sdc_file names ports, clocks and library cells only, and reads no environment or file"
+
+# Check that the grade's period reached the timer
+# In func clk runs at the period, and both modes bound the crossings between the two clocks to one clk cycle of func.
+if {![string match *_scan_shift_* $name]} {
+  set clk_period [get_property [get_clocks clk] period]
+  if {abs($clk_period - $period) > 0.001} {
+    error "$name gives clk a period of $clk_period ps, not the grade's $period ps"
+  }
+}
+write_sdc -no_timestamp $report_dir/timer_$name.sdc
+set input [open $report_dir/timer_$name.sdc]
+set timer_text [regsub -all {\\\n\s*} [read $input] " "]
+close $input
+set bounds 0
+foreach line [split $timer_text "\n"] {
+  if {![regexp {^set_max_delay .*-from \[get_clocks \{(\w+)\}\] .*-to \[get_clocks \{(\w+)\}\]\s+(\S+)\s*$} $line -> from to value]} continue
+  if {$from eq $to} continue
+  if {abs($value - $period) > 0.001} {
+    error "$name bounds $from to $to at $value ps, not at the grade's $period ps"
+  }
+  incr bounds
+}
+if {$bounds != 2} {
+  error "$name bounds $bounds crossings between the clocks, not both"
+}
+puts "Grade period $period ps on both crossings between the clocks[expr {[string match *_scan_shift_* $name] ? "" : " and on clk"}]"
 
 # Annotate the extraction and require it on every net with a load
 # The extraction leaves out nets that no pin loads, such as a full adder's unused CON, so those drivers are accepted.

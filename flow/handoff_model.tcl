@@ -1,9 +1,10 @@
 # Cooma-EEPP timing model read back
 
+set grade $::env(HANDOFF_GRADE)
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 set report_dir $::env(REPORT_DIR)
-set sdc_file $handoff_dir/cooma_eepp_func_$corner.sdc
+set sdc_file $handoff_dir/${grade}_func_$corner.sdc
 
 # Load the corner and the block's model alone
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -65,7 +66,7 @@ foreach line [split [read $input] "\n"] {
   }
 }
 close $input
-set summary [open $report_dir/model_arcs_$corner.txt w]
+set summary [open $report_dir/model_arcs_${grade}_$corner.txt w]
 set failures {}
 dict for {port direction} $ports {
   set found [expr {[dict exists $roles $port] ? [lsort -unique [dict get $roles $port]] : {}}]
@@ -127,9 +128,9 @@ link_design model_top
 # The model's clock-to-output arcs are written without the session's derates, so the level above derates them as any cell.
 read_sdc $sdc_file
 
-# Compare each port's slack with the flat layout's, under the stand-alone and the mode's own constraints
+# Compare each port's slack with the flat layout's, under the grade's stand-alone and the mode's own constraints
 set flat {}
-foreach source {own flat} file [list own_func_$corner.txt flat_cooma_eepp_func_$corner.txt] {
+foreach source {own flat} file [list own_${grade}_func_$corner.txt flat_${grade}_func_$corner.txt] {
   set input [open $report_dir/$file]
   foreach line [split [string trim [read $input]] "\n"] {
     lassign $line port setup hold
@@ -137,14 +138,21 @@ foreach source {own flat} file [list own_func_$corner.txt flat_cooma_eepp_func_$
   }
   close $input
 }
-set table [open $report_dir/compare_$corner.txt w]
+set table [open $report_dir/compare_${grade}_$corner.txt w]
 puts $table [format "%-16s %-6s %8s %8s %8s %8s" port check own_ps flat_ps model_ps diff_ps]
+set largest {0 "" ""}
 dict for {port sources} $flat {
   set object [get_ports $port]
   set model [list [get_property $object slack_max] [get_property $object slack_min]]
   foreach check {setup hold} own [dict get $sources own] plain [dict get $sources flat] value $model {
-    puts $table [format "%-16s %-6s %8.1f %8.1f %8.1f %8.1f" $port $check $own $plain $value [expr {$value - $plain}]]
+    set difference [expr {$value - $plain}]
+    puts $table [format "%-16s %-6s %8.1f %8.1f %8.1f %8.1f" $port $check $own $plain $value $difference]
+    if {abs($difference) > abs([lindex $largest 0])} {
+      set largest [list $difference $port $check]
+    }
   }
 }
 close $table
-puts [exec cat $report_dir/compare_$corner.txt]
+puts [exec cat $report_dir/compare_${grade}_$corner.txt]
+puts [format "Model of grade %s at the %s corner within %.1f ps of the flat layout, the largest at %s %s" \
+  $grade $corner [expr {abs([lindex $largest 0])}] {*}[lrange $largest 1 2]]

@@ -1,5 +1,6 @@
 # Cooma-EEPP stand-alone constraints
 
+set grade $::env(HANDOFF_GRADE)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out_dir $::env(HANDOFF_DIR)
@@ -99,7 +100,7 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
 puts "Found [dict size $port_cells] port registers"
 
 # Measure each clock at its port registers and at all its registers, midway between early and late
-set report [open $report_dir/latency_${mode}_$corner.txt w]
+set report [open $report_dir/latency_${grade}_${mode}_$corner.txt w]
 puts $report [format "%-10s %-16s %8s %10s %10s %10s" clock registers count mean_ps min_ps max_ps]
 set latency {}
 foreach clock [all_clocks] {
@@ -134,12 +135,13 @@ foreach clock [all_clocks] {
   }
 }
 close $report
-puts [exec cat $report_dir/latency_${mode}_$corner.txt]
+puts [exec cat $report_dir/latency_${grade}_${mode}_$corner.txt]
 
-# Rewrite the mode's constraints with plain port delays
+# Rewrite the mode's constraints with plain port delays and the grade's values
 # A plain delay counts from the clock port, so the mean arrival at the port registers is added to every input delay and taken from every output delay.
 set edges {}
 set written {}
+set fixed {}
 set last_clock 0
 set dropped 0
 foreach line $lines {
@@ -151,6 +153,21 @@ foreach line $lines {
   if {[regexp {^\s*source\s+\S*signoff\S*} $line]} {
     set dropped 1
     continue
+  }
+  set variables [lsort -unique [lmap {-> variable} [regexp -all -inline {\$(?:::)?env\((\w+)\)} $line] { set variable }]]
+  foreach variable $variables {
+    if {![info exists ::env($variable)]} {
+      error "$variable is not set, and $sdc_file takes it from the environment"
+    }
+    set line [string map [list "\$::env($variable)" $::env($variable) "\$env($variable)" $::env($variable)] $line]
+    dict set fixed $variable $::env($variable)
+    if {[string match "#*$variable*" [lindex $written end]]} {
+      set written [lrange $written 0 end-1]
+    }
+    lappend written "# Write $variable of grade $grade as $::env($variable), because this file is read without the environment"
+  }
+  if {[regexp {env\(|getenv} $line]} {
+    error "cannot write without the environment: $line"
   }
   if {[regexp {^\s*set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]\s*$} $line -> port] && $port in $released} {
     if {[string match "#*$port*" [lindex $written end]]} {
@@ -203,25 +220,26 @@ if {!$last_clock} {
 # Propagate the clocks after the last clock, since the block is timed with its own tree
 set written [linsert $written $last_clock "set_propagated_clock \[all_clocks\]"]
 
-# Name the latencies in the header
+# Name the grade and the latencies in the header
 set notes [list [lindex $written 0] ""]
-lappend notes "# Written from the mode's constraints on the routed layout, for the $corner corner."
+set values [join [lmap {variable value} $fixed { format "%s = %s" $variable $value }] ", "]
+lappend notes "# Written for grade $grade at the $corner corner[expr {$values eq "" ? "" : " with $values"}], from the mode's constraints on the routed layout."
 lappend notes "# Port delays count from the clock ports and include the mean clock arrival at the port registers:"
 dict for {clock time} $latency {
   lappend notes [format "#   %s %.1f ps" $clock $time]
 }
 set written [concat $notes [lrange $written 1 end]]
-set sdc_out $out_dir/cooma_eepp_${mode}_$corner.sdc
+set sdc_out $out_dir/${grade}_${mode}_$corner.sdc
 set output [open $sdc_out w]
 puts $output [join $written "\n"]
 close $output
 puts "Wrote $sdc_out"
 
 # Time the compared ports on the mode's own port delays
-set slack_file [open $report_dir/own_${mode}_$corner.txt w]
+set slack_file [open $report_dir/own_${grade}_${mode}_$corner.txt w]
 foreach port [split $::env(COMPARE_PORTS)] {
   set object [get_ports $port]
   puts $slack_file [format "%s %.2f %.2f" $port [get_property $object slack_max] [get_property $object slack_min]]
 }
 close $slack_file
-puts [exec cat $report_dir/own_${mode}_$corner.txt]
+puts [exec cat $report_dir/own_${grade}_${mode}_$corner.txt]
