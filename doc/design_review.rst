@@ -275,7 +275,7 @@ The review of release 1.3 read its documents, run records and spare placement, a
      - The spare plan was fitted to the one change that it then served. The cluster at the centre of the flip output's registers went into the base after ECO attempts of this same change had missed setup. It was added in flow run 60 after a miss of 19.5 ps, and moved in flow run 63 after misses of 11.2 and 3.5 ps. The README gave the flip output's lower slack as the cluster's only reason. The ECO of release 1.3 therefore shows what spares placed with the change in view can do, not what the spare rule gives a change that was not foreseen.
      - serious
      - The README's open items and the release notes of 1.3 say so. The base of release 1.4 places its spares by the rule alone, fixed before any change is known: 1% of the cells, then more clusters until every register of the named units is within reach, and no cluster for a particular change or unit. The reach is 32.6 um, the wire that a spare gate and its two wires may take in 15% of the 666 ps cycle at SS (*Cooma-EEPP specification*, Spare cells).
-     - Release 1.4 flow run 71 (run record *Closing the 1.5 GHz grade*), the base placed by the rule alone; ``scripts/spare_reach.py``, which derives the reach from the slow corner's Liberty
+     - Release 1.4 flow runs 68 to 72 (run record *Closing the 1.5 GHz grade*), the base placed by the rule alone; ``scripts/spare_reach.py``, which derives the reach from the slow corner's Liberty
    * - 34
      - Release tags do not travel with the repository. The README told you to run ``git checkout v1.2``, but a clone of main holds no tags, so the command fails.
      - major

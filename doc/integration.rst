@@ -3,7 +3,9 @@ Cooma-EEPP integration notes
 
 The SoC holds two copies of ``cooma_eepp``, one for each actuator. Each copy is a hard block with an L-shaped outline. The top-right quarter of its bounding box is a notch that holds the decoder's input-buffer macros, and the decoder's two streams cross into the block at the notch's two inner edges. The behaviour at the ports is given in *Cooma-EEPP interface*, and the reasons for the floorplan in the Floorplan section of *Cooma-EEPP specification*.
 
-The clock arrivals and the counts of timed registers below were measured by ``make handoff`` on the ECO's layout of release 1.3 (hand-off run 66). The other figures were measured on the routed layout of flow run 40, the layout of release 1.1, unless a figure names another run. The reports of ``make handoff`` give them again for any layout (see Views).
+The block has two speed grades on one layout, ``cooma_eepp`` at 1.41 GHz and ``cooma_eepp_1g5`` at 1.5 GHz (*Cooma-EEPP specification*, Clocks and modes). The hand-off views are written from that layout, the one that is released, and every view serves both grades except the stand-alone constraints, which come as one set for each grade.
+
+The clock arrivals, the scan chains, the counts of timed registers and the comparison of the timing models below were measured by ``make handoff`` from a clean checkout of commit 1cd5500 (hand-off run 74), whose final DEF equals that of flow run 72, the layout of release 1.4, byte for byte. The other figures were measured on the routed layout of flow run 40, the layout of release 1.1, unless a figure names another run. The reports of ``make handoff`` give them again for any layout (see Views).
 
 Placing the block
 -----------------
@@ -61,10 +63,12 @@ The block has two clocks, each with its own tree and its own active-low reset.
 =============  ==============  ========================  =====================================
 Clock          Reset           Period                    Domain
 =============  ==============  ========================  =====================================
-``clk``        ``rst_n``       0.709 ns in ``func``,     everything but the ring node
+``clk``        ``rst_n``       by grade in ``func``,     everything but the ring node
                                10 ns in ``scan_shift``
 ``ring_clk``   ``ring_rst_n``  10 ns                     ring node; asynchronous to ``clk``
 =============  ==============  ========================  =====================================
+
+In ``func`` the period of ``clk`` is 709 ps in ``cooma_eepp`` and 666 ps in ``cooma_eepp_1g5``.
 
 A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The logic behind each synchronizer resets on a clock edge, and the clock gates stay open during a ``clk`` reset, so keep both clocks running while a reset is asserted.
 
@@ -101,51 +105,64 @@ Each minimum delay is 0. Chains 0 to 14 run on ``clk`` and chain 15 on ``ring_cl
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The hand-off SDC files give the same constraints as the block's own, with every port delay written as a plain number against the clock port. They need nothing beyond the kit's libraries and the netlist. Each number is the budget plus the clock's mean arrival at the port registers for an input, and the budget less that arrival for an output. The arrival is measured on the routed layout, midway between the early and the late arrival, with the derates of the constraints.
+The hand-off SDC files give the same constraints as the block's own, with every port delay written as a plain number against the clock port and the grade's period written as a number. They need nothing beyond the kit's libraries and the netlist, and read no environment variable. Take the set of your grade:
 
-=====================================  ============  =======================
-File                                   Clock         Arrival assumed
-=====================================  ============  =======================
-``cooma_eepp_func_slow.sdc``           ``clk``       272.8 ps
-                                       ``ring_clk``  156.7 ps
-``cooma_eepp_func_fast.sdc``           ``clk``       162.3 ps
-                                       ``ring_clk``  100.8 ps
-``cooma_eepp_scan_shift_slow.sdc``     ``clk``       272.8 ps
-                                       ``ring_clk``  156.7 ps
-``cooma_eepp_scan_shift_fast.sdc``     ``clk``       162.3 ps
-                                       ``ring_clk``  100.8 ps
-=====================================  ============  =======================
+==================  ===================  ====================================  ==================================
+Grade               ``clk`` in ``func``  Constraint files                      Sign-off configuration
+==================  ===================  ====================================  ==================================
+``cooma_eepp``      1.41 GHz, 709 ps     ``cooma_eepp_MODE_CORNER.sdc``        ``signoff/cooma_eepp.toml``
+``cooma_eepp_1g5``  1.5 GHz, 666 ps      ``cooma_eepp_1g5_MODE_CORNER.sdc``    ``signoff/cooma_eepp_1g5.toml``
+==================  ===================  ====================================  ==================================
 
-The arrivals are written at the head of each file and in ``latency_MODE_CORNER.txt`` in the reports. For example, the detector inputs of ``cooma_eepp_func_slow.sdc`` carry ``-max`` 592.8 ps, which is 320 ps plus 272.8 ps. Use the file of the corner that you time, because a plain number holds for one corner only.
+``MODE`` is ``func`` or ``scan_shift`` and ``CORNER`` is ``slow`` or ``fast``. Each set is named after the sign-off configuration of its grade, so the files of the 1.41 GHz grade keep the names that earlier releases gave them. The two sets differ only in the period. It sets ``clk`` in ``func``, and in both modes it bounds the crossings between the two clocks and, in ``func``, the assertion of ``rst_n`` to one cycle. The port delays are the same in both sets, because the budgets are the same absolute delays and the clock arrivals do not depend on the period. The first lines of each file name its grade and corner.
+
+Each port delay is the budget plus the clock's mean arrival at the port registers for an input, and the budget less that arrival for an output. The arrival is measured on the routed layout, midway between the early and the late arrival, with the derates of the constraints.
+
+======  ============  =======================
+Corner  Clock         Arrival assumed
+======  ============  =======================
+slow    ``clk``       272.7 ps
+        ``ring_clk``  155.2 ps
+fast    ``clk``       164.1 ps
+        ``ring_clk``  95.8 ps
+======  ============  =======================
+
+The arrivals are the same in both modes and both grades. They are written at the head of each file and in ``latency_GRADE_MODE_CORNER.txt`` in the reports. For example, the detector inputs of ``cooma_eepp_func_slow.sdc`` and of ``cooma_eepp_1g5_func_slow.sdc`` carry ``-max`` 592.7 ps, which is 320 ps plus 272.7 ps. Use the file of the corner that you time, because a plain number holds for one corner only.
 
 The block's own constraints count from the clock arrival at one reference register near the mean, as the timer sees it in each check, and not from the midway arrival. On flow run 40 the block's own checks were up to 24.7 ps stricter than these files on input paths and up to 24.7 ps looser on output paths.
 
 In ``scan_shift`` the files hold ``scan_mode`` at 1, which bypasses the two reset synchronizers, and leave ``scan_en`` free. The block's own constraints hold ``scan_en`` at 1 as well, but the kit's clock gate passes only the falling edge of ``clk`` while its test enable (``SE``) is held at 1, and the registers behind the seven clock gates would then have no rising clock arrival. ``scan_en`` is therefore timed as an input on ``clk`` at its budget of 4.5 ns, into the test enables of the clock gates and the scan enables of the ``clk`` registers. The files name no instance, pin or net, so they fit any netlist of the block, including one changed by an ECO.
 
-``scan_en`` also reaches the scan enables of the ``ring_clk`` registers. The files cut these paths with ``set_false_path -from [get_ports scan_en] -to [get_clocks {ring_clk}]``, because ``scan_en`` stays at 1 throughout the mode and has a budget on ``clk`` only. Timed against the 709 ps bound between the two clocks they would fail by up to 4.7 ns. They were not timed in earlier releases either, because ``scan_en`` was held there.
+``scan_en`` also reaches the scan enables of the ``ring_clk`` registers. The files cut these paths with ``set_false_path -from [get_ports scan_en] -to [get_clocks {ring_clk}]``, because ``scan_en`` stays at 1 throughout the mode and has a budget on ``clk`` only. Timed against the bound of one ``clk`` cycle between the two clocks they would fail in either grade, since the budget of ``scan_en`` alone is 4.5 ns. They were not timed in earlier releases either, because ``scan_en`` was held there.
 
-``make handoff`` on the ECO's layout of release 1.3 (hand-off run 66) gave these counts with the files of this form. The ``clk`` registers include the 80 spare flops, which are clocked like the rest.
+``make handoff`` gave these counts with the files of each grade, the same in both grades. The ``clk`` registers include the spare flops, which are clocked like the rest.
 
 ==============  ======  ===================  ===========  ==============  ====================  ======================
 Mode            Corner  ``clk`` registers    SRAM macros  ``ring_clk``    Setup at each clock   Hold to a scan input
                         with a rising clock  clocked      registers       gate's ``SE``         behind each gate
 ==============  ======  ===================  ===========  ==============  ====================  ======================
-``func``        slow    16,320 of 16,320     46 of 46     756 of 756      not required          not required
-``func``        fast    16,320 of 16,320     46 of 46     756 of 756      not required          not required
-``scan_shift``  slow    16,320 of 16,320     46 of 46     756 of 756      7 of 7, +4,578.7 ps   7 of 7, +32.4 ps
+``func``        slow    16,324 of 16,324     46 of 46     756 of 756      not required          not required
+``func``        fast    16,324 of 16,324     46 of 46     756 of 756      not required          not required
+``scan_shift``  slow    16,324 of 16,324     46 of 46     756 of 756      7 of 7, +4,414.3 ps   7 of 7, +34.5 ps
                                                                           or more               or more
-``scan_shift``  fast    16,320 of 16,320     46 of 46     756 of 756      7 of 7, +4,968.3 ps   7 of 7, +13.2 ps
+``scan_shift``  fast    16,324 of 16,324     46 of 46     756 of 756      7 of 7, +4,882.3 ps   7 of 7, +11.2 ps
                                                                           or more               or more
 ==============  ======  ===================  ===========  ==============  ====================  ======================
 
-The arrivals above are taken over the 347 port registers, gated ones included. On release 1.2's layout (hand-off run 48), timed with these files in OpenROAD on the hand-off netlist and SPEF, ``scan_shift`` had the same worst slack as with the files of release 1.1, +397.8 ps for setup at the slow corner and +8.9 ps for hold at the fast one, and the worst hold from ``scan_en`` was +22.1 ps at the fast corner, into the scan enable of a sample read register.
+The read-back also holds each file to its grade. It reads the file with ``CLK_PERIOD_PS`` unset, refuses a line that reads the environment or another file, and requires the grade's period on ``clk`` in ``func`` and on both crossings between the clocks, as the timer holds them (``timer_GRADE_MODE_CORNER.sdc`` in the reports).
 
-Do not use the ``scan_shift`` files of earlier releases. Those of release 1.0 hold ``scan_en`` on its port, and in them 14,003 registers and 8 SRAM macros have no rising clock arrival. Those of release 1.1 hold it on 577 named pins of its buffer tree and fit only the netlist of flow run 40, not the ECO's.
+The arrivals above are taken over the 346 port registers, gated ones included. On release 1.2's layout (hand-off run 48), timed with these files in OpenROAD on the hand-off netlist and SPEF, ``scan_shift`` had the same worst slack as with the files of release 1.1, +397.8 ps for setup at the slow corner and +8.9 ps for hold at the fast one, and the worst hold from ``scan_en`` was +22.1 ps at the fast corner, into the scan enable of a sample read register.
+
+Do not use the ``scan_shift`` files of earlier releases. Those of release 1.0 hold ``scan_en`` on its port, and in them 14,003 registers and 8 SRAM macros have no rising clock arrival. Those of release 1.1 hold it on 577 named pins of its buffer tree and fit only the netlist of flow run 40, not that of release 1.2's ECO.
 
 Timing models
 ~~~~~~~~~~~~~
 
-``cooma_eepp_slow.lib`` and ``cooma_eepp_fast.lib`` model the functional mode at the slow and the fast corner. Each holds setup and hold arcs from the inputs to their clock, clock-to-output arcs, the insertion delay of both clocks, and the paths from ``rst_n`` and ``ring_rst_n`` that force the handshake outputs low. The models were written without a driving cell on the inputs, so the table index is the slew that your driver gives, and they were written with the block's own derates in the session. Apply your own derates to the block as to any cell, because the clock-to-output arcs come out without them. On flow run 40 the models gave the slack of ten port paths within 12.5 ps of the flat layout at both corners, with the same stand-alone constraints (run record *Hand-off views*). The largest optimistic error was 5.8 ps, on hold from ``det_valid`` at the slow corner.
+``cooma_eepp_slow.lib`` and ``cooma_eepp_fast.lib`` model the functional mode at the slow and the fast corner, for both grades. Each holds setup and hold arcs from the inputs to their clock, clock-to-output arcs, the insertion delay of both clocks, and the paths from ``rst_n`` and ``ring_rst_n`` that force the handshake outputs low. The models were written without a driving cell on the inputs, so the table index is the slew that your driver gives, and they were written with the block's own derates in the session. Apply your own derates to the block as to any cell, because the clock-to-output arcs come out without them.
+
+One model for each corner serves both grades, because its arcs are delays and checks against the clock pins and hold no period. Time it with the stand-alone ``func`` constraints of your grade. In a check outside ``make handoff`` on the layout named above, each corner's model written with ``CLK_PERIOD_PS`` at 709 equalled the one written at 666 byte for byte, and so did the LEF abstract. ``make handoff`` compares the models with the flat layout under the constraints of each grade (``compare_GRADE_CORNER.txt``). In the run named above the ten port paths came within 12.3 ps of the flat layout at the slow corner and 5.9 ps at the fast one, in both grades alike. The shorter period moves the setup slack of the model and of the flat layout by the same 43 ps on the ``clk`` ports and leaves hold as it is. The largest error, 12.3 ps on hold at ``det_ready`` at the slow corner, makes the model the stricter. The largest optimistic error was 7.7 ps, on hold from ``det_valid`` at the slow corner.
+
+Inside the block, hold is least at the address inputs of candidate bank 6, +0.9 ps at the fast corner at sign-off (release run 73), where the bank's clock arrives 28 ps after that of its address registers and the SRAM asks 50 ps of hold. The models hold no such inner path. Flat timing at the level above has been 4 to 6 ps worse on hold inside a block than the block alone, so time the block flat with its netlist and SPEF at the fast corner before you close the level above.
 
 The models leave out exceptions that name ``-to`` or ``-through``. ``scan_out`` therefore has clock-to-output arcs in the models, and you should leave it untimed in ``func`` as the block does. ``scan_en`` and ``scan_mode`` are held by case analysis in ``func`` and have no arcs. No model is written for ``scan_shift``. Time the scan ports at the level above with the stand-alone constraints of that mode on the netlist and SPEF.
 
@@ -159,12 +176,12 @@ Scan
 
 In ``scan_shift`` hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at 100 MHz. The clock gates are then forced on and the resets follow their pins. Each chain runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain crosses between the clocks.
 
-=========  ============  ================  ==================
+=========  ============  ================  =======================
 Chains     Clock         Flops             Inverts
-=========  ============  ================  ==================
-0 to 14    ``clk``       1,082 or 1,083    on chains of 1,083
+=========  ============  ================  =======================
+0 to 14    ``clk``       1,084 to 1,093    on chains of odd length
 15         ``ring_clk``  754               no
-=========  ============  ================  ==================
+=========  ============  ================  =======================
 
 The kit's scan flop has only an inverted output, so each stage inverts the shifted data, and a chain of odd length inverts it at ``scan_out``. The lengths and inversions of the hand-off netlist are in ``cooma_eepp_scan_chains.txt`` (chain, length, clock as 0 for ``clk`` and 1 for ``ring_clk``, and 1 where the chain inverts). The two reset synchronizers' flops have an asynchronous reset and no scan twin, so they are not in the chains.
 
@@ -177,7 +194,7 @@ Build the views from the last routed layout with:
 
    make handoff
 
-It writes them to ``build/handoff/`` and its reports and logs to ``build/reports/handoff/``. Each view is read back before the command ends, and a view that does not read back stops it.
+It writes them to ``build/handoff/`` and its reports and logs to ``build/reports/handoff/``. Each view is read back before the command ends, and a view that does not read back stops it. Most of its time goes to the sixteen sessions that write and read back the constraints, one for each file. In the run named above it took 40 minutes 47 seconds after ``make final``, with four threads in each session.
 
 ====================================  ===========================================================================
 View                                  Contents and read-back
@@ -186,18 +203,22 @@ View                                  Contents and read-back
                                       cell must fit the abstract and hold nothing in the notch
 ``cooma_eepp.lef``                    abstract with the L, the signal pins and the M9 supply straps; every pin
                                       must match a netlist port and lie on the outline edge on M1 to M7, both
-                                      supplies only on M9, and every obstruction inside the L
-``cooma_eepp_slow.lib``,              timing models, each written in a session of its own; the pins must match
-``cooma_eepp_fast.lib``               the netlist's ports, and every port that switches in ``func`` needs an arc
+                                      supplies only on M9, and every obstruction inside the L; the file must
+                                      equal release 1.3's abstract byte for byte
+``cooma_eepp_slow.lib``,              timing models of both grades, each written in a session of its own; the
+``cooma_eepp_fast.lib``               pins must match the netlist's ports, and every port that switches in
+                                      ``func`` needs an arc
 ``cooma_eepp.v``                      final netlist with the scan chains stitched; it must link on the kit
 ``cooma_eepp_scan_chains.txt``        chain lengths, clocks and inversions traced in the netlist
 ``cooma_eepp.spef``                   parasitics of the one RC set that ASAP7 has; every net with a load must be
                                       annotated
-``cooma_eepp_MODE_CORNER.sdc``        stand-alone constraints of ``func`` and ``scan_shift`` at ``slow`` and
-                                      ``fast``; each must read with no message on the netlist in a fresh session,
-                                      name no instance, pin or net, and give every register a rising clock
-                                      arrival, and in ``scan_shift`` a setup path must reach the test enable of
-                                      each clock gate and a hold path the scan input of a flop behind it
+``cooma_eepp_MODE_CORNER.sdc``,       stand-alone constraints of ``func`` and ``scan_shift`` at ``slow`` and
+``cooma_eepp_1g5_MODE_CORNER.sdc``    ``fast``, one set for each grade; each must read with no message on the
+                                      netlist in a fresh session without ``CLK_PERIOD_PS``, name no instance,
+                                      pin or net, read no environment variable or other file, carry its grade's
+                                      period, and give every register a rising clock arrival, and in
+                                      ``scan_shift`` a setup path must reach the test enable of each clock gate
+                                      and a hold path the scan input of a flop behind it
 ====================================  ===========================================================================
 
-The read-back writes what it found to the reports: ``lef_readback.txt`` gives the outline, the pins on each edge and layer and the supply straps, ``model_arcs_CORNER.txt`` the arcs at each port, ``clocked_cooma_eepp_MODE_CORNER.txt`` the registers and SRAM macros of each clock with and without a rising clock arrival, and ``compare_CORNER.txt`` the slack of a few port paths in the model against the flat layout.
+The read-back writes what it found to the reports: ``lef_readback.txt`` gives the outline, the pins on each edge and layer and the supply straps, ``model_arcs_GRADE_CORNER.txt`` the arcs at each port, ``clocked_GRADE_MODE_CORNER.txt`` the registers and SRAM macros of each clock with and without a rising clock arrival, and ``compare_GRADE_CORNER.txt`` the slack of a few port paths in the model against the flat layout, where ``GRADE`` is ``cooma_eepp`` or ``cooma_eepp_1g5``.

@@ -600,7 +600,7 @@ Type        Cell            In each    Inputs tied  Use
 
 A spare is named ``spare_CC_TYPE_K``, where ``CC`` is the two-digit cluster number from 01, ``TYPE`` is the type above and ``K`` counts from 1. The tie cells of a cluster are ``spare_CC_tielo`` and ``spare_CC_tiehi``, and their nets ``spare_CC_lo`` and ``spare_CC_hi``. The outputs of the spare gates are left unconnected. A spare flop's output drives the scan chain on a net named ``spare_CC_sdf_K_out``. Each gate's inputs are tied to the state in which the slow corner's Liberty gives the gate its least leakage. That is low for the NAND, AND, inverter, XOR, XNOR, OAI21, AOI22 and OAI22 cells and high for the NOR, OR, AOI21 and buffer cells, so both tie cells have loads and an ECO finds either constant in every cluster. The spare gates, the tie cells and the tie nets are marked ``dont_touch``, so that repair neither resizes, buffers nor removes them.
 
-The placement starts from 1% of the standard cells at global placement divided by the 26 cells of a cluster, and adds clusters until every register of the units below is within reach (Spare placement). In flow run 71, the base of release 1.4, the first k-means gives 41 clusters, whose farthest register stands 27.9 um from a centre, so the rule adds one. The 42 clusters hold 1,092 cells and 124.9 um2, 1.03% of the 105,599 standard cells at global placement, and the cells of the final layout fill 78.4% of the rows with the spares and 77.8% without them.
+The placement starts from 1% of the standard cells at global placement divided by the 26 cells of a cluster, and adds clusters until every register of the units below is within reach (Spare placement). In flow run 72, the layout of release 1.4, the first k-means gives 41 clusters, whose farthest register stands 27.9 um from a centre, so the rule adds one. The 42 clusters hold 1,092 cells and 124.9 um2, 1.03% of the 105,599 standard cells at global placement, and the cells of the final layout fill 77.2% of the rows with the spares and 76.6% without them.
 
 Spare placement
 ^^^^^^^^^^^^^^^
@@ -614,15 +614,15 @@ The rule is the same for every unit and is fixed before any change is known. No 
 ====================  ===========  ====================================================
 Unit                  Registers    Largest distance to the nearest spare of a type (um)
 ====================  ===========  ====================================================
-Flip output           351          22.2
+Flip output           351          22.0
 Scheduler             1,279        25.1
-Configuration         633          23.5
+Configuration         633          23.4
 Ring node             754          23.0
-Tester lanes          2,680        28.4
-Record builder        1,106        25.2
+Tester lanes          2,680        28.2
+Record builder        1,106        25.3
 ====================  ===========  ====================================================
 
-The figures are those of ``scripts/spare_reach.py`` on the final layout of flow run 71, which fails if any of them exceeds the reach or if a unit or a type is missing.
+The figures are those of ``scripts/spare_reach.py`` on the final layout of flow run 72, which fails if any of them exceeds the reach or if a unit or a type is missing.
 
 Spare flops
 ^^^^^^^^^^^

@@ -1,7 +1,7 @@
 Closing the 1.5 GHz grade
 =========================
 
-Release 1.4 signs one layout off at 709 ps and at 666 ps. This record reads the paths of release 1.3 at the shorter period by class, and follows the five flow runs that took the layout to 666 ps within the SLVT share, the row guard and the port-buffer rule. Every flow run below ran the whole flow on eight threads, with synthesis and the flow constrained at 666 ps. Timing is the flow's own, on the extracted layout at the slow corner for setup and the fast corner for hold, unless a line says sign-off.
+Release 1.4 signs one layout off at 709 ps and at 666 ps. This record reads the paths of release 1.3 at the shorter period by class, and follows the six flow runs that took the layout to 666 ps within the SLVT share, the row guard and the port-buffer rule. Every flow run below ran the whole flow on eight threads, with synthesis and the flow constrained at 666 ps. Timing is the flow's own, on the extracted layout at the slow corner for setup and the fast corner for hold, unless a line says sign-off.
 
 Release 1.3 at 666 ps
 ---------------------
@@ -56,21 +56,22 @@ A sign-off timing run of the 1.5 GHz configuration on run 68 (``--only slack,ele
    FAIL  electrical   12 of 13 items passed, 981 s
            fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_in[4]
 
-Setup repair had taken out the port buffer of ``ring_in[4]``, which then met an AND2 directly. Run 67 shows the same. Flow run 71 marks the 166 port buffers ``dont_touch`` before detailed placement (``flow/place_release.tcl``), so that repair keeps them.
+The port buffer of ``ring_in[4]`` was gone, and the input met an AND2 directly. Run 67 shows the same. Flow run 71 marks the 166 port buffers ``dont_touch`` before detailed placement (``flow/place_release.tcl``), so that repair keeps them. The sign-off figures recorded on run 71 failed the same way, because ``ring_in[4]``'s buffer had already gone in timing-driven global placement, before that step. Flow run 72 gives each port that meets logic directly at that step a buffer of its own and keeps all 183 (``insert_buffer``). It found eight: ``ring_in[4]``, ``scan_en``, ``scan_mode``, four scan inputs and ``scan_out[14]``, which an inverter drove. Repair had buffered some of them again later in run 71, but not ``ring_in[4]``. A sign-off timing run of the 1.5 GHz configuration on run 72 passed ``electrical`` and ``slack``, with setup +15.6 ps at SS and hold +0.9 ps at FF.
 
-============================  ========  ========  ========  ========  ========
-Figure                        Run 67    Run 68    Run 69    Run 70    Run 71
-============================  ========  ========  ========  ========  ========
-Setup at SS (ps)              +6.1      +20.9     +7.3      +10.9     +8.6
-Hold at FF (ps)               +9.0      +8.4      +8.6      +6.3      +6.3
-Cells                         120,772   119,240   119,732   117,354   117,096
-SLVT share                    21.97%    25.51%    17.64%    17.99%    17.62%
-Rows filled                   80.0%     79.9%     80.1%     78.6%     78.4%
-Overflow at global route      2         11        11        9         7
-Router violations             0         0         0         0         0
-============================  ========  ========  ========  ========  ========
+============================  ========  ========  ========  ========  ========  ========
+Figure                        Run 67    Run 68    Run 69    Run 70    Run 71    Run 72
+============================  ========  ========  ========  ========  ========  ========
+Setup at SS (ps)              +6.1      +20.9     +7.3      +10.9     +8.6      +9.7
+Hold at FF (ps)               +9.0      +8.4      +8.6      +6.3      +6.3      +3.2
+Cells                         120,772   119,240   119,732   117,354   117,096   114,520
+SLVT share                    21.97%    25.51%    17.64%    17.99%    17.62%    18.66%
+Rows filled                   80.0%     79.9%     80.1%     78.6%     78.4%     77.2%
+Overflow at global route      2         11        11        9         7         5
+Router violations             0         0         0         0         0         0
+Ports without a buffer        1         1         \-        \-        1         0
+============================  ========  ========  ========  ========  ========  ========
 
-Run 71 is the layout of release 1.4. Its classes all meet in the flow's timing: correlator to ranking +8.6 ps, lane registers +12.4 ps, the correlator's registers +13.1 ps, the configuration class +14.6 ps, the ranking +18.7 ps, the flip output +26.1 ps, ``dec_out_ready`` +41.4 ps, ``dec_in_valid`` +48.4 ps, the five-cycle read +114.8 ps and the reads of the sample banks +111.0 ps. The spares keep every register of the named units within 28.4 um of each type, against the reach of 32.6 um. ``make spare-picture`` draws the 42 clusters on run 71's layout.
+Run 72 is the layout of release 1.4. Its classes all meet in the flow's timing: lane registers +9.7 ps, the correlator's registers +10.2 ps, the configuration class +10.9 ps, lanes to scheduler +14.8 ps, correlator to ranking +15.0 ps, the ranking +21.8 ps, the flip output +24.4 ps, ``dec_out_ready`` +45.6 ps, ``dec_in_valid`` +83.3 ps, the five-cycle read +84.7 ps and the reads of the sample banks +110.3 ps. Its hold is least at the address of candidate bank 6, +3.2 ps in the flow and +0.9 ps at sign-off, where the bank's clock arrives 28 ps after its address register's and the SRAM asks 50 ps of hold. The spares keep every register of the named units within 28.2 um of each type, against the reach of 32.6 um. ``make spare-picture`` draws the 42 clusters on run 72's layout.
 
 .. image:: 24-spare-cells.png
    :width: 720
@@ -78,4 +79,4 @@ Run 71 is the layout of release 1.4. Its classes all meet in the flow's timing: 
 What was not done
 -----------------
 
-No RTL change, register stage or retiming was made, because the classes closed at the target without one. The floorplan, the macro placement, the pins and the grid are release 1.3's. Only one seed and thread count was run. The overflow of 7 tracks has free tracks beside each edge and detailed routing ends clean, as in release 1.3, and its edges were not read again.
+No RTL change, register stage or retiming was made, because the classes closed at the target without one. The floorplan, the macro placement, the pins and the grid are release 1.3's, and the LEF abstract of run 72 is byte-identical to release 1.3's. Only one seed and thread count was run. The overflow of 5 tracks has free tracks beside each edge and detailed routing ends clean, as in release 1.3, and its edges were not read again. The hold margin of run 72 at the bank address, 0.9 ps at sign-off, was not raised, because a larger hold margin in the flow would have meant a new layout and new sign-off runs within this release. Runs 69 and 70 were not timed by sign-off.

@@ -70,3 +70,4 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 69,24-speed-grade,"96,517 cells",GDS,7.3,0,8.6,11,0,16759,"SLVT barred from the repair after global routing: SLVT 17.64%; rows 80.1%, over the guard"
 70,24-speed-grade,"96,517 cells",GDS,10.9,0,6.3,9,0,16441,"HB cells for hold repair after the tree: 5,195 hold buffers there in place of 9,378; rows 78.6%, SLVT 17.99%"
 71,24-speed-grade,"96,517 cells",GDS,8.6,0,6.3,7,0,16394,"port buffers dont_touch; the layout of release 1.4; rows 78.4%, SLVT 17.62%, spares within 28.4 um"
+72,24-speed-grade,"96,517 cells",GDS,9.7,0,3.2,5,0,16150,"every port buffered (8 added) and kept; the layout of release 1.4; rows 77.2%, SLVT 18.66%; sign-off at 666 ps: setup +15.6 ps, hold +0.9 ps at a candidate bank address, electrical passes"

@@ -129,7 +129,7 @@ def main():
     parser.add_argument("--reports", type=Path, required=True, help="final timing reports, one folder a mode")
     parser.add_argument("--drc", type=Path, help="router violation report (default: beside the results)")
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs")
-    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--pending", type=Path, default=Path("tb/pending"))
     args = parser.parse_args()
 
     pending = read_pending(args.pending)
