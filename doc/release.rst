@@ -13,6 +13,42 @@ What changed, and why:
 - The spares are placed by the rule alone, fixed before any change is known (*Cooma-EEPP design review*, case 33). The base has no cluster for a particular change. The clusters start at 1% of the cells, and more are added until every register of the named units is within reach. The reach is 32.6 um, taken from 15% of the 666 ps cycle at SS, where release 1.3 took 35.6 um from 709 ps (*Cooma-EEPP specification*, Spare cells).
 - The list of open items stands in ``tb/pending`` in place of ``signoff/pending``.
 - Each release is named by its commits below, because the repository carries no tags (*Cooma-EEPP design review*, case 34).
+- The repair after global routing keeps to LVT cells, hold repair after the clock tree may use the kit's HB cells, and every port has a buffer that repair keeps. Without these the layout reached 25.5% SLVT, filled 80.1% of the rows and left ``ring_in[4]`` without a buffer (run record *Closing the 1.5 GHz grade*). No RTL change was needed for 666 ps.
+- ``make handoff`` writes stand-alone constraints for each grade and stops unless the LEF abstract equals release 1.3's (*Cooma-EEPP integration notes*).
+
+Release 1.4 has no tag. ``make signoff`` from one clean checkout of commit 1cd5500 with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, and every project check passed (run record *Release 1.4 sign-off from a clean checkout*, release run 73). ``make handoff`` from a second clean checkout of 1cd5500 wrote every view with each grade's constraints and read it back (hand-off run 74), and its LEF abstract equals release 1.3's byte for byte. Rebuild release 1.4 from commit 1cd5500.
+
+=====================================  ===================  ====================  ====================
+Target                                 Limit                1.41 GHz (run 73)     1.5 GHz (run 73)
+=====================================  ===================  ====================  ====================
+Setup at SS, ``func``                  709 ps, 666 ps       +58.6 ps              +15.6 ps
+Hold at FF, both modes                 0 ps                 +0.9 ps               +0.9 ps
+Five-cycle read, worst stage at SS     5 stages             5 on all 32 pairs,    5 on all 32 pairs,
+                                                            +255.0 ps             +212.0 ps
+Flip list latency                      11,000 cycles        10,256 cycles         10,256 cycles
+SLVT share                             25%                  18.66%                the same layout
+Static IR drop, block                  2.0% (2.5% with      1.43% VDD,            1.52% VDD,
+                                       the level above)     1.47% VSS             1.56% VSS
+Clock-pin slew at TT                   60 ps                30.4 ps               30.4 ps
+Router violations                      none                 0                     the same layout
+Spare cells                            about 1%             1,092 cells (1.03%),  the same layout
+                                                            farthest register
+                                                            28.2 um from a type,
+                                                            reach 32.6 um
+Coverage, lines and branches           90%                  99.4%, 99.1%          99.4%, 99.1%
+Mutants, all and control               26 of 30, 14 of 20   27 of 30, 20 of 20    27 of 30, 20 of 20
+Power at the workload                                       269.0 mW (estimate)   285.9 mW (estimate)
+=====================================  ===================  ====================  ====================
+
+Open items of release 1.4:
+
+- Hold inside the block is least at the address of candidate bank 6, +0.9 ps at the fast corner. The level above should time the block flat there (*Cooma-EEPP integration notes*).
+- Global routing ends with 5 tracks over the adjusted capacity, each with free tracks left. Detailed routing ends with no violation.
+- No ECO has been run on release 1.4's spares, which follow the rule alone. A register with less setup slack than the reach's share of the cycle may need spares from more than one cluster.
+- Mutant 7 (a job-kind bit read only by triple jobs) changes no port, pin or clock gate and survives. Mutants 18 and 22 are caught by the watch bench, which sign-off does not count at a release.
+- 407 of 55,078 compare points of the RTL check rest on random cycles. The project's equivalence checker proves the whole layout equal to the RTL.
+- Sign-off's DRC samples 200 of the die's 1,000 windows.
+- ``dec_in_valid`` and ``dec_out_ready`` reach logic behind their registers within their input budget, and a level-above tool sees the notch only if its technology LEF defines an ``OVERLAP`` layer.
 
 
 Releases and their commits

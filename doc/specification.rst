@@ -570,7 +570,7 @@ Cells after placement               14,773
 Cells in the final layout           16,186
 ==================================  ===========
 
-Utilization is the cells' area over the rows' area. The cells after scan insertion fill 65.8% of the plan's rows at the floorplan, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The tap step of the flow keeps the 1 um halo beside a macro but cuts rows 2 um above and below one, so the layout holds 20,917 um2 of rows. The cells after scan insertion fill 67.4% of them, and in flow run 40 the cells of the final layout fill 77.0%. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
+Utilization is the cells' area over the rows' area. The cells after scan insertion fill 65.8% of the plan's rows at the floorplan with release 1.3's netlist, synthesized at 709 ps, and 67.8% with release 1.4's, synthesized at 666 ps, against the target of 62%. The target is held as a lower bound, because the outline may not grow beyond the limit above. The tap step of the flow keeps the 1 um halo beside a macro but cuts rows 2 um above and below one, so the layout holds 20,917 um2 of rows. The cells after scan insertion of release 1.4 (14,527 um2) fill 69.4% of them, and in flow run 72, the layout of release 1.4, the cells of the final layout fill 77.2%. The spine is 67.9 um tall in the left arm and the lane strip 34.9 um tall under the notch.
 
 Spare cells
 ~~~~~~~~~~~

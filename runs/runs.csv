@@ -71,3 +71,5 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 70,24-speed-grade,"96,517 cells",GDS,10.9,0,6.3,9,0,16441,"HB cells for hold repair after the tree: 5,195 hold buffers there in place of 9,378; rows 78.6%, SLVT 17.99%"
 71,24-speed-grade,"96,517 cells",GDS,8.6,0,6.3,7,0,16394,"port buffers dont_touch; the layout of release 1.4; rows 78.4%, SLVT 17.62%, spares within 28.4 um"
 72,24-speed-grade,"96,517 cells",GDS,9.7,0,3.2,5,0,16150,"every port buffered (8 added) and kept; the layout of release 1.4; rows 77.2%, SLVT 18.66%; sign-off at 666 ps: setup +15.6 ps, hold +0.9 ps at a candidate bank address, electrical passes"
+73,25-release-1-4,"96,517 cells",sign-off,15.6,0,0.9,5,0,16150,"make signoff from a clean checkout of 1cd5500 with the release bars: SIGNOFF PASS on cooma_eepp (1.41 GHz, setup +58.6 ps, 29 pass) and on cooma_eepp_1g5 (1.5 GHz, setup +15.6 ps, 29 pass) on one layout; every own check passes; 2 h 48 min"
+74,25-release-1-4,"96,517 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of 1cd5500: constraints of both grades, every view read back, LEF abstract equal to release 1.3's, 43 minutes"
