@@ -11,9 +11,10 @@ Release 1.4 was signed off by ``make signoff`` from one clean checkout of commit
    ...
    SIGNOFF PASS cooma_eepp_1g5: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    ...
-   PASS eqcheck 6_final.odb (114520 cells, 62 s)
 
-In the clone, ``make final`` laid out the block at 666 ps, and sign-off ran on that one layout twice, first under ``signoff/cooma_eepp.toml`` at the limits of the 1.41 GHz grade and then under ``signoff/cooma_eepp_1g5.toml`` at those of the 1.5 GHz grade, each with ``CLK_PERIOD_PS`` taken out of its environment so that only the configuration gave the period. The project's own checks followed. The clone stood beside the folder of the locked limits, so the ``lock`` check compared them under both configurations. The whole run took 2 hours 48 minutes (02:57 to 05:45), started at 02:57 while ``make handoff`` ran from a second clean checkout of 1cd5500 (hand-off run 74), and CI ran from a third clone for part of it.
+The project's own checks followed and passed, the equivalence proof of the layout against the RTL last, in 62 s.
+
+In the clone, ``make final`` laid out the block at 666 ps, and sign-off ran on that one layout twice, first under ``signoff/cooma_eepp.toml`` at the limits of the 1.41 GHz grade and then under ``signoff/cooma_eepp_1g5.toml`` at those of the 1.5 GHz grade, each with ``CLK_PERIOD_PS`` taken out of its environment so that only the configuration gave the period. The project's own checks followed. The clone stood beside the folder of the locked limits, so the ``lock`` check compared them under both configurations. The whole run took 2 hours 48 minutes, from 02:57 to 05:45, while ``make handoff`` ran from a second clean checkout of 1cd5500 (hand-off run 74), and CI ran from a third clone for part of it.
 
 The final DEF of the clone equals that of flow run 72 in the development build and of the hand-off clone byte for byte.
 

@@ -44,7 +44,7 @@ Open items:
 | No control output unknown after reset | none | none | the same layout | four-state reset check in run 73 |
 | Coverage, lines and branches | 90% | 99.4% and 99.1% | 99.4% and 99.1% | sign-off `coverage`, run 73 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 | 27 of 30 and 20 of 20 | sign-off `mutants`, run 73 |
-| DRC, LVS, gate-level simulation, equivalence | clean | pass; DRC on 200 of 1,000 windows; 407 of 55,078 RTL compare points on random cycles; the project's proof of the layout against the RTL EQUIVALENT | pass, as at 1.41 GHz | sign-off `drc`, `lvs`, `gatesim`, `equiv`, `rtl` and `tools/eqcheck.sh`, run 73 |
+| DRC, LVS, gate-level simulation, equivalence | clean | pass; DRC on 200 of 1,000 windows; 407 of 55,078 RTL compare points on random cycles; the project's proof of the layout against the RTL EQUIVALENT | pass, as at 1.41 GHz | sign-off `drc`, `lvs`, `gatesim`, `equiv`, `rtl` and the project's equivalence proof, run 73 |
 | Power at the workload | | 269.0 mW at 1.41 GHz (estimate) | 285.9 mW at 1.5 GHz (estimate) | sign-off `power`, run 73 |
 | Hand-off views | every view read back; every register clocked in both modes; constraints for each grade | pass; 16,324 `clk` and 756 `ring_clk` registers and 46 SRAMs clocked at both corners; models within 12.3 ps of the flat layout | pass, the same files but the grade's constraints | `make handoff`, run 74 |
 
