@@ -77,3 +77,10 @@ max = 11000
 [[goal]]
 figure = "die_area_um2"
 max = 96000
+
+# Power budget at the sustained workload at 1.41 GHz, slow corner: the level
+# above gives each of the two copies at most 160 mW, the macros' full-rate
+# power above included
+[[goal]]
+figure = "power_mw"
+max = 160

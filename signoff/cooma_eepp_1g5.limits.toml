@@ -79,3 +79,9 @@ max = 11000
 [[goal]]
 figure = "die_area_um2"
 max = 96000
+
+# Power budget at the sustained workload at 1.5 GHz, slow corner: the 1.41 GHz
+# grade's 160 mW scaled by 1.5 / 1.41, the macros' full-rate power above included
+[[goal]]
+figure = "power_mw"
+max = 170
