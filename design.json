@@ -2,6 +2,7 @@
   "top": "cooma_eepp",
   "files": [
     "rtl/clock_gate.sv",
+    "rtl/sram_clock_gate.sv",
     "rtl/reset_sync.sv",
     "rtl/sync_cell.sv",
     "rtl/sram_256x64.sv",

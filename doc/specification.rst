@@ -357,7 +357,9 @@ Gate              Unit                          Open
 ``u_flip_gate``   flip output                   from ``search_done`` or ``rx_res_valid`` until ``flip_sent``
 ================  ============================  ==============================================================
 
-No gated clock therefore makes an edge while the block is idle. The block is idle from eight ``clk`` cycles after a reset ends, or after the last beat of a flip list is taken with no other report outstanding, until the next header is taken.
+No unit's gated clock therefore makes an edge while the block is idle. The block is idle from eight ``clk`` cycles after a reset ends, or after the last beat of a flip list is taken with no other report outstanding, until the next header is taken.
+
+Each of the 36 sample banks, the shift table and the syndrome map also has a clock gate of its own, inside its SRAM wrapper. The gate is open in exactly the cycles in which the wrapper's ``ce`` is 1, and ``scan_en`` forces it on. The macro's clock pin draws 1.345 pJ on each edge whether or not ``ce_in`` is 1, so an ungated macro draws 3.8 mW at 1.41 GHz. At most one bank is written and one read in a cycle. On the sustained workload the 38 macros together are enabled 53,253 times in 139,180 cycles, or 0.38 macros a cycle. These gates open between reports too, because the ingest writes the samples of every sector. The candidate banks stay behind ``u_xbar_gate``, which clocks them throughout a report and a ``clk`` reset.
 
 Candidate read
 --------------
@@ -413,10 +415,11 @@ Search scheduler              ``search_scheduler``    jobs in canonical order, w
 Flip output                   ``flip_tx``             flip lists in report order
 Ring node                     ``config_ring``         ring framing and registers on ``ring_clk``
 Configuration crossing        ``config_sync``         ``clk`` side of the configuration, status and table handshakes
-SRAM wrappers                 ``sram_256x64``         one macro each of the three kinds, read data in the cycle after the address
-                              ``sram_256x128``
-                              ``sram_128x64``
+SRAM wrappers                 ``sram_256x64``         one macro each of the three kinds, read data in the cycle after the address;
+                              ``sram_256x128``        ``sram_256x64`` and ``sram_128x64`` clock their macro through an SRAM
+                              ``sram_128x64``         clock gate
 Clock gate                    ``clock_gate``          the kit's integrated clock gate, forced on by ``scan_en``
+SRAM clock gate               ``sram_clock_gate``     the kit's x5 integrated clock gate, open in the cycles that enable its macro
 Synchronizer                  ``sync_cell``           two flip-flops for one asynchronous bit
 Reset synchronizer            ``reset_sync``          asynchronous assertion, two-stage release, bypassed in ``scan_mode``
 ============================  ======================  ========================================================

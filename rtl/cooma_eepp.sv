@@ -203,6 +203,7 @@ module cooma_eepp #(
   sample_banks u_samples (
     .clk          (clk),
     .rst_n        (main_rst_n),
+    .test_en      (scan_en),
     .ing_wr_valid (ing_wr_valid),
     .ing_wr_bank  (ing_wr_bank),
     .ing_wr_row   (ing_wr_row),
@@ -388,22 +389,24 @@ module cooma_eepp #(
 
   // Share the syndrome map port, since rx writes and builder reads never meet
   sram_128x64 u_syndrome_map (
-    .clk   (clk),
-    .ce    (syn_wr_valid | syn_rd_en),
-    .we    (syn_wr_valid),
-    .addr  (syn_wr_valid ? syn_wr_addr : syn_rd_addr),
-    .wdata (syn_wr_data),
-    .rdata (syn_rd_data)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (syn_wr_valid | syn_rd_en),
+    .we      (syn_wr_valid),
+    .addr    (syn_wr_valid ? syn_wr_addr : syn_rd_addr),
+    .wdata   (syn_wr_data),
+    .rdata   (syn_rd_data)
   );
 
   // Share the shift table port, since table writes wait for an idle builder
   sram_256x64 u_shift_table (
-    .clk   (clk),
-    .ce    (sht_wr_valid | sht_rd_en),
-    .we    (sht_wr_valid),
-    .addr  (sht_wr_valid ? sht_wr_addr : sht_rd_addr),
-    .wdata ({12'd0, sht_wr_data}),
-    .rdata (sht_rd_word)
+    .clk     (clk),
+    .test_en (scan_en),
+    .ce      (sht_wr_valid | sht_rd_en),
+    .we      (sht_wr_valid),
+    .addr    (sht_wr_valid ? sht_wr_addr : sht_rd_addr),
+    .wdata   ({12'd0, sht_wr_data}),
+    .rdata   (sht_rd_word)
   );
 
   // Search

@@ -1,4 +1,5 @@
 rtl/clock_gate.sv
+rtl/sram_clock_gate.sv
 rtl/reset_sync.sv
 rtl/sync_cell.sv
 rtl/sram_256x64.sv

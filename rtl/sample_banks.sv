@@ -3,6 +3,7 @@
 module sample_banks (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        ing_wr_valid,
   input  logic [5:0]  ing_wr_bank,
   input  logic [7:0]  ing_wr_row,
@@ -50,12 +51,13 @@ module sample_banks (
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     sram_256x64 u_sram (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
-      .wdata (bank_wdata),
-      .rdata (bank_rdata[bank])
+      .clk     (clk),
+      .test_en (test_en),
+      .ce      (bank_ce[bank]),
+      .we      (bank_we[bank]),
+      .addr    (bank_addr[bank]),
+      .wdata   (bank_wdata),
+      .rdata   (bank_rdata[bank])
     );
   end
 

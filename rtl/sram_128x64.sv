@@ -2,6 +2,7 @@
 
 module sram_128x64 (
   input  logic        clk,
+  input  logic        test_en,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -9,12 +10,22 @@ module sram_128x64 (
   output logic [63:0] rdata
 );
 
+  // Clock the macro only in cycles that enable it, since its clock pin draws power on every edge
+  logic gclk;
+
+  sram_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (ce),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
   fakeram7_128x64 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (gclk),
     .ce_in   (ce)
   );
 
