@@ -12,6 +12,7 @@ period=0.709
 jobs=4
 limit=300
 four_state=0
+top=cooma_eepp_tb
 tests=()
 
 usage() {
@@ -20,6 +21,7 @@ usage: scripts/run_bench.sh [options] [test ...]
 
 Builds the testbench with Verilator and runs the named tests, or all of them.
   -f FILE        file list (default tb/bench.f)
+  --top NAME     testbench top (default cooma_eepp_tb)
   --cases DIR    folder of case folders (default tests/cases)
   --period NS    clk period given as +period_ns (default 0.709)
   -j N           runs side by side (default 4)
@@ -32,6 +34,7 @@ USAGE
 while [ $# -gt 0 ]; do
   case "$1" in
     -f) file_list=$2; shift 2 ;;
+    --top) top=$2; shift 2 ;;
     --cases) cases=$2; shift 2 ;;
     --period) period=$2; shift 2 ;;
     -j) jobs=$2; shift 2 ;;
@@ -72,7 +75,7 @@ else
   echo "building $file_list with Verilator into $work"
   start=$(date +%s%N)
   if ! verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --timescale 1ns/1ps \
-      --top-module cooma_eepp_tb -f "$file_list" -Mdir "$work/obj" -o cooma_eepp_tb \
+      --top-module "$top" -f "$file_list" -Mdir "$work/obj" -o "$top" \
       --build-jobs "$jobs" > "$work/build.log" 2>&1; then
     grep -m 20 '%Error' "$work/build.log"
     echo "FAIL: build, see $work/build.log"
@@ -89,10 +92,10 @@ run_one() {
   local start status verdict last seconds
   start=$(date +%s%N)
   if [ $four_state -eq 1 ]; then
-    timeout "$limit" "$simulator" -f "$file_list" --top cooma_eepp_tb \
+    timeout "$limit" "$simulator" -f "$file_list" --top "$top" \
       "+test=$test" "+cases=$cases" "+period_ns=$period" > "$log" 2> "$log.stderr"
   else
-    timeout "$limit" "$work/obj/cooma_eepp_tb" \
+    timeout "$limit" "$work/obj/$top" \
       "+test=$test" "+cases=$cases" "+period_ns=$period" > "$log" 2> "$log.stderr"
   fi
   status=$?
