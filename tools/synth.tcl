@@ -54,7 +54,7 @@ read_sdc -read_dir /opt/signoff -read_dir constraints constraints/func.sdc
 set_layout_estimate -figures {leak_price 0.1}
 
 # Build
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_usage.txt
 report_checks -path_count 20 > $out_dir/paths.txt
