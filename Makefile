@@ -28,7 +28,7 @@ FLOW = $(MAKE) -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
   WORK_HOME=$(FLOW_DIR) BUILD_DIR=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
   DONT_USE_CELLS='$(DONT_USE)' -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks own-checks clean-flow ir-probe spare-picture FORCE
+.PHONY: synth plan floorplan place place-repair cts groute route final gds handoff check-flow signoff signoff-checks own-checks sram-hold clean-flow ir-probe spare-picture FORCE
 
 synth: $(NETLIST)
 
@@ -50,7 +50,7 @@ INPUTS_floorplan := $(NETLIST) $(FLOORPLAN_DIR)/plan.tcl constraints/func.sdc \
 INPUTS_place := $(addprefix flow/,scan_stitch.tcl place_prepare.tcl spares.tcl place_release.tcl place_repair.tcl)
 INPUTS_cts := $(addprefix flow/,clock_prepare.tcl post_cts.tcl)
 INPUTS_groute := flow/groute_prepare.tcl
-INPUTS_route :=
+INPUTS_route := flow/route_hold.tcl
 INPUTS_final := constraints/scan_shift.sdc $(addprefix flow/,final_report.tcl final_timing.tcl)
 
 # Build generated inputs first, without letting their dates count
@@ -232,9 +232,21 @@ own-checks:
 	    || { tail -20 $(OWN_CHECKS)/read_timing_$$name.log; exit 1; }; \
 	  grep -E '^(lane|[0-9]+ +[0-9]+ |worst|PASS|FAIL)' $(OWN_CHECKS)/read_timing_$$name.log; \
 	done
+	$(MAKE) sram-hold
+	bash scripts/check_sram_gates.sh
 	$(SCAN_SHIFT_CMD) --work $(BUILD)/checks/scan_shift $(SIGNOFF_RESULTS)/6_final.odb
 	$(RESET_X_CMD) -f rtl/files.f --work $(BUILD)/checks/xcheck --netlist $(SIGNOFF_RESULTS)/6_final.v
 	$(EQUIV_CMD) $(SIGNOFF_RESULTS)
+
+# Least hold into each SRAM and its clock's skew to the launching register, at the fast corner with sign-off's
+# parasitics where a sign-off run has left them, else with the flow's
+SRAM_HOLD_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/cooma_eepp/parasitics/FF.spef) $(SIGNOFF_RESULTS)/6_final.spef)
+sram-hold:
+	mkdir -p $(OWN_CHECKS)
+	CLK_PERIOD_PS=666 LAYOUT_DEF=$(SIGNOFF_RESULTS)/6_final.def LAYOUT_SPEF=$(SRAM_HOLD_SPEF) \
+	  openroad -threads 4 -no_init -exit scripts/sram_hold.tcl > $(OWN_CHECKS)/sram_hold.log 2>&1 \
+	  || { tail -20 $(OWN_CHECKS)/sram_hold.log; exit 1; }
+	sed -n '/^type /,$$p' $(OWN_CHECKS)/sram_hold.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR) $(STAMPS)
@@ -303,6 +315,7 @@ ci-model:
 
 ci-function:
 	bash scripts/check_lane_range.sh
+	bash scripts/check_sram_gates.sh
 	signoff run signoff/cooma_eepp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 4
 
 ci-netlist: synth

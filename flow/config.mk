@@ -55,13 +55,14 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_prepare.tcl
 # Skip the flow's own repair after the tree, which times the ports against an ideal clock, and repair in the hook instead
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-# Keep 10 ps of hold in hand for the extracted wires and for timing across the level above
+# Keep 10 ps of hold in hand in the extracted layout, for timing across the level above
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/groute_prepare.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_hold.tcl
 
 # Fill and GDS
 # The kit's SRAMs have no layout, so they stay empty cells in the GDS
