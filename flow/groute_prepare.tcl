@@ -7,7 +7,9 @@
 # mean arrival, to which the port budget is referred; it gets a third buffer (about 11 ps at the fast corner).
 # With the spares of release 1.3 the rst_n synchronizer's first stage sits on a leaf 43 ps after the mean arrival,
 # and two buffers missed by 30.9 ps at the fast corner (flow run 57), so rst_n gets seven (about 10 ps each).
-foreach {synchronizer stages} {u_main_reset 7 u_ring_reset 3} {
+# With three, ring_rst_n kept only 8.0 ps of removal in the flow's final timing on flow run 84, under the flow's
+# hold margin of 10 ps, so it gets a fourth.
+foreach {synchronizer stages} {u_main_reset 7 u_ring_reset 4} {
   set pins [get_pins "$synchronizer.first_stage*/RESETN $synchronizer.second_stage*/RESETN"]
   if {[llength $pins] != 2} {
     utl::error FLW 941 "found [llength $pins] reset pins in $synchronizer"

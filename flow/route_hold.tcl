@@ -42,10 +42,22 @@ if {$before < $margin || $setup_before < 0} {
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
   # Let the resized cells move with the new ones, since their new width may overlap a neighbour
-  foreach inst $held {
-    if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} { $inst setPlacementStatus PLACED }
+  proc place_changed {held masters} {
+    foreach inst $held {
+      if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} { $inst setPlacementStatus PLACED }
+    }
+    detailed_placement
+    foreach inst $held {
+      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
   }
-  detailed_placement
+  place_changed $held $masters
+
+  # Mend slew and capacitance with wires estimated from the placement, since the hold repair sized the new buffers
+  # without their wires. On flow run 83 eleven of its buffers broke the slew limit at sign-off, up to 451 ps.
+  estimate_parasitics -placement
+  repair_design
+  place_changed $held $masters
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
