@@ -281,3 +281,33 @@ The review of release 1.3 read its documents, run records and spare placement, a
      - major
      - The README and the release notes name, for each release, the commit that its tag stands on and the commit that its release run checked out, and give the rebuild commands by commit. Where a record does not name the tag's commit, the notes say how it was found.
      - The README's release table; the release notes, Releases and their commits
+
+Review of release 1.4
+---------------------
+
+The review of release 1.4 read its documents, run records, sign-off configurations, flow hooks, the sample banks, the candidate banks and the kit's SRAM Liberty. Its three findings are taken up in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - 35
+     - Hold at the SRAM inputs had lost the flow's margin. The flow kept 10 ps of hold, yet release 1.4's layout ended with +3.2 ps in the flow's final timing and +0.9 ps at sign-off, at candidate bank 6's address, whose clock arrived 28 ps after that of its address registers.
+     - serious
+     - The margin went between the repair after global routing, which meets it by an estimate of the wires, and the extracted layout. The flow now repairs hold again on the extracted routed layout, placing only the new buffers and rerouting only their nets. Each SRAM clock has a cell of its own at the macro's clock pin, driven from the leaf net of the nearest launching register within 20 um, else from the tree itself, so that no macro is clocked from a leaf far from its pin.
+     - ``flow/route_hold.tcl`` in every flow run; flow runs 79 to 83 (run record *Power recovery*); ``make sram-hold`` in ``make signoff-checks``, which reports sign-off's least hold into each macro apart from the flops and each macro's clock skew to its launching registers
+   * - 36
+     - The integration notes said that flat timing at the level above had been 4 to 6 ps worse on hold inside a block than the block alone. No run of the project measured that.
+     - major
+     - The sentence is removed. The notes give the block's own least hold inside and at the SRAM inputs from the release run, and ask for flat timing at the level above without a figure for it.
+     - *Cooma-EEPP integration notes*, Timing models
+   * - 37
+     - Release 1.4's ``record`` check compared with figures recorded on flow run 71, while the released layout was flow run 72.
+     - minor
+     - ``runs/signoff.csv`` is recorded on the layout that is released, rebuilt from a clean checkout of the commit that the release run checks out.
+     - Record run 86 on flow run 85 (run record *Power recovery*) and release run 87 (run record *Release 1.5 sign-off from a clean checkout*)

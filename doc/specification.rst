@@ -635,7 +635,7 @@ The spare flops are clocked from the ungated ``clk`` root before the clock tree 
 Clocks and power
 ----------------
 
-The ``clk`` tree is rooted at (192.56, 118.04), 4 um inside the inner corner, where the left arm's spine, the lane strip and the corner gap meet. The clock pin lies 118 um below it in the corner gap, and the farthest registers, in the top-left corner and at the right end of the lane strip, are about 320 um and 230 um away. All 46 SRAM clock pins hang on the register tree, each on a buffer of its own beside the leaf buffer of its nearest register, so the SRAM stages see the same latency as their flops. The sample read selects its word in two register stages, first among the four banks of a column pair beside them and then among the nine pairs at the spine, so that no macro output crosses the die in the macro's own cycle. Every gated unit has its own clock gate behind the root, and ``ring_clk`` has a tree of its own for the ring node. ``scan_en`` has its own buffer tree.
+The ``clk`` tree is rooted at (192.56, 118.04), 4 um inside the inner corner, where the left arm's spine, the lane strip and the corner gap meet. The clock pin lies 118 um below it in the corner gap, and the farthest registers, in the top-left corner and at the right end of the lane strip, are about 320 um and 230 um away. Each SRAM clock pin has a cell of its own placed at the pin, the macro's clock gate or, for a candidate bank, a buffer. Where a register that launches into the macro stands within 20 um of the pin, or failing that any register of its clock, the cell is driven from the input net of that register's leaf buffer. The x5 gate and the buffer, a copy of the leaf buffer, have about the leaf buffer's delay, so the macro sees about the latency of the registers beside it. A gate with no register within 20 um of its pin stays on the tree, and the tree builder brings a leaf to it. With sign-off's parasitics at the fast corner, release 1.5's macros are clocked between 5.7 ps before and 15.2 ps after the registers that launch into them (``make sram-hold``). The sample read selects its word in two register stages, first among the four banks of a column pair beside them and then among the nine pairs at the spine, so that no macro output crosses the die in the macro's own cycle. Every gated unit has its own clock gate behind the root, and ``ring_clk`` has a tree of its own for the ring node. ``scan_en`` has its own buffer tree.
 
 Standard cells use M1 and M2 rails. Signals route on M2 to M7, and M8 and M9 carry only the supplies.
 
@@ -652,6 +652,8 @@ M9      1.6         16.2        vertical    straps over the whole core, and one 
 ======  ==========  ==========  ==========  ====================================================================
 
 The regular M7 and M9 pairs stop 8 um short of the upper arm's right edge, where the next pair would fall in the notch, so one more pair stands over the shift table and syndrome map, with its M9 straps centred at 191.48 um (VSS) and 194.68 um (VDD). Every crossing of two straps is joined by a via array. The arrays between M6 and M7 and between M7 and M8 have a cut pitch of 78 nm, and those between M8 and M9 of 114 nm, because the default arrays break the deck's cut spacing. A macro's supply reaches the M9 straps through its own M5 straps and the M6 to M9 mesh above it, so the macro corners are no farther from a strap than any row.
+
+The level above gives each copy of the block at most 160 mW at 1.41 GHz and 170 mW at 1.5 GHz, on the sustained workload at the slow corner, with each macro's power at full rate from the table below counted in. That allowance is 99.2 mW at 1.41 GHz and 105.7 mW at 1.5 GHz for the 46 macros, so the cells and the macros' own Liberty power share the rest. Without their clock gates the 36 sample banks, the shift table and the syndrome map would draw 144 mW at 1.41 GHz on their clock pins alone.
 
 The static IR drop is judged at the slow corner for each speed grade, with the workload's power at that grade's clock and each macro's power at full rate added to it.
 

@@ -73,3 +73,15 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 72,24-speed-grade,"96,517 cells",GDS,9.7,0,3.2,5,0,16150,"every port buffered (8 added) and kept; the layout of release 1.4; rows 77.2%, SLVT 18.66%; sign-off at 666 ps: setup +15.6 ps, hold +0.9 ps at a candidate bank address, electrical passes"
 73,25-release-1-4,"96,517 cells",sign-off,15.6,0,0.9,5,0,16150,"make signoff from a clean checkout of 1cd5500 with the release bars: SIGNOFF PASS on cooma_eepp (1.41 GHz, setup +58.6 ps, 29 pass) and on cooma_eepp_1g5 (1.5 GHz, setup +15.6 ps, 29 pass) on one layout; every own check passes; 2 h 48 min"
 74,25-release-1-4,"96,517 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of 1cd5500: constraints of both grades, every view read back, LEF abstract equal to release 1.3's, 43 minutes"
+75,26-power-recovery,"96,517 cells",sign-off,-,-,-,-,-,-,"sign-off power on flow run 72 (release 1.4) from a checkout of 38d882f: 269.0 mW at 1.41 GHz and 285.9 mW at 1.5 GHz; the 36 sample banks, the shift table and the syndrome map 144.2 mW of internal power, 3.79 mW each"
+76,26-power-recovery,"94,253 cells",GDS,8.2,0,5.8,-,0,-,"x2 clock gate in each of 38 SRAM wrappers, hung halfway to the nearest launching register; sample bank 7 clocked 56 ps after its write enable register"
+77,26-power-recovery,"94,253 cells",GDS,-72.8,-,9.2,12,0,-,"SRAM clock cells lifted up the tree without bound; configuration registers 150 ps late"
+78,26-power-recovery,"94,253 cells",GDS,-34.8,-,8.0,15,0,-,"lifted only where the upper driver stood within 40 um; configuration registers 61 ps late, 24 macros still late"
+79,26-power-recovery,"95,009 cells",GDS,0.9,0,6.7,86,0,-,"x5 gate at the macro pin, nearest launching register within 20 um else nearest register; SRAM clocks +0.9 to +70.1 ps; sign-off power 125.6 mW at 1.41 GHz and 133.3 mW at 1.5 GHz"
+80,26-power-recovery,"95,009 cells",GDS,-10.8,-1007,9.5,89,0,-,"27 far gates left on the tree at their pins; hold repaired to 15 ps after global routing stopped at 9.7 ps"
+81,26-power-recovery,"95,009 cells",GDS,-9.2,-652,12.1,89,0,-,"hold repaired again on the extracted routed layout: 2,757 buffers, 5,456 nets rerouted; configuration-to-correlator class misses"
+82,26-power-recovery,"91,372 cells",GDS,-3.4,-10,12.2,8,0,-,"synthesis at high effort; six correlator-to-ranking ends miss"
+83,26-power-recovery,"91,372 cells",GDS,1.7,0,12.2,8,0,-,"setup repair on the routed layout (no change made); sign-off at 666 ps: setup +7.2 ps, hold +12.0 ps, ring_rst_n removal +6.9 ps, electrical fails on 11 repair buffers"
+84,26-power-recovery,"91,372 cells",GDS,1.7,0,12.2,8,0,-,"make final from a clean clone of bf35330: final DEF equal to run 83's"
+85,26-power-recovery,"91,372 cells",GDS,6.3,0,12.2,5,0,-,"slew repair of the routed repair's buffers, a fourth ring_rst_n buffer; removal +17.4 ps; the layout of release 1.5"
+86,26-power-recovery,"91,326 cells",sign-off,10.6,0,11.8,5,0,16179,"figures recorded on flow run 85 under both configurations (--only bench,size,placement,constrained,exceptions,slack,power,routing,goals,electrical,clocks,sdc --record): 125.4 mW at 1.41 GHz, 133.0 mW at 1.5 GHz, setup +53.6 and +10.6 ps, hold +11.8 ps; every check run passed"

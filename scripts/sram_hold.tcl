@@ -26,8 +26,9 @@ proc clock_arrival {pin} {
 }
 
 proc launch_clock_pin {path_end} {
-  set cell [get_cells -of_objects [get_property $path_end startpoint]]
-  return [get_pins [get_full_name $cell]/CLK]
+  set cell [get_cells -quiet -of_objects [get_property $path_end startpoint]]
+  if {[llength $cell] == 0} { return "" }
+  return [get_pins -quiet [get_full_name $cell]/CLK]
 }
 
 # Report each macro's least hold and the skew of its clock to the register that launches that path
@@ -50,16 +51,23 @@ foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [
     puts "FAIL: no hold path into $name"
     exit 1
   }
-  set worst [lindex $paths 0]
+  # Read every path before any other query, which would free the paths
+  set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+  set launch_pins [lmap path_end $paths { launch_clock_pin $path_end }]
+  set first [lsearch -not -exact $launch_pins ""]
+  if {$first < 0} {
+    puts "FAIL: no register launches into $name"
+    exit 1
+  }
+  set start [get_full_name [get_cells -of_objects [lindex $launch_pins $first]]]
   set macro_clock [clock_arrival [get_pins $name/clk]]
+  set launch_clock [clock_arrival [lindex $launch_pins $first]]
   set max_skew ""
-  foreach path_end $paths {
-    set skew [expr {$macro_clock - [clock_arrival [launch_clock_pin $path_end]]}]
+  foreach pin $launch_pins {
+    if {$pin eq ""} continue
+    set skew [expr {$macro_clock - [clock_arrival $pin]}]
     if {$max_skew eq "" || $skew > $max_skew} { set max_skew $skew }
   }
-  set slack [sta::time_sta_ui [$worst slack]]
-  set launch_clock [clock_arrival [launch_clock_pin $worst]]
-  set start [get_full_name [get_cells -of_objects [get_property $worst startpoint]]]
   puts [format "%-44s %-16s %8.1f %9.1f %9.1f %8.1f %8.1f  %s" $name $type $slack $macro_clock $launch_clock \
     [expr {$macro_clock - $launch_clock}] $max_skew $start]
   dict lappend summary $type [list $slack $max_skew [expr {$macro_clock - $launch_clock}]]
@@ -86,13 +94,12 @@ dict for {type rows} $summary {
 # Compare with the least hold at the other endpoints
 set others ""
 foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1] {
-  set cell [get_cells -of_objects [$path_end pin]]
-  if {[llength $cell] && [string match fakeram* [get_property $cell ref_name]]} continue
-  set others $path_end
+  if {[string match fakeram* [get_property [get_cells -of_objects [$path_end pin]] ref_name]]} continue
+  set others [list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]]
   break
 }
 if {$others eq ""} {
   puts "FAIL: no hold path outside the macros"
   exit 1
 }
-puts [format "least hold at other endpoints: %.1f ps at %s" [sta::time_sta_ui [$others slack]] [get_full_name [$others pin]]]
+puts [format "least hold at other endpoints: %.1f ps at %s" {*}$others]
