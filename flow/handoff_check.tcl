@@ -196,11 +196,28 @@ if {[string match *_scan_shift_* $name]} {
   foreach gate $gates {
     set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
     set flop [first_scan_flop [get_nets -of_objects $output]]
+    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+
+    # Take an SRAM gate's macro in place of a scan flop, since that gate clocks only its macro
     if {$flop eq ""} {
-      lappend failures "no scan flop behind [get_full_name $gate]"
+      set macro_clocks [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+      set macro_clocks [lmap pin $macro_clocks {
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { set pin } else continue
+      }]
+      if {[llength $macro_clocks] != 1} {
+        lappend failures "no scan flop or SRAM behind [get_full_name $gate]"
+        continue
+      }
+      set arrival [get_property [lindex $macro_clocks 0] arrival_max_rise]
+      set checks [find_timing_paths -path_delay max -to $enable]
+      if {$arrival eq "" || ![llength $checks]} {
+        lappend failures "no rising clock at [get_full_name [lindex $macro_clocks 0]] or no setup path to [get_full_name $enable]"
+        continue
+      }
+      puts [format "%s: setup slack %.2f ps at the test enable, SRAM clock arrival %s" [get_full_name $gate] \
+        [get_property [lindex $checks 0] slack] $arrival]
       continue
     }
-    set enable [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
     set checks [find_timing_paths -path_delay max -to $enable]
     if {![llength $checks]} {
       lappend failures "no setup path to [get_full_name $enable]"
