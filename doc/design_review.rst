@@ -310,4 +310,4 @@ The review of release 1.4 read its documents, run records, sign-off configuratio
      - Release 1.4's ``record`` check compared with figures recorded on flow run 71, while the released layout was flow run 72.
      - minor
      - ``runs/signoff.csv`` is recorded on the layout that is released, rebuilt from a clean checkout of the commit that the release run checks out.
-     - Record run 86 on flow run 85 (run record *Power recovery*) and release run 87 (run record *Release 1.5 sign-off from a clean checkout*)
+     - Record run 86 on flow run 85 (run record *Power recovery*); release run 87 passed ``record`` against it (run record *Release 1.5 sign-off from a clean checkout*)

@@ -46,14 +46,31 @@ The block's supply pins are its M9 straps. They run vertically at a pitch of 16.
 
 The specification limits the static IR drop to 2.5% of the supply on each rail (15.75 mV at 0.63 V) for the block and the grid above together, because the drops of the two levels add. The block is measured from its M9 straps to the worst cell, with the workload's power and 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro. The specification gives the block at most 2.0% of that and leaves 0.5% (3.2 mV) to the level above.
 
-======  ===================================  ==============================
-Rail    Block, run 40 (sign-off ``ir``)       Left within 2.5%
-======  ===================================  ==============================
-VDD     1.43% (9.0 mV)                       1.07% (6.8 mV)
-VSS     1.60% (10.1 mV)                      0.90% (5.7 mV)
-======  ===================================  ==============================
+======  ==================================  ==================================
+Rail    Block at 1.41 GHz, run 87 (``ir``)  Block at 1.5 GHz, run 87 (``ir``)
+======  ==================================  ==================================
+VDD     0.78% (4.94 mV)                     0.83% (5.25 mV)
+VSS     0.68% (4.27 mV)                     0.72% (4.54 mV)
+======  ==================================  ==================================
 
-The block keeps within its share, and leaves the level above more than the 0.5% that the specification plans for it. The worst spots are the syndrome map (VDD) and an SRAM clock buffer at the end of a row between sample bank 15 and the syndrome map (VSS). Release 1.0 (flow run 34) dropped 2.36% and 2.20% and left the level above 0.14% on VDD, so do not plan the SoC grid on its figures. The block's figures rest on the SRAM power that the specification states and are estimates.
+The block keeps well within its share, and leaves the level above more than the 0.5% that the specification plans for it. The worst spot on both rails is a clock buffer of the ``clk`` tree at (149.15, 154.71). Release 1.4 dropped 1.43% and 1.47% at 1.41 GHz, when its 38 ungated SRAMs drew their clock power in every cycle, and release 1.0 (flow run 34) dropped 2.36% and 2.20%, so do not plan the SoC grid on its figures. The block's figures rest on the SRAM power that the specification states and are estimates.
+
+The block's power on the sustained workload at the slow corner is given below for each grade (release run 87). The macros' power at full rate from the specification is counted in, 99.2 mW at 1.41 GHz and 105.7 mW at 1.5 GHz, and sign-off adds it to the Liberty power of each macro. The budget of the level above is 160 mW at 1.41 GHz and 170 mW at 1.5 GHz for each copy.
+
+==============================  ==========  ==========
+Figure (mW)                     1.41 GHz    1.5 GHz
+==============================  ==========  ==========
+Total                           125.4       133.0
+Internal                        13.8        14.7
+Switching                       3.7         4.0
+Leakage                         8.6         8.6
+Clock network                   3.0         3.2
+Sequential cells                6.7         7.1
+Combinational cells             4.7         4.9
+Macros, full rate included      110.9       117.8
+==============================  ==========  ==========
+
+The component figures overlap, and the macros' figure holds their full-rate power, so they do not add up to the total. Release 1.4 drew 269.0 and 285.9 mW, because its sample banks, shift table and syndrome map were clocked in every cycle. The power is an estimate, since the macros' figures rest on the specification.
 
 Clocks and resets
 -----------------
@@ -69,6 +86,8 @@ Clock          Reset           Period                    Domain
 =============  ==============  ========================  =====================================
 
 In ``func`` the period of ``clk`` is 709 ps in ``cooma_eepp`` and 666 ps in ``cooma_eepp_1g5``.
+
+Seven clock gates stop the units behind them between reports, and each of the 36 sample banks, the shift table and the syndrome map has a gate of its own that is open only in the cycles that enable it. The candidate banks stay behind the crossbar's gate. All of these gates sit inside the block, behind the ``clk`` pin, and the level above sees only that pin and the insertion delay in the timing models. ``scan_en`` forces every gate on. Each SRAM clock pin is driven by its own gate or buffer placed at the pin, so the SRAMs keep about the latency of the registers beside them. With sign-off's parasitics at the fast corner the SRAMs are clocked between 5.7 ps before and 15.2 ps after the registers that launch into them (release run 87, ``make sram-hold``).
 
 A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The logic behind each synchronizer resets on a clock edge, and the clock gates stay open during a ``clk`` reset, so keep both clocks running while a reset is asserted.
 
@@ -131,7 +150,7 @@ The arrivals are the same in both modes and both grades. They are written at the
 
 The block's own constraints count from the clock arrival at one reference register near the mean, as the timer sees it in each check, and not from the midway arrival. On flow run 40 the block's own checks were up to 24.7 ps stricter than these files on input paths and up to 24.7 ps looser on output paths.
 
-In ``scan_shift`` the files hold ``scan_mode`` at 1, which bypasses the two reset synchronizers, and leave ``scan_en`` free. The block's own constraints hold ``scan_en`` at 1 as well, but the kit's clock gate passes only the falling edge of ``clk`` while its test enable (``SE``) is held at 1, and the registers behind the seven clock gates would then have no rising clock arrival. ``scan_en`` is therefore timed as an input on ``clk`` at its budget of 4.5 ns, into the test enables of the clock gates and the scan enables of the ``clk`` registers. The files name no instance, pin or net, so they fit any netlist of the block, including one changed by an ECO.
+In ``scan_shift`` the files hold ``scan_mode`` at 1, which bypasses the two reset synchronizers, and leave ``scan_en`` free. The block's own constraints hold ``scan_en`` at 1 as well, but the kit's clock gate passes only the falling edge of ``clk`` while its test enable (``SE``) is held at 1, and the registers behind the seven unit gates and the 38 SRAMs behind their own gates would then have no rising clock arrival. ``scan_en`` is therefore timed as an input on ``clk`` at its budget of 4.5 ns, into the test enables of the clock gates and the scan enables of the ``clk`` registers. The files name no instance, pin or net, so they fit any netlist of the block, including one changed by an ECO.
 
 ``scan_en`` also reaches the scan enables of the ``ring_clk`` registers. The files cut these paths with ``set_false_path -from [get_ports scan_en] -to [get_clocks {ring_clk}]``, because ``scan_en`` stays at 1 throughout the mode and has a budget on ``clk`` only. Timed against the bound of one ``clk`` cycle between the two clocks they would fail in either grade, since the budget of ``scan_en`` alone is 4.5 ns. They were not timed in earlier releases either, because ``scan_en`` was held there.
 
@@ -162,7 +181,7 @@ Timing models
 
 One model for each corner serves both grades, because its arcs are delays and checks against the clock pins and hold no period. Time it with the stand-alone ``func`` constraints of your grade. In a check outside ``make handoff`` on the layout named above, each corner's model written with ``CLK_PERIOD_PS`` at 709 equalled the one written at 666 byte for byte, and so did the LEF abstract. ``make handoff`` compares the models with the flat layout under the constraints of each grade (``compare_GRADE_CORNER.txt``). In the run named above the ten port paths came within 12.3 ps of the flat layout at the slow corner and 5.9 ps at the fast one, in both grades alike. The shorter period moves the setup slack of the model and of the flat layout by the same 43 ps on the ``clk`` ports and leaves hold as it is. The largest error, 12.3 ps on hold at ``det_ready`` at the slow corner, makes the model the stricter. The largest optimistic error was 7.7 ps, on hold from ``det_valid`` at the slow corner.
 
-Inside the block, hold is least at the address inputs of candidate bank 6, +0.9 ps at the fast corner at sign-off (release run 73), where the bank's clock arrives 28 ps after that of its address registers and the SRAM asks 50 ps of hold. The models hold no such inner path. Flat timing at the level above has been 4 to 6 ps worse on hold inside a block than the block alone, so time the block flat with its netlist and SPEF at the fast corner before you close the level above.
+Inside the block, hold at the fast corner is least at a scan input of the correlator, +11.8 ps at sign-off in both modes (release run 87), and at the SRAM inputs +12.0 ps, at sample bank 26, where the SRAM asks 50 ps of hold from its typical-only view. The models hold no such inner path. No run of this project has timed the block flat inside a level above, so time it flat with its netlist and SPEF at the fast corner before you close the level above, and keep the block's own margin of about 10 ps for that.
 
 The models leave out exceptions that name ``-to`` or ``-through``. ``scan_out`` therefore has clock-to-output arcs in the models, and you should leave it untimed in ``func`` as the block does. ``scan_en`` and ``scan_mode`` are held by case analysis in ``func`` and have no arcs. No model is written for ``scan_shift``. Time the scan ports at the level above with the stand-alone constraints of that mode on the netlist and SPEF.
 

@@ -1,6 +1,55 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 cuts the block's power on the sustained workload to the specification's budgets, 160 mW at 1.41 GHz and 170 mW at 1.5 GHz, on the footprint of release 1.4. One layout, built at 666 ps, is signed off under both configurations as before, now with a ``power_mw`` goal in each.
+
+What changed, and why:
+
+- Each of the 36 sample banks, the shift table and the syndrome map has a clock gate of its own in its SRAM wrapper, open in exactly the cycles that enable the macro (*Cooma-EEPP specification*, Clocks and modes). The macro's clock pin draws the same energy on every edge whether it is enabled or not, and these 38 macros drew 144 mW of release 1.4's 269 mW while the workload enables 0.38 of them a cycle (run record *Power recovery*). A testbench check fails on any enabled cycle that gives its macro no edge.
+- Each SRAM clock has its cell, the gate or a buffer, at the macro's clock pin, on the leaf net of the nearest launching register within 20 um, else on the tree (*Cooma-EEPP design review*, case 35).
+- The flow repairs hold again on the extracted routed layout, because the repair after global routing kept its 10 ps margin only by its estimate of the wires (case 35).
+- Synthesis runs at high effort, which brought the configuration-to-correlator paths back within the cycle.
+- ``ring_rst_n`` takes four delay buffers into its synchronizer, for the flow's removal margin in ``scan_shift``.
+- The integration notes no longer give a figure for flat timing at the level above that no run measured (case 36), and ``runs/signoff.csv`` is recorded on the released layout (case 37).
+
+Release 1.5 has no tag. ``make signoff`` from one clean checkout of commit a4ab04c with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, the power goals among them, and every project check passed (run record *Release 1.5 sign-off from a clean checkout*, release run 87). Rebuild release 1.5 from commit a4ab04c. Hand-off run 88 from a clean checkout of a4ab04c stopped in the project's own read-back, which looked for a scan flop behind each of the 38 SRAM clock gates. Commit 8c5dc3e takes the gate's macro instead, and hand-off run 89 of that commit had not finished when these notes were written.
+
+=====================================  ===================  ====================  ====================
+Target                                 Limit                1.41 GHz (run 87)     1.5 GHz (run 87)
+=====================================  ===================  ====================  ====================
+Power at the workload, SS              160 mW, 170 mW       125.4 mW (1.4:        133.0 mW (1.4:
+                                                            269.0 mW)             285.9 mW)
+Setup at SS, ``func``                  709 ps, 666 ps       +53.6 ps              +10.6 ps
+Hold at FF, both modes                 0 ps                 +11.8 ps; SRAM        the same
+                                                            inputs +12.0 ps
+Five-cycle read, worst stage at SS     5 stages             5 on all 32 pairs,    5 on all 32 pairs,
+                                                            +287.8 ps             +244.8 ps
+Flip list latency                      11,000 cycles        10,256 cycles         10,256 cycles
+SLVT share                             25%                  14.22%                the same layout
+Static IR drop, block                  2.0% (2.5% with      0.78% VDD,            0.83% VDD,
+                                       the level above)     0.68% VSS             0.72% VSS
+Clock-pin slew at TT                   60 ps                25.2 ps               25.2 ps
+Router violations                      none                 0                     the same layout
+Spare cells                            about 1%             1,144 cells (1.14%),  the same layout
+                                                            farthest register
+                                                            26.1 um from a type,
+                                                            reach 32.6 um
+Coverage, lines and branches           90%                  99.4%, 99.1%          99.4%, 99.1%
+Mutants, all and control               26 of 30, 14 of 20   27 of 30, 20 of 20    27 of 30, 20 of 20
+=====================================  ===================  ====================  ====================
+
+Open items of release 1.5:
+
+- The macros' full-rate power from the specification is 79% of the block's power at both grades, and the power and IR-drop figures rest on it. The candidate banks stay clocked throughout every report, and the clock tree, Vt and sizing were not tuned for power.
+- Global routing ends with 5 tracks over the adjusted capacity, each with free tracks left. Detailed routing ends with no violation.
+- No ECO has been run on release 1.5's spares, which follow the rule alone.
+- Mutant 7 survives, and mutants 18 and 22 are caught only by the watch bench.
+- 399 of 17,123 register next states of the RTL check rest on random cycles. The project's equivalence checker proves the whole layout equal to the RTL.
+- Sign-off's DRC samples 200 of the die's 1,000 windows.
+
 Release 1.4
 -----------
 
@@ -85,6 +134,16 @@ The repository holds no release tags, and a clone of main has none, so ``git che
      - e7d59e4, run 65
      - e7d59e4
      - ``make final``, ``make eco``, ``make signoff`` (the base and the metal-only ECO), ``make handoff``
+   * - 1.4
+     - no tag
+     - 1cd5500, run 73
+     - 1cd5500
+     - ``make final``, ``make signoff`` (both grades), ``make handoff``
+   * - 1.5
+     - no tag
+     - a4ab04c, run 87
+     - a4ab04c
+     - ``make final``, ``make signoff`` (both grades), ``make handoff``
 
 Rebuild from the commit that a release run checked out, because that is the commit that was signed off. For releases 1.1 to 1.3 the tag's commit differs from it in documents, run records and pictures only, and for 1.3 also in the make target that draws the pictures and a by-hand slack script. Release 1.0 is rebuilt from c36d9ea, from which ``make signoff`` and ``make handoff`` were run a second time with the same verdict (runs 38 and 39). Its release run on 28f7bbf came before the LEF abstract left the strip at the notch pins open, and its first hand-off ran from 7b9f068 (run record *Release sign-off from a clean checkout*).
 
@@ -94,7 +153,7 @@ The tags' commits were found as follows:
 - ``v1.2`` and ``v1.3`` are taken to stand on the last commit before the next release's first change: 4853abe before 0155c0a, and f0aa217 before 8a9d53e. The release notes say only that the tagged commit differs from the release run's commit in documents and pictures, and ``git diff`` from c0b9e36 to 4853abe and from e7d59e4 to f0aa217 touches nothing else.
 - ``v1.0`` cannot be placed on one commit from the records. They say that c36d9ea differs from the tag in documents only, and the README first calls the release tagged at cc3360b, so the tag stands on cc3360b, 3ceda8f, 709c05d or e259da3. The table gives e259da3, the last commit before release 1.1's first change (eb03976), by the rule used for 1.2 and 1.3. The four commits hold the same sources, so any of them rebuilds the same release.
 
-Make ``build/`` a link to a folder outside the repository before you build, and give ``make signoff`` a ``CHECKOUT`` folder beside the one that holds the locked limits, as each release's README says. Beside today's lock, sign-off's ``lock`` check fails for every release before 1.4, because the lock now holds release 1.4's bench and the limits of the 1.5 GHz grade. ``signoff run signoff/cooma_eepp.toml --only lock`` from checkouts of c36d9ea, 3967f8a, c0b9e36 and e7d59e4 failed on ``signoff/cooma_eepp_1g5.limits.toml`` (missing) and ``tb/cooma_eepp_tb.sv`` (changed), so no such rebuild can give SIGNOFF PASS. ``make final`` and ``make handoff`` were not run again from these commits for these notes.
+Make ``build/`` a link to a folder outside the repository before you build, and give ``make signoff`` a ``CHECKOUT`` folder beside the one that holds the locked limits, as each release's README says. Beside today's lock, sign-off's ``lock`` check fails for every release before 1.5, because the lock now holds release 1.4's bench and the limits of release 1.5, which add a power goal to each grade. Release 1.4's own limits files lack those goals. ``signoff run signoff/cooma_eepp.toml --only lock`` from checkouts of c36d9ea, 3967f8a, c0b9e36 and e7d59e4 failed on ``signoff/cooma_eepp_1g5.limits.toml`` (missing) and ``tb/cooma_eepp_tb.sv`` (changed), so no such rebuild can give SIGNOFF PASS. ``make final`` and ``make handoff`` were not run again from these commits for these notes.
 
 Release 1.3
 -----------
