@@ -186,6 +186,23 @@ proc first_scan_flop {net} {
   return ""
 }
 
+# Find the SRAM clock pins on a clock gate's tree, through the buffers that the tree builder put there
+proc sram_clock_pins {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      lappend found $pin
+      continue
+    }
+    set library_cell [get_property $cell liberty_cell]
+    if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+      lappend found {*}[sram_clock_pins [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    }
+  }
+  return $found
+}
+
 # Time each clock gate's test enable and a scan input behind it in scan shift
 if {[string match *_scan_shift_* $name]} {
   set gates [get_cells -quiet -filter "is_clock_gate == 1"]
@@ -200,10 +217,7 @@ if {[string match *_scan_shift_* $name]} {
 
     # Take an SRAM gate's macro in place of a scan flop, since that gate clocks only its macro
     if {$flop eq ""} {
-      set macro_clocks [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-      set macro_clocks [lmap pin $macro_clocks {
-        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} { set pin } else continue
-      }]
+      set macro_clocks [sram_clock_pins [get_nets -of_objects $output]]
       if {[llength $macro_clocks] != 1} {
         lappend failures "no scan flop or SRAM behind [get_full_name $gate]"
         continue
