@@ -15,7 +15,7 @@ What changed, and why:
 - ``ring_rst_n`` takes four delay buffers into its synchronizer, for the flow's removal margin in ``scan_shift``.
 - The integration notes no longer give a figure for flat timing at the level above that no run measured (case 36), and ``runs/signoff.csv`` is recorded on the released layout (case 37).
 
-Release 1.5 has no tag. ``make signoff`` from one clean checkout of commit a4ab04c with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, the power goals among them, and every project check passed (run record *Release 1.5 sign-off from a clean checkout*, release run 87). Rebuild release 1.5 from commit a4ab04c. Hand-off run 88 from a clean checkout of a4ab04c stopped in the project's own read-back, which looked for a scan flop behind each of the 38 SRAM clock gates. Commit 8c5dc3e takes the gate's macro instead, and hand-off run 89 of that commit had not finished when these notes were written.
+Release 1.5 has no tag. ``make signoff`` from one clean checkout of commit a4ab04c with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, the power goals among them, and every project check passed (run record *Release 1.5 sign-off from a clean checkout*, release run 87). Rebuild release 1.5 from commit a4ab04c. Hand-off run 88 from a clean checkout of a4ab04c stopped in the project's own read-back, which looked for a scan flop behind each of the 38 SRAM clock gates. Commit 8c5dc3e takes the gate's macro instead, hand-off run 89 found a buffer between each gate and its macro, and commit ff9407d follows it. Hand-off run 90 of ff9407d, in the same checkout with the layout of a4ab04c, wrote and read back every view with each grade's constraints, and its LEF abstract equals release 1.4's byte for byte.
 
 =====================================  ===================  ====================  ====================
 Target                                 Limit                1.41 GHz (run 87)     1.5 GHz (run 87)

@@ -68,4 +68,4 @@ equivalence proof               EQUIVALENT, 114,485 cells in 43 s
 Hand-off
 --------
 
-``make handoff`` from a clean checkout of a4ab04c (hand-off run 88) rebuilt the layout and stopped in its own read-back of the ``scan_shift`` constraints, which looked for a scan flop behind every clock gate and found none behind the 38 SRAM gates, which clock only their macro. Commit 8c5dc3e takes the gate's macro in place of the flop and requires a rising clock at its pin. Hand-off run 89, ``make handoff`` in the same checkout updated to 8c5dc3e (whose layout inputs equal a4ab04c's, so the flow was not run again), had not finished when this record was written.
+``make handoff`` from a clean checkout of a4ab04c (hand-off run 88) rebuilt the layout and stopped in its own read-back of the ``scan_shift`` constraints, which looked for a scan flop behind every clock gate and found none behind the 38 SRAM gates, which clock only their macro. Commit 8c5dc3e takes the gate's macro in place of the flop and requires a rising clock at its pin. Hand-off run 89, in the same checkout updated to 8c5dc3e, stopped again, because a buffer of the tree builder stands between each gate and its macro. Commit ff9407d follows such buffers. Hand-off run 90, in the same checkout updated to ff9407d (whose layout inputs equal a4ab04c's, so the flow was not run again), passed in 38 minutes: every register of both clocks has a rising clock arrival in every mode and corner, the models lie within 10.0 ps of the flat layout at the slow corner and 5.5 ps at the fast one, and the LEF abstract equals release 1.4's byte for byte.

@@ -87,3 +87,5 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 86,26-power-recovery,"91,326 cells",sign-off,10.6,0,11.8,5,0,16179,"figures recorded on flow run 85 under both configurations (--only bench,size,placement,constrained,exceptions,slack,power,routing,goals,electrical,clocks,sdc --record): 125.4 mW at 1.41 GHz, 133.0 mW at 1.5 GHz, setup +53.6 and +10.6 ps, hold +11.8 ps; every check run passed"
 87,27-release-1-5,"91,326 cells",sign-off,10.6,0,11.8,5,0,16179,"make signoff from a clean checkout of a4ab04c with the release bars: SIGNOFF PASS on cooma_eepp (125.4 mW, setup +53.6 ps) and cooma_eepp_1g5 (133.0 mW, setup +10.6 ps), 29 pass each; every own check passes; layout equal to flow run 85; 2 h 15 min"
 88,27-release-1-5,"91,326 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of a4ab04c: stopped in the read-back, which found no scan flop behind the 38 SRAM clock gates"
+89,27-release-1-5,"91,326 cells",hand-off,-,-,-,-,-,-,"make handoff of 8c5dc3e in run 88's checkout: stopped again, a tree buffer stands between each SRAM gate and its macro"
+90,27-release-1-5,"91,326 cells",hand-off,-,-,-,-,-,-,"make handoff of ff9407d in run 88's checkout, layout of a4ab04c: every view read back with both grades' constraints, models within 10.0 and 5.5 ps, LEF abstract equal to release 1.4's, 38 minutes"

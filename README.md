@@ -8,7 +8,7 @@ The specification, with the floorplan, the spare cells, the clocking and the pow
 
 ## Status
 
-**Release 1.5 is signed off at both grades, its power budgets included.** `make signoff` from one clean checkout of commit a4ab04c, with the release bars, laid out the block at 666 ps and signed that one layout off under both grades' configurations: `signoff/cooma_eepp.toml` gave **SIGNOFF PASS** with 125.4 mW against the budget of 160 mW, and `signoff/cooma_eepp_1g5.toml` gave **SIGNOFF PASS** with 133.0 mW against 170 mW, 29 checks passed and none failed under each. Every one of the project's own checks passed ([runs/27-release-1-5.rst](runs/27-release-1-5.rst), release run 87). The figures below come from release run 87 on commit a4ab04c unless a row names another run. `tb/pending` is empty. Hand-off run 89, `make handoff` from the clean checkout of hand-off run 88 updated to commit 8c5dc3e, which changes only the hand-off read-back, had not finished when this page was written. Until a later commit names its result, the hand-off views of release 1.5 are not read back.
+**Release 1.5 is signed off at both grades, its power budgets included.** `make signoff` from one clean checkout of commit a4ab04c, with the release bars, laid out the block at 666 ps and signed that one layout off under both grades' configurations: `signoff/cooma_eepp.toml` gave **SIGNOFF PASS** with 125.4 mW against the budget of 160 mW, and `signoff/cooma_eepp_1g5.toml` gave **SIGNOFF PASS** with 133.0 mW against 170 mW, 29 checks passed and none failed under each. Every one of the project's own checks passed ([runs/27-release-1-5.rst](runs/27-release-1-5.rst), release run 87). The figures below come from release run 87 on commit a4ab04c unless a row names another run. `tb/pending` is empty. Hand-off run 90, `make handoff` in the clean checkout of hand-off run 88 updated to commit ff9407d, which changes only the hand-off read-back, wrote every view of that layout with each grade's constraints and read each back, and its LEF abstract equals release 1.4's and 1.3's byte for byte.
 
 Release 1.5 cuts the block's power on the sustained workload to the specification's budgets, 160 mW at 1.41 GHz and 170 mW at 1.5 GHz, on release 1.4's footprint ([doc/release.rst](doc/release.rst)). Sign-off's power on release 1.4's layout put 144 mW of its 269 mW into the clock pins of the 36 sample banks, the shift table and the syndrome map, which drew the same energy on every edge whether enabled or not. Each of these 38 macros now has a clock gate of its own in its SRAM wrapper, open only in the cycles that enable it, and a testbench check fails on any enabled cycle that gives its macro no edge. The layout clocks each SRAM from a cell at its clock pin and repairs hold again on the extracted routed layout, so that the flow's 10 ps of hold margin holds in the extracted layout (*Cooma-EEPP design review*, case 35). How the layout was reached is recorded in [runs/26-power-recovery.rst](runs/26-power-recovery.rst).
 
@@ -48,7 +48,7 @@ Open items:
 | Coverage, lines and branches | 90% | 99.4% and 99.1% | the same | sign-off `coverage`, run 87 |
 | Mutants, all and control | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 | the same | sign-off `mutants`, run 87 |
 | DRC, LVS, gate-level simulation, equivalence | clean | pass; DRC on 200 of 1,000 windows; the project's proof of the layout against the RTL EQUIVALENT | the same | sign-off `drc`, `lvs`, `gatesim`, `equiv`, `rtl` and the project's proof, run 87 |
-| Hand-off views | every view read back; constraints for each grade | not yet read back (run 89 running) | | hand-off run 89 |
+| Hand-off views | every view read back; constraints for each grade | pass; every register and SRAM clocked; models within 10.0 ps (slow) and 5.5 ps (fast) of the flat layout; LEF abstract equal to release 1.4's | | hand-off run 90 |
 
 Figures of paths through the SRAMs rest on the kit's typical-only SRAM views and are estimates, and so do the power and IR-drop figures, which take the SRAMs' power at full rate from the specification. The figures of earlier releases are in [doc/release.rst](doc/release.rst).
 
