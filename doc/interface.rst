@@ -16,9 +16,12 @@ Detector                ``det_ready`` is high whenever the ``clk`` domain is out
                         word every 2.82 cycles, and bursts of one word a cycle are taken.
 Decoder input           ``dec_in_ready`` is low on a header until the block has its
                         configuration, the previous report's record builder has finished and a
-                        report context is free. Syndrome beats are taken one a cycle. Decision
-                        beats are taken at most every second cycle, and pause while the
-                        correlator repeats a sample read or the record builder falls behind.
+                        report context is free. A header that cuts a report is taken, and its
+                        first syndrome beat then waits with ``dec_in_ready`` low until the cut
+                        report has ended and a context is free. Syndrome beats are taken one a
+                        cycle. Decision beats are taken at most every second cycle, and pause
+                        while the correlator repeats a sample read or the record builder falls
+                        behind.
                         Beats of an expired, aborted or malformed report are taken one a cycle.
 Decoder flips           One flip list for every report taken, in the order taken. The block
                         holds a beat while ``dec_out_ready`` is low. A list held at the port
@@ -39,12 +42,14 @@ No zero-weight result, and the best one lowers the weight    status 1 (best effo
                                                              no gain 0
 No zero-weight result, and the best one gives no gain        status 1 (best effort), its weight and kind, no gain 1,
                                                              the header alone with 0 flips and ``dec_out_last``
-No slot holds the sector                                     status 2 (expired), no flips, kind 0, no gain 0,
+No valid combination in the window                           status 1 (best effort), weight ``W``, kind 0, no gain 1,
+                                                             the header alone
+No slot holds the sector, whatever ``W``                     status 2 (expired), no flips, kind 0, no gain 0,
                                                              after the last beat
 The ingest overtakes the correlator on the report's slot     status 2 (expired), no flips, kind 0, no gain 0,
                                                              after the last beat
-``dec_in_last`` early or late, or a new ``dec_in_first``     status 3 (malformed), no flips, kind 0, no gain 0,
-                                                             after the last beat
+``dec_in_last`` early or late, or a new ``dec_in_first``,    status 3 (malformed), no flips, kind 0, no gain 0,
+whether or not a slot holds the sector                       after the last beat
 Initial syndrome weight zero                                 status 0, weight 0, no flips, kind 0, no gain 0,
                                                              after the last beat
 First beat without ``dec_in_first``                          no answer; beats dropped up to ``dec_in_last``
@@ -53,7 +58,7 @@ Report in flight at a ``clk`` reset                          no answer
 
 The kind (header bits 27 to 26) counts the events of the combination returned, 0 to 3. The no-gain flag (bit 28) is set only on a best-effort list whose resulting weight ``W + dW`` is not lower than the report's initial weight ``W``. The netlist of release 1.1 gives zero in both fields, and release 1.2 adds them as an ECO. A list with no gain 1 is the header alone, because the decoder's retry policy discards its flips. The base netlist of release 1.3 still sends its data beats, with their number in the header, and release 1.3's ECO removes them.
 
-The latency from the header beat to the last beat of the flip list is at most 11,000 cycles while ``dec_out_ready`` is held high. A second report whose header arrives while the first is searched waits at most until the first report's record builder has finished.
+The latency from the header beat to the last beat of the flip list is at most 11,000 cycles while ``dec_out_ready`` is held high. For a header that cuts a report while both contexts are busy, it counts from the first syndrome beat. A second report whose header arrives while the first is searched waits at most until the first report's record builder has finished.
 
 Requests that meet
 ------------------
@@ -84,7 +89,10 @@ a report is in the block                        starts after both the copy and t
 Several ring writes in quick succession         Each complete write starts a copy once the previous one is
                                                 acknowledged. The last written values always reach the
                                                 ``clk`` domain.
-A report header while both contexts are busy    ``dec_in_ready`` stays low on the header.
+A report header while both contexts are busy    ``dec_in_ready`` stays low on the header. A header that cuts
+                                                a report is taken, and its first syndrome beat waits with
+                                                ``dec_in_ready`` low until the cut report has ended and a
+                                                context is free.
 Ring read of ``REPORTS`` or ``LAST_TESTED``     The value is the last snapshot carried from the ``clk``
 while a report finishes                         domain, which lags by at most a few ``ring_clk`` cycles.
 Several zero-weight combinations in a window    One of them is returned. Which one is free.
@@ -111,6 +119,7 @@ Event                            What you see
                                  ``dec_in_first`` is taken as a header.
 ``ring_rst_n`` asserted          ``ring_out`` is zero at once. The ``clk`` domain keeps working with its
                                  configuration.
-``ring_rst_n`` released          The ring registers hold their reset values. The next configuration write
+``ring_rst_n`` released          The ring registers hold their reset values. The node takes its first byte
+                                 at the third ``ring_clk`` edge after release. The next configuration write
                                  copies every register, so rewrite the whole configuration first.
 ===============================  ============================================================================

@@ -34,7 +34,7 @@ Sectors and slots
 
 The detector sends each sector as 4,608 words on the 64-bit stream. Word ``w`` holds samples ``8w`` to ``8w + 7``, sample ``8w + q`` in bits ``8q + 7`` to ``8q``. The first word of a sector has ``det_first`` set and the last has ``det_last`` set, and every word carries the sector number on ``det_sector``. The ingest never deasserts ``det_ready`` outside reset.
 
-The sample banks hold two slots. A new sector always goes to the slot that was not written last. Word ``w`` of slot ``s`` is stored in sample bank ``18 s + (w mod 18)`` at row ``w / 18``. When the first word of a sector arrives, the slot is marked empty and takes the new sector number. It is marked held when its 4,608th word arrives with ``det_last``. A sector with ``det_last`` on another word, or cut short by a new ``det_first``, leaves its slot empty. Words outside a sector (before the first ``det_first`` after reset, or after a ``det_last``) are dropped.
+The sample banks hold two slots. A new sector always goes to the slot that was not written last. Word ``w`` of slot ``s`` is stored in sample bank ``18 s + (w mod 18)`` at row ``w / 18``. When the first word of a sector arrives, the slot is marked empty and takes the new sector number. It is marked held when its 4,608th word arrives with ``det_last``. A sector with ``det_last`` on another word, or cut short by a new ``det_first``, leaves its slot empty. A sector cut short still counts as written, so the next sector goes to the other slot. Words outside a sector (before the first ``det_first`` after reset, or after a ``det_last``) are dropped.
 
 Failure reports
 ~~~~~~~~~~~~~~~
@@ -51,9 +51,9 @@ Beat         Contents
 
 A hard decision of 1 is taken as the symbol +1, and 0 as -1 (``a = 2d - 1``).
 
-The block takes the header of a new report only when it has its configuration, the front end is free (the previous report's record builder has finished), and one of the two report contexts is free (see Overlap of reports). Until then ``dec_in_ready`` is low on the header. The syndrome beats are taken one a cycle. The decision beats are taken at most one every two cycles, since the correlator uses eight bits a cycle, and the correlator can pause them (see Ingest and correlator on one bank).
+The block takes the header of a new report only when it has its configuration, the front end is free (the previous report's record builder has finished), and one of the two report contexts is free (see Overlap of reports). Until then ``dec_in_ready`` is low on the header. A header that cuts a report is taken, though. Its first syndrome beat then waits with ``dec_in_ready`` low until the cut report has ended and a context is free, and its latency counts from that beat. The syndrome beats are taken one a cycle. The decision beats are taken at most one every two cycles, since the correlator uses eight bits a cycle, and the correlator can pause them (see Ingest and correlator on one bank).
 
-The sector number is looked up in the two slots. If no slot holds it, the report is answered expired once its last beat has arrived, and its beats are only counted. If a slot holds it, the report owns that slot until its correlation ends.
+The sector number is looked up in the two slots. If no slot holds it, the report is answered expired once its last beat has arrived, and its beats are only counted. If a slot holds it, the report owns that slot until its correlation ends. If both slots hold the sector, which copy the report takes is free, so give a re-read sector a number of its own.
 
 Correlation
 ~~~~~~~~~~~
@@ -181,7 +181,7 @@ The bench measures the longest latency and prints it as ``FIGURE flip_latency_cy
 Overlap of reports
 ~~~~~~~~~~~~~~~~~~
 
-Two report contexts ``x`` = 0 and 1 alternate. A context holds the report's syndrome in words ``64 x`` to ``64 x + 62`` of the syndrome map, and its records in rows ``128 x`` to ``128 x + 127`` of the candidate banks. While one report is searched, the next report's front end (header, syndrome, correlation, ranking and record building) runs in the other context. Its search starts when the previous search has ended. A third report waits with ``dec_in_ready`` low on its header until a context is free. A context is free once its flip list has been sent.
+Two report contexts ``x`` = 0 and 1 alternate. A context holds the report's syndrome in words ``64 x`` to ``64 x + 62`` of the syndrome map, and its records in rows ``128 x`` to ``128 x + 127`` of the candidate banks. While one report is searched, the next report's front end (header, syndrome, correlation, ranking and record building) runs in the other context. Its search starts when the previous search has ended. Every report takes a context until its list is sent, expired, malformed and ``W`` = 0 reports included. A third report waits with ``dec_in_ready`` low on its header until a context is free.
 
 Shared resources
 ----------------
@@ -194,7 +194,7 @@ Each sample bank has one port. When the ingest writes a bank in the cycle in whi
 Overwrite of the slot under correlation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ingest never waits. If it writes word ``w`` of the slot that a report is correlating and the correlator has not yet read word ``w``, the report is aborted: its correlation stops, its remaining beats are counted and dropped, and it is answered expired. A report whose correlation has not started when the ingest reaches word 0 of its slot is aborted the same way. Once the correlator is ahead of the ingest it stays ahead, because it reads a word every cycle and the line rate brings one every 2.82 cycles at 1.41 GHz and every 3.0 at 1.5 GHz.
+The ingest never waits. If it writes word ``w`` of the slot that a report is correlating and the correlator has not yet read word ``w``, the report is aborted: its correlation stops, its remaining beats are counted and dropped, and it is answered expired. A report whose correlation has not started when the ingest reaches word 0 of its slot is aborted the same way. At the ports the rule reads as follows. A report is aborted if detector word ``w`` of its slot is taken before the decision beat that holds bits ``8w`` to ``8w + 7``, and answered normally if the word is taken after that beat. If both are taken in the same cycle, the outcome is free. Once the correlator is ahead of the ingest it stays ahead, because it reads a word every cycle and the line rate brings one every 2.82 cycles at 1.41 GHz and every 3.0 at 1.5 GHz.
 
 Record writes against lane reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,12 +209,12 @@ The decoder input writes a report's syndrome before its record builder starts. T
 Shift table writes
 ~~~~~~~~~~~~~~~~~~
 
-A shift-table write from the ring waits until no record builder is running, so a report is built with one table throughout.
+A shift-table write from the ring waits until no record builder is running, so a report is built with one table throughout. A write that waits stores the word as it was at its ``SHIFT_DATA_HI`` write. A report uses the table as it stands at its last syndrome beat, when its record builder starts. A write that reaches the block within a few ``ring_clk`` cycles of that beat may fall on either side.
 
 Configuration
 -------------
 
-The ring sets the configuration registers in its own domain. After each complete write the ring side copies them into its shadow registers and raises a request. The ``clk`` side acts only on a rising request, as seen through its synchronizer, which reads 0 after a ``clk`` reset. It copies the shadow registers into staging registers and acknowledges. The ring side holds the shadow registers until the acknowledge, then lowers the request and waits for the acknowledge to fall. Writes that arrive meanwhile start another copy after that.
+The ring sets the configuration registers in its own domain. After each complete write to one of them (0x01 to 0x0E) the ring side copies them into its shadow registers and raises a request. No other frame starts a copy. The ``clk`` side acts only on a rising request, as seen through its synchronizer, which reads 0 after a ``clk`` reset. It copies the shadow registers into staging registers and acknowledges. The ring side holds the shadow registers until the acknowledge, then lowers the request and waits for the acknowledge to fall. Writes that arrive meanwhile start another copy after that.
 
 The staging registers move into use when no report is in the front end or the search. So a report is processed with one configuration throughout.
 
@@ -240,8 +240,9 @@ Reset                         What it does
                               side keeps running.
 ``ring_rst_n`` alone          ``ring_out`` idles (all zero). The ring registers return to their
                               reset values, no copy starts, and the ``clk`` side keeps its
-                              configuration in use. The next ring write copies the whole
-                              register set.
+                              configuration in use. The next write to 0x01 to 0x0E copies the
+                              whole register set. ``REPORTS`` and ``LAST_TESTED`` read 0 until
+                              the ``clk`` side's next change.
 Both                          As above; the first copy after both brings the reset values.
 ============================  ==================================================================
 
@@ -250,7 +251,7 @@ An access in the first cycle after a reset ends is taken normally: ``det_ready``
 Malformed reports
 -----------------
 
-A report whose ``dec_in_last`` arrives on another beat than 2,556, or that is cut by a new ``dec_in_first``, is malformed. Its processing stops, and it is answered malformed, in order, once it ends. A transfer without ``dec_in_first`` on its first beat is dropped up to its ``dec_in_last`` and gets no answer.
+A report whose ``dec_in_last`` arrives on another beat than 2,556, or that is cut by a new ``dec_in_first``, is malformed. Its processing stops, and it is answered malformed, in order, once it ends. A transfer without ``dec_in_first`` on its first beat is dropped up to its ``dec_in_last`` and gets no answer. A beat with ``dec_in_first`` always starts a report, also inside a transfer that is being dropped.
 
 Configuration ring
 ------------------
@@ -262,7 +263,7 @@ Byte    Contents
 ======  ====================================================================
 0       bit 7 set, bits 6:5 operation, bits 4:0 hop count
 1       register address in bits 6:0
-2 to 6  data, seven bits a byte from the lowest: byte 2 holds bits 6:0, byte 6 holds bits 31:28 in its bits 3:0
+2 to 6  data, seven bits a byte from the lowest: byte 2 holds bits 6:0, byte 6 holds bits 31:28 in its bits 3:0 and zero in bits 6:4
 ======  ====================================================================
 
 The operations are 0 write, 1 read, 2 write acknowledge and 3 read reply. A node passes a write or read with a hop count above zero with the count lowered by one. It takes one with hop count zero: a write becomes a write acknowledge and is applied once all seven bytes have arrived, and a read becomes a read reply carrying the register's value in bytes 2 to 6. Acknowledges and replies pass unchanged.
@@ -277,7 +278,7 @@ Address     Name               Access  Reset         Fields
 0x01        ``TARGET``         RW      0x00000000    tap ``g_i`` in bits ``6i + 5`` to ``6i``, signed
 0x02        ``EVENTS_LO``      RW      0x00000000    events 0 to 3, six bits each: mask in bits 2:0, signs in bits 5:3
 0x03        ``EVENTS_HI``      RW      0x00000000    events 4 to 7, as above
-0x04-0x0B   ``ENERGY0-7``      RW      0x00000000    bits 16:0, energy ``E_t`` of event ``t``
+0x04-0x0B   ``ENERGY0-7``      RW      0x00000000    bits 16:0, energy ``E_t`` of event ``t``, unsigned
 0x0C        ``METRIC_SHIFT``   RW      0x00000000    bits 3:0
 0x0D        ``THRESHOLDS``     RW      0x00180001    ``PAIR_THRESHOLD`` in bits 11:0, ``TRIPLE_THRESHOLD`` in bits 27:16
 0x0E        ``POOLS``          RW      0x003000C0    ``PAIR_POOL`` in bits 10:0 (2 to 1,024), ``TRIPLE_POOL`` in bits 26:16 (3 to 1,024)
@@ -286,10 +287,10 @@ Address     Name               Access  Reset         Fields
 0x12        ``SHIFT_DATA_HI``  RW      0x00000000    bits 51:32 of the table word in bits 19:0; a write starts the table write
 0x18        ``STATUS``         RO      0x00000000    bit 0 configuration copy in progress, bit 1 table write in progress, bit 2 a table write was dropped (sticky until ring reset)
 0x19        ``REPORTS``        RO      0x00000000    bits 15:0 flip lists sent since ``clk`` reset
-0x1A        ``LAST_TESTED``    RO      0x00000000    bits 16:0 combinations of the last search
+0x1A        ``LAST_TESTED``    RO      0x00000000    bits 16:0 combinations of the last search since ``clk`` reset, 0 before it
 ==========  =================  ======  ============  ================================================
 
-A table word holds four entries, entry ``e`` in bits ``13e + 12`` to ``13e``: block row in the top 5 bits and shift in the low 8. A write to ``SHIFT_DATA_HI`` writes ``SHIFT_DATA_HI`` and ``SHIFT_DATA_LO`` to word ``SHIFT_ADDR`` of the table, and ``SHIFT_ADDR`` then advances by one (from 255 to 0). So you load the table with ``SHIFT_ADDR`` once and then two writes for each column, 512 frames in all. The table write takes less than one frame, so a controller that sends frames back to back never finds it busy. A write to ``SHIFT_DATA_HI`` while a table write is in progress is dropped, leaves ``SHIFT_ADDR`` unchanged and sets ``STATUS`` bit 2. Reads of other addresses return zero, and writes to them are acknowledged and ignored. The copy into the ``clk`` domain carries addresses 0x01 to 0x0E. ``POOLS`` values outside their range are clamped.
+A table word holds four entries, entry ``e`` in bits ``13e + 12`` to ``13e``: block row in the top 5 bits and shift in the low 8. A write to ``SHIFT_DATA_HI`` writes ``SHIFT_DATA_HI`` and ``SHIFT_DATA_LO`` to word ``SHIFT_ADDR`` of the table, and ``SHIFT_ADDR`` then advances by one (from 255 to 0). So you load the table with ``SHIFT_ADDR`` once and then two writes for each column, 512 frames in all. The table write takes less than one frame, so a controller that sends frames back to back never finds it busy. A write to ``SHIFT_DATA_HI`` while a table write is in progress is dropped, leaves ``SHIFT_ADDR`` unchanged and sets ``STATUS`` bit 2. Bits outside the fields read as zero. Reads of other addresses return zero, and writes to them are acknowledged and ignored. The copy into the ``clk`` domain carries addresses 0x01 to 0x0E. ``POOLS`` values outside their range are clamped as they are written, and read back clamped.
 
 Ports
 -----
@@ -318,8 +319,8 @@ Port                   Dir  Width  Function
 ``dec_out_ready``      in   1      beat taken when high with ``dec_out_valid``
 ``ring_in``            in   8      ring input, on ``ring_clk``
 ``ring_out``           out  8      ring output, on ``ring_clk``
-``scan_en``            in   1      scan shift enable
-``scan_mode``          in   1      scan mode, forces clock gates on and resets to their pins
+``scan_en``            in   1      scan shift enable, forces the clock gates on
+``scan_mode``          in   1      scan mode, resets to their pins
 ``scan_in``            in   16     scan chain inputs, chain 15 on ``ring_clk``
 ``scan_out``           out  16     scan chain outputs
 =====================  ===  =====  ======================================================
