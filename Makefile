@@ -234,6 +234,7 @@ own-checks:
 	done
 	$(MAKE) sram-hold
 	bash scripts/check_sram_gates.sh
+	bash scripts/run_bench.sh --lanes 8
 	$(SCAN_SHIFT_CMD) --work $(BUILD)/checks/scan_shift $(SIGNOFF_RESULTS)/6_final.odb
 	$(RESET_X_CMD) -f rtl/files.f --work $(BUILD)/checks/xcheck --netlist $(SIGNOFF_RESULTS)/6_final.v
 	$(EQUIV_CMD) $(SIGNOFF_RESULTS)
@@ -300,7 +301,7 @@ CI_DEF := $(BUILD)/reports/ci/placed.def
 LAYOUT_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
-.PHONY: ci ci-model ci-function ci-netlist ci-layout
+.PHONY: ci ci-model ci-function ci-netlist ci-layout bench-lanes-8
 
 # Run four parts at a time, so that the function checks go on while the flow runs
 ci:
@@ -313,9 +314,14 @@ ci-model:
 	python3 model/make_cases.py --out $(BUILD)/ci/cases
 	diff -r -x checks -x README.rst $(BUILD)/ci/cases tests/cases
 
+# Bench at eight lanes, on the runs generated for that lane count
+bench-lanes-8:
+	bash scripts/run_bench.sh --lanes 8
+
 ci-function:
 	bash scripts/check_lane_range.sh
 	bash scripts/check_sram_gates.sh
+	bash scripts/run_bench.sh --lanes 8
 	signoff run signoff/cooma_eepp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function -j 4
 
 ci-netlist: synth

@@ -124,6 +124,8 @@ The search runs in jobs, which are handed to the lanes in a fixed order:
 3. Otherwise, if ``W >= PAIR_THRESHOLD``: pairs ``(i, j)`` with ``i < j < PAIR_POOL``. One job for each prefix ``i`` streams ``j`` from ``i + 1`` to ``PAIR_POOL - 1``.
 4. Otherwise singles only.
 
+A pair or triple stream longer than 256 combinations is handed out as consecutive jobs of 256, in order, and a last job with the rest. These jobs keep the prefix of their stream. Each job takes one lane until it ends, so this bounds the time by which the last job can outlast the window.
+
 A job is charged to the window when it is handed out. A single job costs its eight combinations. A pair or triple job costs its combinations plus 12, which stands for the cycles its lane spends loading prefixes and on partial rows, so that the window bounds the search time as well as the count. The scheduler hands out no further job once the summed cost reaches 4,608 x ``LANES``, and every job handed out is finished. The combinations tested therefore depend only on the configuration and ``W``, never on timing, and no combination is tested twice. Their number goes to the ring register ``LAST_TESTED``.
 
 The first valid combination with resulting weight 0 stops the search: no job is handed out after it and the lanes stop issuing. Results already in flight are still scored. If no zero is found, every combination of the window is scored.

@@ -9,8 +9,7 @@ import time
 import numpy as np
 
 from eepp import config as regs
-from eepp.bench import read_case
-from eepp.block import Block
+from eepp.bench import RUN_LANES, read_block, read_case
 from eepp.code import BITS, BLOCK, SUB_BLOCK, SUB_BLOCKS, ShiftTable
 from eepp.config import RingNode, frame_bytes, frame_fields
 from eepp.frontend import event_metrics, flipped_bits, front_end, matched, residual, symbols
@@ -23,7 +22,9 @@ from eepp.timing import lane_schedule
 TAPS = (6, 14, 17, 10, 3)
 EVENTS = [(0b001, 0b000), (0b011, 0b010), (0b011, 0b000), (0b111, 0b010),
           (0b101, 0b000), (0b101, 0b100), (0b111, 0b000), (0b111, 0b110)]
-FAULTS = ("flip", "duplicate", "syndrome", "case", "lanes", "table", "header", "alone")
+FAULTS = ("flip", "duplicate", "syndrome", "case", "lanes", "table", "header", "alone", "whole", "due")
+# Longest pair or triple job, by the specification's rule
+JOB_COMBINATIONS = 256
 
 
 class Checker:
@@ -168,25 +169,40 @@ def check_jobs(checker):
     started = time.time()
     base = make_config(TAPS, EVENTS, 3)
     settings = [
-        (5, base), (30, base), (30, base.but(triple_threshold=10)), (30, base.but(pair_pool_raw=1024)),
-        (30, base.but(pair_pool_raw=0, triple_pool_raw=0)), (30, base.but(triple_threshold=1, triple_pool_raw=1024)),
-        (30, base.but(triple_threshold=1, triple_pool_raw=5)), (3, base.but(pair_threshold=4)),
+        (5, base, 4), (30, base, 4), (30, base.but(triple_threshold=10), 4), (30, base.but(pair_pool_raw=1024), 4),
+        (30, base.but(pair_pool_raw=0, triple_pool_raw=0), 4), (30, base.but(triple_threshold=1, triple_pool_raw=1024), 4),
+        (30, base.but(triple_threshold=1, triple_pool_raw=5), 4), (3, base.but(pair_threshold=4), 4),
+        (30, base.but(pair_pool_raw=1024), 8), (30, base.but(triple_threshold=1, triple_pool_raw=300), 8),
+        (30, base.but(pair_pool_raw=300), 6),
     ]
     problems = []
-    limit = WINDOW_CYCLES * LANES
     longest = 0
-    for weight, config in settings:
-        jobs, tested = job_list(weight, config)
+    for weight, config, lanes in settings:
+        limit = WINDOW_CYCLES * lanes
+        jobs, tested = job_list(weight, config, lanes)
         if checker.fault == "duplicate":
             jobs.append(jobs[-1])
         combinations = []
         handed = 0
         cost = 0
+        streams = {}
         for job in jobs:
             if cost >= limit:
                 problems.append(f"job handed out after the window was full ({weight}, {config.pair_pool_raw})")
             handed += len(job)
             cost += len(job) + (JOB_OVERHEAD if job.kind else 0)
+
+            # Require each prefix's stream to be cut into full jobs and one with the rest
+            if job.kind:
+                key = (job.kind, job.first_prefix, job.second_prefix)
+                previous = streams.get(key)
+                start = (job.second_prefix if job.kind == 2 else job.first_prefix) + 1
+                if previous is None and job.first != start or previous is not None and (
+                        len(previous) != JOB_COMBINATIONS or job.first != previous.last + 1):
+                    problems.append(f"job {key} from {job.first} to {job.last} does not follow its prefix's last job")
+                if not 1 <= len(job) <= JOB_COMBINATIONS:
+                    problems.append(f"job {key} holds {len(job)} combinations")
+                streams[key] = job
             for streamed in range(job.first, job.last + 1):
                 combination = {0: (streamed,), 1: (job.first_prefix, streamed),
                                2: (job.first_prefix, job.second_prefix, streamed)}[job.kind]
@@ -201,8 +217,8 @@ def check_jobs(checker):
 
         # Bound the lane schedule by list scheduling, with every row wait and prefix load
         durations = [10 if job.kind == 0 else len(job) + 32 for job in jobs]
-        bound = sum(durations) / LANES + max(durations)
-        timing = lane_schedule(jobs[:-1] if checker.fault == "lanes" else jobs, weight % 8)
+        bound = sum(durations) / lanes + max(durations)
+        timing = lane_schedule(jobs[:-1] if checker.fault == "lanes" else jobs, weight % 8, lanes=lanes)
         longest = max(longest, timing.last_issue)
         if timing.issues != tested or timing.last_issue > bound:
             problems.append(f"lanes read {timing.issues} of {tested} combinations by cycle {timing.last_issue}")
@@ -218,18 +234,22 @@ def check_jobs(checker):
                    problems, len(settings), started)
 
 
-def brute_force(records, syndrome, config, table):
-    # Enumerate the window plainly
+def brute_force(records, syndrome, config, table, lanes=LANES, whole=False):
+    # Enumerate the window plainly, with every prefix's stream in groups of at most 256
     weight = int(syndrome.sum())
-    limit = WINDOW_CYCLES * LANES
+    limit = WINDOW_CYCLES * lanes
     groups = [[(row * 8 + place,) for place in range(8)] for row in range(RECORDS // 8)]
+    streams = []
     if weight >= config.triple_threshold:
         pool = config.triple_pool
         for first, second in itertools.combinations(range(pool - 1), 2):
-            groups.append([(first, second, third) for third in range(second + 1, pool)])
+            streams.append([(first, second, third) for third in range(second + 1, pool)])
     elif weight >= config.pair_threshold:
         pool = config.pair_pool
-        groups += [[(first, second) for second in range(first + 1, pool)] for first in range(pool - 1)]
+        streams += [[(first, second) for second in range(first + 1, pool)] for first in range(pool - 1)]
+    size = 1 << 20 if whole else JOB_COMBINATIONS
+    for stream in streams:
+        groups += [stream[start:start + size] for start in range(0, len(stream), size)]
     window = []
     cost = 0
     for group in groups:
@@ -276,14 +296,16 @@ def check_search(checker):
     started = time.time()
     problems = []
     cases = [
-        (4, {"pair_pool": 40}, [(0, 700), (0, 5000), (2, 12001)], False),
-        (5, {"triple_threshold": 10, "triple_pool": 18}, None, False),
-        (6, {"pair_pool": 300}, [(0, 900), (0, 9000), (2, 15000), (0, 25000)], False),
-        (7, {"triple_threshold": 10, "triple_pool": 64}, [(2, 1200), (1, 8000), (0, 17000)], False),
-        (8, {"pair_threshold": 4000, "triple_threshold": 4000}, None, False),
-        (9, {"pair_pool": 60}, [(0, 3000)], True),
+        (4, {"pair_pool": 40}, [(0, 700), (0, 5000), (2, 12001)], False, 4),
+        (5, {"triple_threshold": 10, "triple_pool": 18}, None, False, 4),
+        (6, {"pair_pool": 300}, [(0, 900), (0, 9000), (2, 15000), (0, 25000)], False, 4),
+        (7, {"triple_threshold": 10, "triple_pool": 64}, [(2, 1200), (1, 8000), (0, 17000)], False, 4),
+        (8, {"pair_threshold": 4000, "triple_threshold": 4000}, None, False, 4),
+        (9, {"pair_pool": 60}, [(0, 3000)], True, 4),
+        (10, {"pair_pool": 1024}, [(0, 900), (0, 9000), (2, 15000), (0, 25000)], False, 8),
+        (11, {"triple_threshold": 10, "triple_pool": 300}, [(2, 1200), (1, 8000), (0, 17000)], False, 8),
     ]
-    for seed, changes, errors, single_bit_off in cases:
+    for seed, changes, errors, single_bit_off, lanes in cases:
         table, config, sector, failure = small_report(seed, changes, errors)
 
         # Turn off the single-bit event under a single-bit error
@@ -294,8 +316,9 @@ def check_search(checker):
         syndrome = failure.syndrome.copy()
         if checker.fault == "syndrome":
             syndrome[int(np.flatnonzero(syndrome == 0)[0])] = 1
-        result = search(records, syndrome, config)
-        (key, combination), zeros, size = brute_force(records, failure.syndrome, config, table)
+        result = search(records, syndrome, config, lanes)
+        (key, combination), zeros, size = brute_force(records, failure.syndrome, config, table, lanes,
+                                                      checker.fault == "whole")
         got = (result.combination, result.weight, result.metric, result.zeros, result.tested)
         want = (combination, key[0], -key[1], zeros, size)
         if got != want:
@@ -303,7 +326,7 @@ def check_search(checker):
 
         # Compare header fields and list length with the brute-force combination. A list without
         # gain is its header alone.
-        beats = answer(sector.samples, failure.beats(), table, config).beats()
+        beats = answer(sector.samples, failure.beats(), table, config, lanes=lanes).beats()
         fields = header_fields(beats[0])
         got = (fields["status"], fields["weight"], fields["kind"], fields["no_gain"], fields["top"], fields["flips"],
                len(beats))
@@ -314,6 +337,17 @@ def check_search(checker):
             problems.append(f"seed {seed}: header (status, weight, kind, no gain, top, flips, beats) {got}, "
                             f"brute force {want}")
     checker.result("search and header fields against brute force", problems, len(cases), started)
+
+    # Answer a window without a valid combination, here with every event disabled
+    started = time.time()
+    table, config, sector, failure = small_report(12)
+    config = config.but(masks=(0,) * 8, energies=(0,) * 8)
+    beats = answer(sector.samples, failure.beats(), table, config).beats()
+    fields = header_fields(beats[0])
+    got = (fields["status"], fields["weight"], fields["kind"], fields["no_gain"], fields["flips"], len(beats))
+    want = (BEST_EFFORT, failure.weight, 0, 1, 0, 1)
+    problems = [] if got == want else [f"header (status, weight, kind, no gain, flips, beats) {got}, expected {want}"]
+    checker.result("window without a valid combination", problems, 1, started)
 
 
 # Check ring framing
@@ -382,8 +416,19 @@ def check_cases(checker, folder):
     runs = sorted(name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name, "expect.hex")))
     for name in runs:
         inputs, expect = read_case(os.path.join(folder, name))
-        block = Block(inputs)
+        block = read_block(os.path.join(folder, name), inputs)
+        if block.lanes != RUN_LANES.get(name, LANES):
+            problems.append(f"{name}: generated for {block.lanes} lanes, expected {RUN_LANES.get(name, LANES)}")
+            continue
         reports = block.run()
+
+        # Compare the marks of beats due at once
+        marks = [beat.due for beat in inputs.dec]
+        if checker.fault == "due" and marks:
+            marks[-1] ^= 1
+        if marks != block.due:
+            wrong = next(index for index, (mark, model) in enumerate(zip(marks, block.due)) if mark != model)
+            problems.append(f"{name}: mark of decoder beat {wrong} differs from a new evaluation")
         answered = [report for report in reports if not report.lost]
         lines = []
         for report in answered:
@@ -451,7 +496,9 @@ def check_cases(checker, folder):
             if remaining != report.answer.weight or (report.answer.status == CORRECTED) != (remaining == 0):
                 problems.append(f"{name} report {report.number}: flips leave weight {remaining}, "
                                 f"list says {report.answer.weight}")
-        print(f"     {name}: {len(answered)} answers", flush=True)
+        judged = f", latency of {len(block.judged)} judged by the bench" if block.judged else ""
+        print(f"     {name}: {len(answered)} answers at {block.lanes} lanes, {sum(block.due)} beats due at once{judged}",
+              flush=True)
     checker.result("case folders, header fields and corrected syndromes", problems, count, started)
 
     # Require every header outcome in some folder

@@ -39,9 +39,25 @@ ENERGY_OFFSET = 6000
 DECOY_GROUPS = (3, 9, 20, 41, 60)
 DECOY_GAIN = 4.0
 RUNS = ["workload", "zero_stop", "best_effort", "back_to_back", "expired", "malformed",
-        "backpressure", "reset_clk", "reset_ring", "ring_config", "triples", "header_flags"]
+        "backpressure", "reset_clk", "reset_ring", "ring_config", "triples", "header_flags", "long_jobs_8"]
 # Cycles of dec_out_ready low between the no-gain list and the list behind it
 FOLLOW_HOLD = 50
+# Allowance for the record writes that can delay a search
+WRITE_ALLOWANCE = 1200
+# Decision beats at which the reports with every check unsatisfied in back_to_back are stopped,
+# by a header on even beats and by an early dec_in_last on odd ones
+STOP_BEATS = (600, 731, 862, 997, 1124, 1259, 1386, 1517, 1650, 1783, 1912, 2045, 2176, 2303, 2434, 2555)
+# Refill of the slot and return of the decisions in expired, in cycles after the header, with the
+# decisions sent before the refill, and the beats added to the long transfer in malformed
+REFILL_AFTER = 900
+RESUME_AFTER = 2000
+EARLY_DECISIONS = 300
+EXTRA_BEATS = 60
+# Beat of the report reset at the end of reset_clk and the dropped beats sent one a cycle at its
+# end, and the length of the transfers without a header in malformed
+RESET_BEAT = 2000
+QUICK_TAIL = 16
+ORPHAN_BEATS = 40
 
 
 def base_config(**changes):
@@ -60,6 +76,9 @@ class Case:
     def sector(self, number):
         return Sector(number, self.rng, TAPS, NOISE)
 
+    def answer(self, samples, beats, table, config):
+        return answer(samples, beats, table, config, lanes=self.run.lanes)
+
     def failure(self, sector, config, plan, want, attempts=40):
         # Move errors until answer fits
         for attempt in range(attempts):
@@ -68,7 +87,7 @@ class Case:
                 mask, sign = config.masks[event], config.signs[event]
                 errors.append((event, sector.find(start if start + 3 <= BITS else start % (BITS - 8), mask, sign)))
             failure = Failure(sector, self.table, errors, config)
-            result = answer(sector.samples, failure.beats(), self.table, config)
+            result = self.answer(sector.samples, failure.beats(), self.table, config)
             if want(failure, result):
                 failure.result = result
                 return failure
@@ -82,7 +101,7 @@ class Case:
             if not sector.matches(position, mask, sign):
                 continue
             failure = Failure(sector, self.table, [(event, position)], config)
-            result = answer(sector.samples, failure.beats(), self.table, config)
+            result = self.answer(sector.samples, failure.beats(), self.table, config)
             if exact_zero(failure, result):
                 failure.result = result
                 return failure
@@ -147,7 +166,7 @@ def unsatisfied(case, sector, config):
     failure = Failure(sector, case.table, [], config)
     failure.syndrome = np.ones_like(failure.syndrome)
     failure.weight = int(failure.syndrome.sum())
-    failure.result = answer(sector.samples, failure.beats(), case.table, config)
+    failure.result = case.answer(sector.samples, failure.beats(), case.table, config)
     return failure
 
 
@@ -165,7 +184,7 @@ def tied_singles(case, sector, config):
 
     def evaluate():
         failure = Failure(sector, case.table, [(PLUS, first), (PLUS, second)], config)
-        failure.result = answer(sector.samples, failure.beats(), case.table, config)
+        failure.result = case.answer(sector.samples, failure.beats(), case.table, config)
         return failure
 
     # Trim the first metric with samples under taps 3 and 4 (10 and 3)
@@ -208,7 +227,7 @@ def thinned(case, sector, config, block):
 
     # Check the ranks of the sub-block
     failure = Failure(sector, case.table, [(PLUS_MINUS, error)], config)
-    failure.result = answer(sector.samples, failure.beats(), case.table, config)
+    failure.result = case.answer(sector.samples, failure.beats(), case.table, config)
     assert exact_zero(failure, failure.result)
     ranked = [failure.result.records[64 * rank + block] for rank in range(16)]
     assert all(record.position % 8 == 7 for record in ranked[:10]) and ranked[10].position == error
@@ -237,7 +256,7 @@ def overlapped_triple(case, sector, config, first, second, third):
                 errors = [(PLUS, first * SUB_BLOCK + 50 + shift), (event, position),
                           (PLUS, other * BLOCK + (start - table.shifts[other, entries[0]]) % BLOCK)]
                 failure = Failure(sector, table, errors, config)
-                result = answer(sector.samples, failure.beats(), table, config)
+                result = case.answer(sector.samples, failure.beats(), table, config)
                 if exact_zero(failure, result):
                     failure.result = result
                     return failure
@@ -250,7 +269,7 @@ def unlowered(case, sector, full, config, block):
     # that bit alone.
     position = block * SUB_BLOCK + 100
     failure = Failure(sector, case.table, [(PLUS, position)], full)
-    failure.result = answer(sector.samples, failure.beats(), case.table, config)
+    failure.result = case.answer(sector.samples, failure.beats(), case.table, config)
     change = failure.result.weight - failure.weight
     if failure.result.status != BEST_EFFORT or change < 0:
         raise RuntimeError(f"header_flags: best combination changes the weight by {change}")
@@ -264,7 +283,7 @@ def without_gain(case, sector, full, config, blocks, kind, attempts=8):
     for attempt in range(attempts):
         errors = [(PLUS, (block + 3 * attempt) * SUB_BLOCK + 100 + 61 * attempt) for block in blocks]
         failure = Failure(sector, case.table, errors, full)
-        result = answer(sector.samples, failure.beats(), case.table, config)
+        result = case.answer(sector.samples, failure.beats(), case.table, config)
         if no_zero(failure, result) and result.no_gain and result.combination_kind == kind:
             failure.result = result
             return failure
@@ -278,7 +297,7 @@ def zero_lanes(failure):
 
 
 def search_time(result):
-    return search_bounds(result.result)[1] if result.searched else 0
+    return search_bounds(result.result, result.result.lanes)[1] if result.searched else 0
 
 
 def answered(at, failure):
@@ -303,7 +322,7 @@ def flagged(failure, combination_kind, no_gain):
 
 
 def differs(case, failure, other_config):
-    other = answer(failure.sector.samples, failure.beats(), case.table, other_config)
+    other = case.answer(failure.sector.samples, failure.beats(), case.table, other_config)
     return (other.status, other.positions) != (failure.result.status, failure.result.positions)
 
 
@@ -479,6 +498,20 @@ def back_to_back(case):
     run.read(regs.LAST_TESTED, at=at + 22000)
     run.read(regs.REPORTS)
 
+    # Stop reports while their records are written during a search, with the reset pools
+    stopping = config.but(pair_pool_raw=192, triple_pool_raw=48)
+    run.write(regs.POOLS, (48 << 16) | 192, at=at + 24000)
+    at = stopped_builds(case, sectors, stopping, run.ring_time + COPY_SETTLE)
+    run.read(regs.REPORTS, at=at)
+
+    # Search three full windows of long pair jobs back to back
+    long = stopping.but(triple_threshold=4095, pair_pool_raw=1024)
+    run.write(regs.THRESHOLDS, (4095 << 16) | 1)
+    run.write(regs.POOLS, (48 << 16) | 1024)
+    at = long_windows(case, sectors, long, run.ring_time + COPY_SETTLE)
+    run.read(regs.LAST_TESTED, at=at)
+    run.read(regs.REPORTS)
+
 
 def expired(case):
     run = case.run
@@ -520,6 +553,42 @@ def expired(case):
         at = transfer(at) + GAP
     last = single(sectors[0x47], 50)
     run.report(last.beats(), max(at, held + SETTLE), intent=intent_of(last))
+    discards(case, config, answered(max(at, held + SETTLE), last) + GAP)
+
+
+def discards(case, config, at):
+    # Offer every beat one a cycle, so that a beat refused where the block must take it is seen
+    run = case.run
+    sectors = {number: case.sector(number) for number in range(0x48, 0x4C)}
+    single = lambda sector, block: case.failure(sector, config, spread([PLUS], block), exact_zero)
+    aborted = {"kind": "aborted", "status": EXPIRED}
+    run.sector(sectors[0x48], at)
+    held = run.sector(sectors[0x49], at + 5000)
+
+    # Ask for a sector not held
+    at = held + SETTLE
+    stranger = single(sectors[0x48], 6).beats()
+    stranger[0] = 0x7E
+    end = run.report(stranger, at, step=1, intent={"kind": "expired", "status": EXPIRED})
+
+    # Refill the slot mid-report while the decisions wait, then offer the rest
+    at = end + GAP
+    refilled = run.sector(sectors[0x4A], at + REFILL_AFTER)
+    beats = single(sectors[0x48], 10).beats()
+    times = [at + index for index in range(1 + 252 + EARLY_DECISIONS)]
+    times += [at + RESUME_AFTER + index for index in range(len(beats) - len(times))]
+    end = run.report(beats, at, times=times, intent=aborted)
+
+    # Refill before the correlation starts
+    at = max(end + GAP, refilled + SETTLE)
+    held = run.sector(sectors[0x4B], at + REFILL_AFTER)
+    end = run.report(single(sectors[0x49], 14).beats(), at, decision_at=at + RESUME_AFTER, step=1, intent=aborted)
+
+    # Correct a report after them
+    at = max(end, held) + SETTLE
+    last = single(sectors[0x4B], 22)
+    run.report(last.beats(), at, step=1, intent=intent_of(last))
+    run.read(regs.REPORTS, at=settled(at, last))
 
 
 def malformed(case):
@@ -550,6 +619,24 @@ def malformed(case):
     final = single(sectors[1], 27)
     run.report(final.beats(), end + 300, intent=intent_of(final))
     run.read(regs.REPORTS, at=settled(end + 300, final))
+
+    # Send a long transfer one beat a cycle
+    at = settled(end + 300, final)
+    long = single(sectors[0], 31).beats() + [0x5A5A] * EXTRA_BEATS
+    end = run.report(long, at, step=1, intent=bad)
+
+    # Drop a transfer that has neither first nor last, and send a report one cycle after it
+    orphan = single(sectors[1], 35).beats()[:ORPHAN_BEATS]
+    end = run.report(orphan, end + GAP, step=1, first=False, last_beat=-1)
+    following = single(sectors[1], 39)
+    end = run.report(following.beats(), end + 1, step=1, intent=intent_of(following))
+
+    # Do the same with a transfer that ends with dec_in_last
+    at = answered(end, following) + GAP
+    end = run.report(orphan, at, step=1, first=False)
+    closing = single(sectors[0], 43)
+    end = run.report(closing.beats(), end + 1, step=1, intent=intent_of(closing))
+    run.read(regs.REPORTS, at=settled(end, closing))
 
 
 def backpressure(case):
@@ -647,6 +734,36 @@ def reset_clk(case):
     at = max(end + 200, held + SETTLE)
     run.report(final.beats(), at, intent=intent_of(final))
     run.read(regs.REPORTS, at=settled(at, final))
+    reset_tail(case, config, run.ring_time + GAP)
+
+
+def reset_tail(case, config, at):
+    # Reset in mid-report and send the rest without dec_in_last. The rest comes every third
+    # cycle, so that the timed model catches up with the configuration reload, and one a cycle
+    # at its end, where a report for a sector no longer held follows at once.
+    run = case.run
+    sectors = {number: case.sector(number) for number in range(0x87, 0x8A)}
+    single = lambda sector, block: case.failure(sector, config, spread([PLUS], block), exact_zero)
+    held = run.sector(sectors[0x87], at)
+    at = held + SETTLE
+    cut = single(sectors[0x87], 4).beats()
+    times = [at + index for index in range(253)]
+    times += [at + 253 + 2 * index for index in range(RESET_BEAT - 253)]
+    reset_at = times[-1] + 20
+    run.reset(reset_at, 1, 40)
+    tail = len(cut) - RESET_BEAT
+    times += [reset_at + 60 + 3 * index for index in range(tail - QUICK_TAIL)]
+    times += [times[-1] + 1 + index for index in range(QUICK_TAIL)]
+    end = run.report(cut, at, times=times, last_beat=-1, intent={"lost": True})
+    stranger = single(sectors[0x88], 8).beats()
+    end = run.report(stranger, end + 1, step=1, intent={"kind": "expired", "status": EXPIRED})
+
+    # Answer a report after them
+    held = run.sector(sectors[0x89], end + GAP)
+    at = held + SETTLE
+    last = single(sectors[0x89], 12)
+    run.report(last.beats(), at, step=1, intent=intent_of(last))
+    run.read(regs.REPORTS, at=settled(at, last))
 
 
 def reset_ring(case):
@@ -688,7 +805,7 @@ def reset_ring(case):
     at = answered(at, second) + GAP
     pair = case.failure(sectors[0x91], first_config, spread([PLUS, PLUS_PLUS], 11), exact_zero)
     pair_second = Failure(pair.sector, case.table, pair.errors, second_config)
-    pair_second.result = answer(pair.sector.samples, pair_second.beats(), case.table, second_config)
+    pair_second.result = case.answer(pair.sector.samples, pair_second.beats(), case.table, second_config)
     assert differs(case, pair_second, first_config)
     run.report(pair_second.beats(), at, intent=intent_of(pair_second))
     at = answered(at, pair_second) + GAP
@@ -902,6 +1019,73 @@ def header_flags(case):
     return check
 
 
+def scattered(case, sector, config, count):
+    # Mark count random checks unsatisfied, which no combination of the window clears
+    failure = Failure(sector, case.table, [], config)
+    syndrome = np.zeros_like(failure.syndrome)
+    syndrome[case.rng.choice(len(syndrome), count, replace=False)] = 1
+    failure.syndrome = syndrome
+    failure.weight = count
+    failure.result = case.answer(sector.samples, failure.beats(), case.table, config)
+    if not no_zero(failure, failure.result):
+        raise RuntimeError(f"{case.run.name}: random checks give a zero-weight combination")
+    return failure
+
+
+def stopped_builds(case, sectors, config, at):
+    # Search a full window of triples for the first sector while the records of a report for the
+    # second, with every check unsatisfied, are written, and stop that report in its decision
+    # beats, on even beats by the header of the next searched report and on odd ones by an early
+    # dec_in_last. The next report's syndrome beats come after the latest answer to the search
+    # before, so that each pair starts afresh.
+    run = case.run
+    full = unsatisfied(case, sectors[1], config)
+    bad = {"kind": "malformed", "status": MALFORMED}
+    cut_at = None
+    searched = scattered(case, sectors[0], config, int(case.rng.integers(20, 61)))
+    for stop in STOP_BEATS + (None,):
+        times = None
+        if cut_at is not None:
+            times = [cut_at] + [at - 1 + index for index in range(1, 253)]
+            times += [at + 252 + 2 * (index - 253) for index in range(253, len(searched.beats()))]
+        end = run.report(searched.beats(), at, times=times, intent=intent_of(searched))
+        resume = answered(at, searched) + WRITE_ALLOWANCE
+        if stop is None:
+            return resume
+        if stop % 2 == 0:
+            end = run.report(full.beats(), end + 1, count=stop, last_beat=-1, intent=bad)
+            cut_at = end + 1
+        else:
+            end = run.report(full.beats(), end + 1, count=stop + 1, intent=bad)
+            cut_at = None
+        at = resume
+        searched = scattered(case, sectors[0], config, int(case.rng.integers(20, 61)))
+
+
+def long_windows(case, sectors, config, at):
+    # Offer three reports back to back, each with 50 random unsatisfied checks and a full window
+    # of pairs whose prefixes stream up to 1,023 records. The timed model's latency bound for them
+    # exceeds the limit, so the bench judges the latency that it measures.
+    run = case.run
+    failures = [scattered(case, sectors[place % 2], config, 50) for place in range(3)]
+    for failure in failures:
+        end = run.report(failure.beats(), at, intent=intent_of(failure), judged=True)
+        at = end + 1
+    return settled(end + 2 * FRONT_END, failures[-1])
+
+
+def long_jobs_8(case):
+    run = case.run
+    config = base_config(pair_threshold=1, triple_threshold=4095, pair_pool=1024)
+    done = run.configure(config, case.table)
+    sectors = [case.sector(0xC1), case.sector(0xC2)]
+    run.sector(sectors[0], 20000)
+    run.sector(sectors[1], 30000)
+    at = long_windows(case, sectors, config, done + 1000)
+    run.read(regs.LAST_TESTED, at=at)
+    run.read(regs.REPORTS)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench case folders")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
@@ -926,15 +1110,20 @@ def main():
             sys.exit(f"{name}: outcome differs from the intended one")
         size = case.run.write_files(os.path.join(arguments.out, name))
         answered_count = len([report for report in reports if not report.lost])
-        latency = max([report.latency for report in reports if not report.lost] + [0])
-        rows.append((name, len(reports), answered_count, case.run.end_cycle(), latency, size))
+        latency = max([report.latency for report in reports if not report.lost and report.number not in case.run.judged]
+                      + [0])
+        judged = max([report.latency for report in reports if report.number in case.run.judged] + [0])
+        rows.append((name, len(reports), answered_count, case.run.end_cycle(), latency, judged, size))
         print(f"{name}: {len(reports)} reports, {answered_count} answered, {case.run.end_cycle()} cycles, "
               f"latency bound {latency}, {size / 1e6:.2f} MB, {time.time() - start:.1f} s", flush=True)
+        if judged:
+            print(f"{name}: latency bound {judged} of {len(case.run.judged)} reports not enforced, "
+                  f"the bench judges their measured latency", flush=True)
     print()
-    print(f"{'run':14} {'reports':>7} {'answered':>8} {'cycles':>8} {'latency':>8} {'MB':>6}")
-    for name, count, answered_count, cycles, latency, size in rows:
-        print(f"{name:14} {count:7} {answered_count:8} {cycles:8} {latency:8} {size / 1e6:6.2f}")
-    print(f"total {sum(row[5] for row in rows) / 1e6:.2f} MB, {sum(row[3] for row in rows)} cycles, "
+    print(f"{'run':14} {'reports':>7} {'answered':>8} {'cycles':>8} {'latency':>8} {'judged':>8} {'MB':>6}")
+    for name, count, answered_count, cycles, latency, judged, size in rows:
+        print(f"{name:14} {count:7} {answered_count:8} {cycles:8} {latency:8} {judged or '-':>8} {size / 1e6:6.2f}")
+    print(f"total {sum(row[6] for row in rows) / 1e6:.2f} MB, {sum(row[3] for row in rows)} cycles, "
           f"{time.time() - total_start:.1f} s")
 
 

@@ -5,7 +5,10 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-all_tests=(workload zero_stop best_effort back_to_back expired malformed backpressure reset_clk reset_ring ring_config triples)
+all_tests=(workload zero_stop best_effort back_to_back expired malformed backpressure reset_clk reset_ring ring_config triples
+  header_flags)
+# Runs of the build at eight lanes, whose cases are generated for that lane count
+lane_8_tests=(long_jobs_8)
 file_list=tb/bench.f
 cases=tests/cases
 period=0.709
@@ -13,6 +16,8 @@ jobs=4
 limit=300
 four_state=0
 top=cooma_eepp_tb
+lanes=4
+work=
 tests=()
 
 usage() {
@@ -24,6 +29,9 @@ Builds the testbench with Verilator and runs the named tests, or all of them.
   --top NAME     testbench top (default cooma_eepp_tb)
   --cases DIR    folder of case folders (default tests/cases)
   --period NS    clk period given as +period_ns (default 0.709)
+  --lanes N      build the design with LANES = N (default 4); at 8 the default runs are those
+                 generated for eight lanes
+  --work DIR     build and log folder (default build/bench/LIST, with -lanesN or -four-state added)
   -j N           runs side by side (default 4)
   --timeout S    seconds before a run is stopped and failed (default 300)
   --four-state   run in the four-state simulator through tools/four_state_sim.sh
@@ -37,6 +45,8 @@ while [ $# -gt 0 ]; do
     --top) top=$2; shift 2 ;;
     --cases) cases=$2; shift 2 ;;
     --period) period=$2; shift 2 ;;
+    --lanes) lanes=$2; shift 2 ;;
+    --work) work=$2; shift 2 ;;
     -j) jobs=$2; shift 2 ;;
     --timeout) limit=$2; shift 2 ;;
     --four-state) four_state=1; shift ;;
@@ -45,14 +55,30 @@ while [ $# -gt 0 ]; do
     *) tests+=("$1"); shift ;;
   esac
 done
-[ ${#tests[@]} -eq 0 ] && tests=("${all_tests[@]}")
+if [ ${#tests[@]} -eq 0 ]; then
+  case $lanes in
+    4) tests=("${all_tests[@]}") ;;
+    8) tests=("${lane_8_tests[@]}") ;;
+    *) echo "FAIL: no runs are generated for LANES = $lanes, name them"; exit 1 ;;
+  esac
+fi
+
+# The four-state simulator builds the default lane count only
+if [ $four_state -eq 1 ] && [ "$lanes" != 4 ]; then
+  echo "FAIL: --four-state runs LANES = 4 only"
+  exit 1
+fi
 
 # Keep each file list's build apart
 list_name=$(basename "$file_list" .f)
-if [ $four_state -eq 1 ]; then
-  work=build/bench/$list_name-four-state
-else
-  work=build/bench/$list_name
+if [ -z "$work" ]; then
+  if [ $four_state -eq 1 ]; then
+    work=build/bench/$list_name-four-state
+  elif [ "$lanes" != 4 ]; then
+    work=build/bench/$list_name-lanes$lanes
+  else
+    work=build/bench/$list_name
+  fi
 fi
 mkdir -p "$work/logs"
 
@@ -72,10 +98,13 @@ if [ $four_state -eq 1 ]; then
   fi
   echo "four-state simulator: $simulator"
 else
-  echo "building $file_list with Verilator into $work"
+  # Override the lane count only where it differs, so that the default build is the sign-off one
+  lane_define=()
+  [ "$lanes" != 4 ] && lane_define=(+define+BENCH_LANES="$lanes")
+  echo "building $file_list at LANES = $lanes with Verilator into $work"
   start=$(date +%s%N)
   if ! verilator --binary --timing -Wno-fatal -Werror-USERFATAL -Wno-lint -Wno-style --timescale 1ns/1ps \
-      --top-module "$top" -f "$file_list" -Mdir "$work/obj" -o "$top" \
+      --top-module "$top" "${lane_define[@]}" -f "$file_list" -Mdir "$work/obj" -o "$top" \
       --build-jobs "$jobs" > "$work/build.log" 2>&1; then
     grep -m 20 '%Error' "$work/build.log"
     echo "FAIL: build, see $work/build.log"

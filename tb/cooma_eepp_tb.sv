@@ -3,7 +3,15 @@
 
 module cooma_eepp_tb;
 
-  localparam int DEPTH = 65536;
+  // Build the design at another lane count with +define+BENCH_LANES=N, which leaves the
+  // default build free of parameter overrides
+`ifdef BENCH_LANES
+  localparam int LANES = `BENCH_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+
+  localparam int DEPTH = 131072;
   localparam int RESET_CYCLES = 100;
   localparam int LATENCY_LIMIT = 11000;
   localparam int CODE_BITS = 36864;
@@ -20,6 +28,7 @@ module cooma_eepp_tb;
     int         stalled;
     int         syndrome_beats;
     int         weight;
+    logic       cutting;
   } report_t;
 
   // Clocks and resets
@@ -60,7 +69,13 @@ module cooma_eepp_tb;
   logic [15:0] scan_in = '0;
   wire  [15:0] scan_out;
 
+`ifdef BENCH_LANES
+  cooma_eepp #(
+    .LANES(LANES)
+  ) dut (
+`else
   cooma_eepp dut (
+`endif
     .clk          (clk),
     .rst_n        (rst_n),
     .ring_clk     (ring_clk),
@@ -128,6 +143,11 @@ module cooma_eepp_tb;
   int    sectors_sent = 0;
   int    dec_index = 1;
   logic  dec_presenting = 1'b0;
+  logic  dec_fresh = 1'b0;
+  int    due_checked = 0;
+  int    due_refused = 0;
+  int    transfer_refused = 0;
+  string transfer_name = "";
   int    transfer_beats = 0;
   int    transfer_report = 0;
   int    reports_taken = 0;
@@ -250,6 +270,7 @@ module cooma_eepp_tb;
       load("expect.hex", expect_lines, expect_count);
       load("figures.hex", figure_lines, figure_count);
       find_expect_end();
+      check_lanes();
       if (errors > 0) begin
         finish_run();
       end else begin
@@ -259,6 +280,15 @@ module cooma_eepp_tb;
       end
     end
   end
+
+  // Require the lane count that the run was generated for
+  task automatic check_lanes();
+    int lanes = 0;
+    for (int i = 1; i <= figure_count; i++)
+      if (figure_lines[i][39:32] == 8'd1) lanes = int'(figure_lines[i][31:0]);
+    if (lanes != LANES)
+      report_error($sformatf("run %s was generated for %0d lanes, the design has LANES = %0d", test_name, lanes, LANES));
+  endtask
 
   // Find the end-of-run marker and the drain time it gives
   task automatic find_expect_end();
@@ -329,17 +359,22 @@ module cooma_eepp_tb;
 
   // Take decoder beats and queue each accepted header
   task automatic observe_decoder();
+    check_due();
     if (!dec_presenting || dec_in_ready !== 1'b1) return;
     if (dec_in_first) begin
+      close_refusals();
       reports_taken++;
+      pending.push_back('{reports_taken, dec_in_data[7:0], cycle, 0, 0, 0, transfer_report != 0});
+      $display("%0d report %0d header taken, sector %02h%s", cycle, reports_taken, dec_in_data[7:0],
+               choose(transfer_report != 0, $sformatf(", cutting report %0d", transfer_report), ""));
       transfer_report = reports_taken;
       transfer_beats = 0;
-      pending.push_back('{reports_taken, dec_in_data[7:0], cycle, 0, 0, 0});
-      $display("%0d report %0d header taken, sector %02h", cycle, reports_taken, dec_in_data[7:0]);
     end
     transfer_beats++;
+    if (transfer_report != 0 && transfer_beats == 2) restart_latency();
     if (transfer_report != 0 && transfer_beats >= 2 && transfer_beats <= SYNDROME_BEATS + 1) count_syndrome();
     if (dec_in_last) begin
+      close_refusals();
       if (transfer_report == 0)
         $display("%0d transfer without header sent, %0d beats", cycle, transfer_beats);
       else
@@ -351,6 +386,43 @@ module cooma_eepp_tb;
     dec_presenting = 1'b0;
     dec_index++;
     work_end = cycle;
+  endtask
+
+  // Require a marked beat to be taken in the first cycle it is offered. Report the first refusal
+  // of a transfer at once and the rest when the transfer ends, so that one transfer does not use
+  // up the error limit.
+  task automatic check_due();
+    if (!dec_fresh) return;
+    dec_fresh = 1'b0;
+    if (!dec_lines[dec_index][50] || !rst_n) return;
+    due_checked++;
+    if (dec_in_ready !== 1'b1) begin
+      due_refused++;
+      transfer_name = transfer_report != 0 ? $sformatf("report %0d", transfer_report) : "a dropped transfer";
+      if (transfer_refused == 0)
+        report_error($sformatf("dec.hex line %0d (beat %0d of %s) refused in the first cycle it was offered",
+                               dec_index + 2, transfer_beats, transfer_name));
+      transfer_refused++;
+    end
+  endtask
+
+  // Count the further refusals of the transfer that has ended
+  task automatic close_refusals();
+    if (transfer_refused > 1)
+      report_error($sformatf("%0d more beats of %s refused in the first cycle they were offered",
+                             transfer_refused - 1, transfer_name));
+    transfer_refused = 0;
+  endtask
+
+  // Count the latency of a report whose header cut another one from its first syndrome beat,
+  // which waits until the cut report has ended and a context is free
+  task automatic restart_latency();
+    foreach (pending[i])
+      if (pending[i].number == transfer_report && pending[i].cutting) begin
+        $display("%0d report %0d first syndrome beat taken, %0d cycles after its header", cycle, transfer_report,
+                 cycle - pending[i].header_cycle);
+        pending[i].header_cycle = cycle;
+      end
   endtask
 
   // Add one syndrome beat to its report's initial weight
@@ -445,8 +517,9 @@ module cooma_eepp_tb;
     logic       no_gain = beat[28];
     int         initial_weight;
 
-    if (no_gain && kind == 0)
-      report_error($sformatf("no-gain header %08h has kind 0", beat));
+    // Accept kind 0 on a no-gain list only as the answer to a window without a valid combination
+    if (no_gain && kind == 0 && (pending.size() == 0 || weight != pending[0].weight))
+      report_error($sformatf("no-gain header %08h has kind 0 and a weight other than W", beat));
     else if (!no_gain && (kind == 0) != (flips == 0))
       report_error($sformatf("header %08h has kind %0d with %0d flips", beat, kind, flips));
     else if (!no_gain && kind > 0 && (flips < kind || flips > 3 * kind))
@@ -563,6 +636,7 @@ module cooma_eepp_tb;
                  choose(list_beats.size() > 0, ", flip list cut", ""));
         pending.delete();
         list_beats.delete();
+        close_refusals();
         transfer_report = 0;
         after_no_gain = 1'b0;
         follow_held = 1'b0;
@@ -599,6 +673,7 @@ module cooma_eepp_tb;
 
     if (!dec_presenting && dec_index <= dec_count && line_at(dec_lines[dec_index], 49) <= cycle) begin
       dec_presenting = 1'b1;
+      dec_fresh = 1'b1;
       dec_in_first <= dec_lines[dec_index][17];
       dec_in_last <= dec_lines[dec_index][16];
       dec_in_data <= dec_lines[dec_index][15:0];
@@ -667,6 +742,12 @@ module cooma_eepp_tb;
     if (no_gain_followed == 0) report_error("no list held with dec_out_ready low right behind a no-gain list");
   endtask
 
+  function automatic int due_marked();
+    int count = 0;
+    for (int i = 1; i <= dec_count; i++) count += int'(dec_lines[i][50]);
+    return count;
+  endfunction
+
   // Run the closing checks and print the verdict
   task automatic finish_run();
     int total;
@@ -674,6 +755,7 @@ module cooma_eepp_tb;
     closing = 1'b1;
     if (errors + ring_errors >= ERROR_LIMIT) $display("%0d stopping after %0d errors", cycle, errors + ring_errors);
     if (loaded) begin
+      close_refusals();
       if (list_beats.size() > 0) report_error($sformatf("flip list cut off after %0d beats", list_beats.size()));
       foreach (pending[i])
         report_error($sformatf("report %0d (sector %02h) never answered", pending[i].number, pending[i].sector));
@@ -684,6 +766,9 @@ module cooma_eepp_tb;
       print_header_counts();
       if (test_name == "header_flags") check_header_cover();
       if (answered > 0) $display("FIGURE flip_latency_cycles %0d", max_latency);
+      $display("decoder beats due at once: %0d checked, %0d refused", due_checked, due_refused);
+      if (due_checked != due_marked())
+        report_error($sformatf("%0d decoder beats due at once, but %0d were checked", due_marked(), due_checked));
       if (test_name == "workload") $display("FIGURE cycles %0d", work_end);
       $display("%s: %0d sectors, %0d reports, %0d lists, %0d ring frames, %0d stalled output cycles",
                test_name, sectors_sent, reports_taken, answered, ring_frames, stalled_cycles);

@@ -38,6 +38,9 @@ RECORD_WRITES = 1024
 WRITE_SPACING = 4.4
 WRITE_DELAY = 1.1
 
+# Decoder beats offered within DUE_GUARD cycles of a clk reset are not required to be taken at once
+DUE_GUARD = 8
+
 
 class Ambiguous(Exception):
     pass
@@ -58,6 +61,7 @@ class DecBeat:
     first: int
     last: int
     data: int
+    due: int = 0
 
 
 @dataclass
@@ -127,6 +131,10 @@ class Report:
     front_span: tuple = None
     lag: int = 0
     bound: int = None
+    cutting: bool = False
+    wait: tuple = None
+    refill: list = None
+    abort_seen: bool = False
 
     @property
     def latency(self):
@@ -159,9 +167,11 @@ def search_bounds(result, lanes=LANES):
 
 
 class Block:
-    def __init__(self, inputs, lanes=LANES):
+    def __init__(self, inputs, lanes=LANES, judged=()):
+        # judged holds the numbers of reports whose latency only the bench judges
         self.inputs = inputs
         self.lanes = lanes
+        self.judged = set(judged)
         self.clock_resets = sorted(
             (reset.at, reset.at + reset.length) for reset in inputs.rst if reset.which & 1)
         self.ring_resets = sorted(
@@ -428,8 +438,11 @@ class Block:
         reset_index = 0
         reset_end = 0
         config_ready = (3, RELOAD)
+        self.due = [0] * len(self.inputs.dec)
         for index, beat in enumerate(self.inputs.dec):
             offer = (max(beat.at, taken[0] + 1), max(beat.at, taken[1] + 1))
+            near_reset = any(start - DUE_GUARD <= offer[1] and offer[0] <= end + DUE_GUARD
+                             for start, end in self.clock_resets)
 
             # Apply clk resets first
             while reset_index < len(self.clock_resets) and self.clock_resets[reset_index][0] <= offer[1] + 2:
@@ -454,12 +467,15 @@ class Block:
                 taken = (offer[0], offer[1] + 1)
                 continue
 
-            # Take a header
+            # Take a header. One that cuts a report is taken like the next beat of that report,
+            # and its first syndrome beat waits for the conditions a header normally waits for.
             if beat.first:
-                if current is not None:
-                    self.end_transfer(current, taken, reports, traces, malformed=True)
+                cutting = current is not None
+                if cutting:
+                    header = self.next_beat(current, offer, taken, traces)
+                    self.end_transfer(current, header, reports, traces, malformed=True)
                     current = None
-                current = Report(number=len(reports), sector=beat.data & 0xFF, first_beat=index)
+                current = Report(number=len(reports), sector=beat.data & 0xFF, first_beat=index, cutting=cutting)
                 earlier = [item for item in reports if not item.lost and item.header[0] >= reset_end]
                 condition = list(config_ready)
                 if earlier:
@@ -468,8 +484,13 @@ class Block:
                 if len(earlier) >= 2:
                     condition[0] = max(condition[0], earlier[-2].sent[0])
                     condition[1] = max(condition[1], earlier[-2].sent[1])
-                current.header = span(max(offer[0], condition[0]), max(offer[1], condition[1]) + 2)
-                taken = current.header
+                if cutting:
+                    taken = header
+                    current.wait = span(condition[0], condition[1] + 2)
+                    current.header = span(header[0], max(header[1], current.wait[1] - 1))
+                else:
+                    current.header = span(max(offer[0], condition[0]), max(offer[1], condition[1]) + 2)
+                    taken = current.header
                 held = [self.lookup(trace_list, current.sector, current.header) for trace_list in traces]
                 if (held[0] is None) != (held[1] is None) or (
                         held[0] is not None and held[0].start != held[1].start):
@@ -477,6 +498,8 @@ class Block:
                 current.trace = held[0]
                 if current.trace is None:
                     current.kind = "expired"
+                else:
+                    current.refill = self.refill_times(traces, current)
                 current.beats.append(beat.data)
                 reports.append(current)
                 if beat.last:
@@ -484,20 +507,27 @@ class Block:
                     current = None
                 continue
 
-            # Take syndrome and decisions
+            # Take the first syndrome beat of a cutting header once the block is free, and count
+            # the report's latency from it
             place = len(current.beats)
-            if place <= SYNDROME_BEATS:
-                taken = (max(offer[0], taken[0] + 1), max(offer[1], taken[1] + 1))
-            elif place < REPORT_BEATS and current.kind == "normal" and any(current.beats[1:1 + SYNDROME_BEATS]):
-                first = place == SYNDROME_BEATS + 1
-                stall = STALL if first and self.refilled(traces, current) else 0
-                taken = (max(offer[0], taken[0] + (1 if first else 2)),
-                         max(offer[1], taken[1] + (1 if first else 2)) + stall)
-                current.decision_times.append(taken)
+            if place == 1 and current.cutting:
+                taken = span(max(offer[0], current.wait[0]), max(offer[1], current.wait[1]))
+                current.header = span(taken[0] - 1, taken[1] - 1)
+                current.beats.append(beat.data)
+                if beat.last:
+                    self.end_transfer(current, taken, reports, traces, malformed=True)
+                    current = None
+                continue
+
+            # Take syndrome and decisions
+            due = self.beat_due(current, place, offer, taken)
+            if due:
+                taken = offer
             else:
-                taken = (max(offer[0], taken[0] + 1), max(offer[1], taken[1] + 2))
-                if place < REPORT_BEATS:
-                    current.decision_times.append(taken)
+                taken = self.next_beat(current, offer, taken, traces)
+            if SYNDROME_BEATS < place < REPORT_BEATS:
+                current.decision_times.append(taken)
+            self.due[index] = int(due and not near_reset)
             current.beats.append(beat.data)
             if beat.last:
                 self.end_transfer(current, taken, reports, traces, malformed=len(current.beats) != REPORT_BEATS)
@@ -506,6 +536,47 @@ class Block:
             current.lost = True
             current.kind = "unfinished"
         return reports
+
+    def beat_due(self, report, place, offer, taken):
+        # Beats that the block must take in the first cycle they are offered
+        if place <= SYNDROME_BEATS or report.kind == "expired" or place > REPORT_BEATS:
+            return True
+        if place == REPORT_BEATS or not any(report.beats[1:1 + SYNDROME_BEATS]):
+            return False
+
+        # An abort is certain once the refill has written the first word of this beat well before the
+        # beat can be taken, and from then on the remaining beats are only counted
+        if report.refill is not None and not report.abort_seen:
+            word = 2 * (place - SYNDROME_BEATS - 1)
+            earliest = max(offer[0], taken[0] + (1 if place == SYNDROME_BEATS + 1 else 2))
+            report.abort_seen = word < len(report.refill) and report.refill[word] + MARGIN < earliest
+        return report.abort_seen
+
+    def next_beat(self, report, offer, taken, traces):
+        # Time a beat that the block may hold back
+        place = len(report.beats)
+        if place <= SYNDROME_BEATS or report.kind == "expired":
+            return offer
+        if place < REPORT_BEATS and report.kind == "normal" and any(report.beats[1:1 + SYNDROME_BEATS]):
+            first = place == SYNDROME_BEATS + 1
+            refilled = self.refilled(traces, report)
+            stall = STALL if first and refilled else 0
+
+            # Allow for an abort that has begun but is not yet certain
+            low = 1 if first or (refilled and report.refill is not None
+                                 and report.refill[0] - MARGIN <= offer[1]) else 2
+            return (max(offer[0], taken[0] + low), max(offer[1], taken[1] + (1 if first else 2)) + stall)
+        return (max(offer[0], taken[0] + 1), max(offer[1], taken[1] + 2))
+
+    def refill_times(self, traces, report):
+        # Word times of the sector that next fills the report's slot, when both slot readings agree
+        found = []
+        for trace_list in traces:
+            held = [trace for trace in trace_list if trace.number == report.trace.number
+                    and trace.held == report.trace.held]
+            later = [trace for trace in trace_list if held and trace.slot == held[0].slot and trace.start > held[0].held]
+            found.append(later[0].times if later else None)
+        return found[0] if found[0] == found[1] else None
 
     def refilled(self, traces, report):
         # Look for a new sector in the slot before the correlation can have ended
@@ -525,8 +596,6 @@ class Block:
     def end_transfer(self, report, taken, reports, traces, malformed):
         report.end = taken
         if malformed:
-            if report.kind == "expired":
-                raise Ambiguous(f"report {report.number} is malformed and for a sector not held")
             report.kind = "malformed"
         self.close(report, reports, traces)
 
@@ -574,7 +643,7 @@ class Block:
             reset_start = max([start for start, end in self.clock_resets if start <= report.header[0]] + [0])
             context = len([item for item in reports
                            if item.number < report.number and item.header[0] > reset_start]) % 2
-            report.answer = answer(report.trace.samples(), report.beats, table, report.config, context)
+            report.answer = answer(report.trace.samples(), report.beats, table, report.config, context, self.lanes)
             report.front_done = (report.end[0] + FRONT_DRAIN[0], report.end[1] + FRONT_DRAIN[1])
             report.front_span = self.front_span(report, traces)
             if report.answer.searched:
@@ -671,7 +740,7 @@ class Block:
                 self.apply_clock_reset(start, reports)
         self.resolve_table(reports)
         for report in reports:
-            if not report.lost and report.latency > LATENCY_LIMIT:
+            if report.number not in self.judged and not report.lost and report.latency > LATENCY_LIMIT:
                 raise Ambiguous(f"report {report.number} may take {report.latency} cycles")
         self.read_values = {}
         for number, frame, sample, values, base in self.reads:

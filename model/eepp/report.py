@@ -6,7 +6,7 @@ import numpy as np
 from .code import BITS, CHECKS
 from .frontend import front_end
 from .records import build_records
-from .search import search
+from .search import LANES, search
 
 REPORT_BEATS = 2557
 SYNDROME_BEATS = 252
@@ -74,7 +74,7 @@ class Answer:
         return flip_beats(self.sector, self.status, positions, self.weight, self.combination_kind, self.no_gain)
 
 
-def answer(samples, beats, table, config, context=0):
+def answer(samples, beats, table, config, context=0, lanes=LANES):
     # Answer a held sector
     sector, syndrome, decisions = split_beats(beats)
     weight = int(np.count_nonzero(syndrome))
@@ -82,7 +82,7 @@ def answer(samples, beats, table, config, context=0):
         return Answer(sector=sector, status=CORRECTED)
     ranked = front_end(samples, decisions, config)
     records = build_records(ranked, table, syndrome, config, context)
-    result = search(records, syndrome, config)
+    result = search(records, syndrome, config, lanes)
     positions = []
     for index in result.combination:
         positions += records[index].flips()

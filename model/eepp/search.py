@@ -8,6 +8,7 @@ from .records import RECORDS, footprint_bits, pack_checks
 LANES = 4
 WINDOW_CYCLES = 4608
 JOB_OVERHEAD = 12
+JOB_LENGTH = 256
 SINGLE, PAIR, TRIPLE = 0, 1, 2
 
 
@@ -27,6 +28,12 @@ class Job:
         return len(self) + (0 if self.kind == SINGLE else JOB_OVERHEAD)
 
 
+def prefix_jobs(kind, first_prefix, second_prefix, first, last):
+    # Cut one prefix's stream into jobs of at most JOB_LENGTH combinations
+    for start in range(first, last + 1, JOB_LENGTH):
+        yield Job(kind, first_prefix, second_prefix, start, min(start + JOB_LENGTH - 1, last))
+
+
 def candidate_jobs(weight, config):
     # List jobs in canonical order
     for row in range(RECORDS // 8):
@@ -35,11 +42,11 @@ def candidate_jobs(weight, config):
         pool = config.triple_pool
         for first in range(pool - 2):
             for second in range(first + 1, pool - 1):
-                yield Job(TRIPLE, first, second, second + 1, pool - 1)
+                yield from prefix_jobs(TRIPLE, first, second, second + 1, pool - 1)
     elif weight >= config.pair_threshold:
         pool = config.pair_pool
         for first in range(pool - 1):
-            yield Job(PAIR, first, 0, first + 1, pool - 1)
+            yield from prefix_jobs(PAIR, first, 0, first + 1, pool - 1)
 
 
 def job_list(weight, config, lanes=LANES):
@@ -85,6 +92,7 @@ class SearchResult:
     jobs: list = field(default_factory=list)
     zero_place: tuple = None
     timing: tuple = None
+    lanes: int = LANES
 
 
 def search(records, syndrome, config, lanes=LANES):
@@ -115,9 +123,10 @@ def search(records, syndrome, config, lanes=LANES):
     result_weight = np.bitwise_count(remaining).sum(axis=1).astype(np.int64)
     summed = metric[first] + metric[second] + metric[third]
 
+    # Answer a window without a valid combination with W and no flips
     candidates = np.flatnonzero(valid)
     if len(candidates) == 0:
-        raise ValueError("no valid combination in the window")
+        return SearchResult(weight=weight, status=1, tested=tested, jobs=jobs, lanes=lanes)
     order = np.lexsort((candidates, -summed[candidates], result_weight[candidates]))
     best = candidates[order[0]]
     combination = tuple(int(index) for index in (first[best], second[best], third[best]) if index < RECORDS)
@@ -125,7 +134,7 @@ def search(records, syndrome, config, lanes=LANES):
     zeros = np.flatnonzero(valid & (result_weight == 0))
     result = SearchResult(
         weight=best_weight, status=0 if best_weight == 0 else 1, combination=combination,
-        metric=int(summed[best]), tested=tested, zeros=len(zeros), valid=len(candidates), jobs=jobs)
+        metric=int(summed[best]), tested=tested, zeros=len(zeros), valid=len(candidates), jobs=jobs, lanes=lanes)
     if len(zeros) == 1:
         result.zero_place = zero_place(jobs, int(zeros[0]))
     return result
