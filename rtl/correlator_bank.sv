@@ -73,7 +73,9 @@ module correlator_bank (
       smp_rd_row <= '0;
       corr_abort <= 1'b0;
     end else begin
-      corr_abort <= overtaken;
+      // Drop an overtake in the abort cycle, since the clock stops after that edge
+      // and a pulse left high would abort the next report as it starts.
+      corr_abort <= overtaken && !front_abort;
       if (stop) begin
         reading <= 1'b0;
       end else if (front_start) begin

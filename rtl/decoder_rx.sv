@@ -480,37 +480,60 @@ module decoder_rx (
     end
   end
 
-  // Predict whether the next beat can be taken, because ready leaves a flop
+  // Predict whether the next beat can be taken, because ready leaves a flop.
+  // The port's valid, first and last only select among values from registers, so that
+  // the input paths to ready stay short.
   logic beat_stays;
-  logic header_next_ok;
+  logic header_free;
   logic room_ok;
+  logic decision_paced;
+  logic tail_open;
   logic ready_quiet;
+  logic ready_first;
+  logic ready_other;
   logic ready_after;
 
   assign beat_stays = beat_valid & ~beat_taken;
-  assign header_next_ok = header_ok & ~beat_header & ~(accept & dec_in_first);
+  assign header_free = header_ok & ~beat_header;
   assign room_ok = (byte_count + (byte_push ? 3'd2 : 3'd0)) <= 3'(BYTE_SLOTS - 2);
+
+  // Pace the decisions of a report that feeds the correlator or is answered corrected.
+  // Expired, aborted and malformed reports go one a cycle.
+  assign decision_paced = (syndrome_beat & ~beat_last & frame_syndrome_end & (mode_now == MODE_WATCH))
+                        | (mode_now == MODE_ZERO)
+                        | (mode_now == MODE_RUN);
+
+  // Take the tail of an open report one a cycle. A header in it cuts the report, so it
+  // needs no header check. Without an open report the tail is idle for a header.
+  assign tail_open = (frame_phase_next == PHASE_TAIL) & report_open;
 
   always_comb begin
     case (frame_phase_next)
       PHASE_SYNDROME: ready_quiet = 1'b1;
-      PHASE_DECISION: ready_quiet = room_ok;
-      default: ready_quiet = header_next_ok;
+      PHASE_DECISION: ready_quiet = room_ok | ~decision_paced;
+      default: ready_quiet = tail_open | header_free;
     endcase
   end
 
+  // Take the first syndrome beat at once after a header that cuts no report
+  assign ready_first = ((frame_phase_next == PHASE_IDLE) | (frame_phase_next == PHASE_TAIL)) & ~tail_open;
+
   // The byte buffer is empty when a report reaches its decisions, so that beat needs no room check
   always_comb begin
+    case (frame_phase_next)
+      PHASE_SYNDROME: ready_other = 1'b1;
+      PHASE_DECISION: ready_other = ~decision_paced;
+      default: ready_other = tail_open | header_free;
+    endcase
+  end
+
+  always_comb begin
     if (dec_in_last) begin
-      ready_after = header_next_ok;
+      ready_after = header_free & ~dec_in_first;
     end else if (dec_in_first) begin
-      ready_after = frame_phase_next == PHASE_IDLE;
+      ready_after = ready_first;
     end else begin
-      case (frame_phase_next)
-        PHASE_SYNDROME: ready_after = 1'b1;
-        PHASE_DECISION: ready_after = 1'b0;
-        default: ready_after = header_next_ok;
-      endcase
+      ready_after = ready_other;
     end
   end
 

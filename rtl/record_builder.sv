@@ -656,8 +656,10 @@ module record_builder (
   // Write stage
   logic wr_last;
 
+  // Clear the write on an abort too, because the clock stops after that edge and a
+  // write left valid would hit the crossbar in every cycle of another report's search.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || front_abort) begin
       wr_valid <= 1'b0;
       wr_last <= 1'b0;
       builder_done <= 1'b0;
