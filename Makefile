@@ -301,7 +301,7 @@ CI_DEF := $(BUILD)/reports/ci/placed.def
 LAYOUT_LEFS := $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 
-.PHONY: ci ci-model ci-function ci-netlist ci-layout bench-lanes-8
+.PHONY: ci ci-model ci-function ci-netlist ci-layout bench-lanes-8 latency-scan
 
 # Run four parts at a time, so that the function checks go on while the flow runs
 ci:
@@ -317,6 +317,10 @@ ci-model:
 # Bench at eight lanes, on the runs generated for that lane count
 bench-lanes-8:
 	bash scripts/run_bench.sh --lanes 8
+
+# Longest latency, over back-to-back runs of the pools with the longest searches at both lane counts
+latency-scan:
+	bash scripts/latency_scan.sh
 
 ci-function:
 	bash scripts/check_lane_range.sh
