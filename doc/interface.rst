@@ -58,7 +58,7 @@ Report in flight at a ``clk`` reset                          no answer
 
 The kind (header bits 27 to 26) counts the events of the combination returned, 0 to 3. The no-gain flag (bit 28) is set only on a best-effort list whose resulting weight ``W + dW`` is not lower than the report's initial weight ``W``. The netlist of release 1.1 gives zero in both fields, and release 1.2 adds them as an ECO. A list with no gain 1 is the header alone, because the decoder's retry policy discards its flips. The base netlist of release 1.3 still sends its data beats, with their number in the header, and release 1.3's ECO removes them.
 
-The latency from the header beat to the last beat of the flip list is at most 11,000 cycles while ``dec_out_ready`` is held high. For a header that cuts a report while both contexts are busy, it counts from the first syndrome beat. A second report whose header arrives while the first is searched waits at most until the first report's record builder has finished.
+The latency from the header beat to the last beat of the flip list is at most 11,000 cycles while ``dec_out_ready`` is held high. For a header that cuts a report, it counts from the first syndrome beat. A second report whose header arrives while the first is searched waits at most until the first report's record builder has finished.
 
 Requests that meet
 ------------------
