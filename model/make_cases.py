@@ -33,6 +33,10 @@ COPY_SETTLE = 1200
 # Largest pools whose pairs or triples fit the window of four lanes whole
 WHOLE_PAIRS = 175
 WHOLE_TRIPLES = 38
+# Pair pool whose window of four lanes ends after the first of the two jobs of row 32, and the
+# sub-block whose ranks 0 and 4 make the last pair of that job
+CUT_ROW_POOL = 528
+CUT_ROW = 32
 # Energy added to every event so that all metrics are negative
 ENERGY_OFFSET = 6000
 # Groups of eight ones in the thinned sub-block, and the strength of its decoy events
@@ -199,6 +203,20 @@ def tied_singles(case, sector, config):
     assert record_at(failure, first).metric == record_at(failure, second).metric + 1
     assert failure.result.positions == (first,) and failure.result.weight == 4
     return failure
+
+
+def cut_row_pair(case, sector, config):
+    # Put a pair at ranks 0 and 4 of sub-block 32, so that its zero (32, 288) is the last
+    # combination of the window. Row 32 holds 495 pairs, and the window ends after its first job.
+    def plan(attempt):
+        return [(PLUS, CUT_ROW * SUB_BLOCK + 40 + 37 * attempt), (PLUS_PLUS, CUT_ROW * SUB_BLOCK + 300 + 23 * attempt)]
+
+    def want(failure, result):
+        last = result.result.jobs[-1]
+        return (exact_zero(failure, result) and result.result.combination == (CUT_ROW, 4 * 64 + CUT_ROW)
+                and (last.first_prefix, last.first, last.last) == (CUT_ROW, CUT_ROW + 1, 4 * 64 + CUT_ROW))
+
+    return case.failure(sector, config, plan, want)
 
 
 def thinned(case, sector, config, block):
@@ -379,6 +397,14 @@ def zero_stop(case):
     for failure in failures:
         run.report(failure.beats(), at, intent=intent_of(failure))
         at = answered(at, failure) + GAP
+
+    # End the window inside a row of more than 256 pairs
+    cut = config.but(pair_pool_raw=CUT_ROW_POOL)
+    run.write(regs.POOLS, (config.triple_pool_raw << 16) | CUT_ROW_POOL, at=at)
+    at = run.ring_time + COPY_SETTLE
+    tail = cut_row_pair(case, sectors[0], cut)
+    run.report(tail.beats(), at, intent=intent_of(tail))
+    at = answered(at, tail) + GAP
 
     # Report no unsatisfied checks
     clean = Failure(sectors[0], case.table, [], config)
