@@ -1,6 +1,56 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 mends four faults of release 1.5's RTL and lays the block out again by the whole flow, on the floorplan, flow and constraints of release 1.5. One layout, built at 666 ps, is signed off under both grades' configurations as before.
+
+What changed, and why:
+
+- The record builder's write is cleared when a report is stopped in its front end. A stop in the cycle before a record write left the write on after the builder's clock had stopped, and the crossbar then wrote that record into its bank in every cycle of the other context's search, so lanes scored a wrong record and the flip list could change (*Cooma-EEPP interface*, Requests that meet). The correlator's overtake flag is not loaded in the stop cycle either, for the same reason.
+- A pair or triple stream longer than 256 combinations is handed out as jobs of 256 and a last job with the rest (*Cooma-EEPP specification*, Search). With ``PAIR_POOL`` 1,024 the last jobs of a search ran up to 1,000 cycles past the window on one lane, and three such reports back to back missed the latency limit of 11,000 cycles. The window's count changes for pools above 257.
+- Beats of an expired, aborted or malformed report are taken one a cycle, as the interface states. Their decisions went one every second cycle.
+- After beats dropped without ``dec_in_last``, the first syndrome beat of the next report is taken at once. It was refused for one cycle.
+- The testbench checks the decoder-input rate of every beat that the documents make the block take one a cycle, and its runs gained the four faults' stimulus, with a run at ``LANES`` = 8. ``make latency-scan`` gives the worst latency over every legal pool at both lane counts, 10,900 cycles.
+
+Release 1.6 has no tag. ``make signoff`` from one clean checkout of commit 7cff8e0 with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, and every project check passed (run record *Four RTL faults*, release run 94). The clone's final DEF equals that of flow run 91, on which the ``record`` figures were taken (record run 93). ``make handoff`` on that layout wrote and read back every view with each grade's constraints (hand-off run 95), and its LEF abstract equals release 1.5's byte for byte. Rebuild release 1.6 from commit 7cff8e0. Commit b4188d9, after the release run, adds a report to the ``zero_stop`` run that catches a surviving mutant and changes no design file.
+
+=====================================  ===================  ====================  ====================
+Target                                 Limit                1.41 GHz (run 94)     1.5 GHz (run 94)
+=====================================  ===================  ====================  ====================
+Power at the workload, SS              160 mW, 170 mW       125.4 mW              133.0 mW
+Setup at SS, ``func``                  709 ps, 666 ps       +51.8 ps              +8.8 ps
+Hold at FF, both modes                 0 ps                 +10.6 ps, at an SRAM  the same
+                                                            input
+Five-cycle read, worst stage at SS     5 stages             5 on all 32 pairs,    5 on all 32 pairs,
+                                                            +215.4 ps             +172.4 ps
+Flip list latency                      11,000 cycles        10,530 cycles in the  the same
+                                                            bench runs, 10,900
+                                                            over all legal pools
+SLVT share                             25%                  15.71%                the same layout
+Static IR drop, block                  2.0% (2.5% with      0.50% VDD,            0.53% VDD,
+                                       the level above)     0.52% VSS             0.55% VSS
+Clock-pin slew at TT                   60 ps                33.8 ps               33.8 ps
+Router violations                      none                 0                     the same layout
+Spare cells                            about 1%             1,248 cells (1.20%),  the same layout
+                                                            farthest register
+                                                            26.9 um from a type,
+                                                            reach 32.6 um
+Coverage, lines and branches           90%                  99.4%, 98.0%          99.4%, 98.0%
+Mutants, all and control               26 of 30, 14 of 20   27 of 30, 19 of 20    27 of 30, 19 of 20
+=====================================  ===================  ====================  ====================
+
+Open items of release 1.6:
+
+- The macros' full-rate power from the specification is 79% of the block's power at both grades, and the power and IR-drop figures rest on it.
+- Global routing ends with 7 tracks over the adjusted capacity. Detailed routing ends with no violation.
+- No ECO has been run on release 1.6's spares, which follow the rule alone.
+- Mutants 19 and 23 are caught only by the watch bench, control mutant 98 by no bench, and mutant 11 only by the test added after the release run.
+- The worst latency keeps about 100 cycles of the limit, and the scan behind it runs one seed and the pools within 60 cycles of the longest search.
+- 392 of 17,167 register next states of the RTL check rest on random cycles. The project's equivalence checker proves the whole layout equal to the RTL.
+- Sign-off's DRC samples 200 of the die's 1,000 windows.
+
 Release 1.5
 -----------
 
@@ -144,6 +194,11 @@ The repository holds no release tags, and a clone of main has none, so ``git che
      - a4ab04c, run 87
      - a4ab04c
      - ``make final``, ``make signoff`` (both grades), ``make handoff``
+   * - 1.6
+     - no tag
+     - 7cff8e0, run 94
+     - 7cff8e0
+     - ``make final``, ``make signoff`` (both grades), ``make handoff``
 
 Rebuild from the commit that a release run checked out, because that is the commit that was signed off. For releases 1.1 to 1.3 the tag's commit differs from it in documents, run records and pictures only, and for 1.3 also in the make target that draws the pictures and a by-hand slack script. Release 1.0 is rebuilt from c36d9ea, from which ``make signoff`` and ``make handoff`` were run a second time with the same verdict (runs 38 and 39). Its release run on 28f7bbf came before the LEF abstract left the strip at the notch pins open, and its first hand-off ran from 7b9f068 (run record *Release sign-off from a clean checkout*).
 
@@ -153,7 +208,7 @@ The tags' commits were found as follows:
 - ``v1.2`` and ``v1.3`` are taken to stand on the last commit before the next release's first change: 4853abe before 0155c0a, and f0aa217 before 8a9d53e. The release notes say only that the tagged commit differs from the release run's commit in documents and pictures, and ``git diff`` from c0b9e36 to 4853abe and from e7d59e4 to f0aa217 touches nothing else.
 - ``v1.0`` cannot be placed on one commit from the records. They say that c36d9ea differs from the tag in documents only, and the README first calls the release tagged at cc3360b, so the tag stands on cc3360b, 3ceda8f, 709c05d or e259da3. The table gives e259da3, the last commit before release 1.1's first change (eb03976), by the rule used for 1.2 and 1.3. The four commits hold the same sources, so any of them rebuilds the same release.
 
-Make ``build/`` a link to a folder outside the repository before you build, and give ``make signoff`` a ``CHECKOUT`` folder beside the one that holds the locked limits, as each release's README says. Beside today's lock, sign-off's ``lock`` check fails for every release before 1.5, because the lock now holds release 1.4's bench and the limits of release 1.5, which add a power goal to each grade. Release 1.4's own limits files lack those goals. ``signoff run signoff/cooma_eepp.toml --only lock`` from checkouts of c36d9ea, 3967f8a, c0b9e36 and e7d59e4 failed on ``signoff/cooma_eepp_1g5.limits.toml`` (missing) and ``tb/cooma_eepp_tb.sv`` (changed), so no such rebuild can give SIGNOFF PASS. ``make final`` and ``make handoff`` were not run again from these commits for these notes.
+Make ``build/`` a link to a folder outside the repository before you build, and give ``make signoff`` a ``CHECKOUT`` folder beside the one that holds the locked limits, as each release's README says. Today's lock holds the limits of release 1.5, with a power goal in each grade, and no longer the top-level testbench. ``signoff lock`` passes from checkouts of a4ab04c and 7cff8e0 and fails from 1cd5500 and e7d59e4 on both limits files. Against the lock of release 1.5, which also held the top-level testbench, ``signoff run signoff/cooma_eepp.toml --only lock`` from checkouts of c36d9ea, 3967f8a, c0b9e36 and e7d59e4 failed on ``signoff/cooma_eepp_1g5.limits.toml`` (missing) and ``tb/cooma_eepp_tb.sv`` (changed). No rebuild of release 1.4 or earlier can give SIGNOFF PASS beside today's lock, because those releases miss the power goals. ``make final`` and ``make handoff`` were not run again from these commits for these notes.
 
 Release 1.3
 -----------

@@ -45,3 +45,30 @@ branches covered              99.1%                            99.1%
 ============================  ===============================  =================================
 
 All 11 runs of the main bench pass. Mutants 18 and 22 fail both runs of the watch bench, and a copy of the watch bench without its bind statements fails on its own count of watches. At a release, sign-off counts only the design's own bench, and by that bench the draw over all modules stays at 27 of 30. The netlist simulations run the main bench alone, so the watches were not run on the synthesized or final netlist. The whole sign-off run was not repeated.
+
+Survivors of release 1.6
+------------------------
+
+The RTL of release 1.6 draws a new set of mutants. Release run 94 (commit 7cff8e0, ``--release``) caught 27 of 30 over all modules and 19 of 20 in the control logic:
+
+::
+
+   survivor 11 (all): rtl/sched_job_order.sv:138: u_scheduler.u_order.first_index[4] stuck at 0 in 'first_index + 10'd257', in the logic of u_scheduler.u_order.stream_last
+   survivor 19 (all): rtl/sram_256x128.sv:12: u_crossbar.bank_request_enable[3] stuck at 1 at pin ce_in of u_crossbar.g_bank[3].u_sram.u_macro
+   survivor 23 (all): rtl/clock_gate.sv:10: u_build_gate.enable stuck at 1 at pin ENA of u_build_gate.u_cell
+   survivor 98 (control): rtl/correlator_bank.sv:59: u_rx.front_start stuck at 1 in 'reading || front_start', in the logic of u_correlator.watch
+
+Mutant 11 ends the first job of the next pair row 16 combinations early when the old first index has bit 4 set. The later jobs of the row follow on from it and the last one still ends at the pool's end, so a row handed out whole is still tested whole and the window count is unchanged. Only a window that ends after a job that is not its row's last loses 16 combinations. ``zero_stop`` now holds such a report: with ``PAIR_POOL`` 528 the window ends after the first job of row 32, and the only zero-weight pair, (32, 288), is its last combination. On a copy of the RTL with the mutation the run fails (``report 7: 2 beats, expected 3``) and on the RTL it passes.
+
+Mutants 19 and 23 are the candidate-bank enable and the record builder's gate of the earlier draw, and the watch bench catches them as before. Mutant 98 forces the correlator's overtake watch on while it is not reading. The correlator is clocked only while a report is in the front end, after a normal end its word count of 4,608 lies beyond every ingest write, and after an overtake the repeated stop meets a correlation that has already stopped and is masked in the abort cycle. A bench copy that printed every cycle in which the mutant's overtake differs found six, all in ``expired``, all in such cycles, and every run passed. Only ``scan_en`` held high during traffic, which is not a functional mode, opens the gate while the block is idle. No bench catches mutant 98.
+
+``signoff run signoff/cooma_eepp.toml --only lock,design,bench,coverage,mutants`` on commit b4188d9 (run 96), with the new ``zero_stop``:
+
+::
+
+   all pass 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+   control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+   19,all,caught,cooma_eepp_power_tb.test=reset_clk,...bank_request_enable[3] stuck at 1 at pin ce_in ...
+   23,all,caught,cooma_eepp_power_tb.test=reset_clk,...u_build_gate.enable stuck at 1 at pin ENA ...
+
+At a release, sign-off counts the design's own bench alone, which now catches 28 of 30 over all modules.

@@ -89,3 +89,9 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 88,27-release-1-5,"91,326 cells",hand-off,-,-,-,-,-,-,"make handoff from a clean checkout of a4ab04c: stopped in the read-back, which found no scan flop behind the 38 SRAM clock gates"
 89,27-release-1-5,"91,326 cells",hand-off,-,-,-,-,-,-,"make handoff of 8c5dc3e in run 88's checkout: stopped again, a tree buffer stands between each SRAM gate and its macro"
 90,27-release-1-5,"91,326 cells",hand-off,-,-,-,-,-,-,"make handoff of ff9407d in run 88's checkout, layout of a4ab04c: every view read back with both grades' constraints, models within 10.0 and 5.5 ps, LEF abstract equal to release 1.4's, 38 minutes"
+91,28-four-faults,"94,732 cells",GDS,2.7,0,11.6,7,0,-,"make final on the RTL of 8a3a55e: record write cleared on a stop, jobs of at most 256, decoder-input rates; sign-off --only slack,electrical: setup +51.8 ps at 709 ps and +8.8 ps at 666 ps, hold +10.6 ps; the layout of release 1.6"
+92,28-four-faults,"-",synthesis,-,-,-,-,-,-,"make signoff --release from a clean checkout of dae94dd, stopped by hand in synthesis: runs/signoff.csv still held release 1.5's figures, 3.7% fewer synthesized cells than the record check allows"
+93,28-four-faults,"94,686 cells",sign-off,8.8,0,10.6,7,0,16363,"figures recorded on flow run 91 under both configurations (--only bench,size,placement,constrained,exceptions,slack,power,routing,goals,electrical,clocks,sdc --record): 125.4 and 133.0 mW, setup +51.8 and +8.8 ps; every check run passed"
+94,28-four-faults,"94,686 cells",sign-off,8.8,0,10.6,7,0,16363,"make signoff from a clean checkout of 7cff8e0 with the release bars: SIGNOFF PASS on cooma_eepp (125.4 mW, setup +51.8 ps) and cooma_eepp_1g5 (133.0 mW, setup +8.8 ps), 29 pass each; every own check passes; layout equal to flow run 91; 1 h 41 min"
+95,28-four-faults,"94,686 cells",hand-off,-,-,-,-,-,-,"make handoff at 7cff8e0 on flow run 91's layout: every view read back with both grades' constraints, models within 8.3 and 4.3 ps, LEF abstract equal to release 1.5's, 26 minutes"
+96,mutants,"-",sign-off,-,-,-,-,-,-,"signoff --only lock,design,bench,coverage,mutants on b4188d9: 30 of 30 and 19 of 20 with the watch bench; zero_stop's new report catches mutant 11"
