@@ -105,7 +105,7 @@ Global-route overflow             5 tracks                7 tracks
 
 The longest bench latency rose because ``back_to_back`` now holds three long-job reports. The new RTL draws a new set of mutants, and their survivors are described in the run record *Mutants*. Survivor 11, in the new job logic, is caught by a report that commit b4188d9 added to ``zero_stop`` after the release run (run 96, 30 of 30 with the watch bench).
 
-Hand-off run 95, ``make handoff`` in the development build at 7cff8e0 on flow run 91's layout, wrote and read back every view with each grade's constraints in 26 minutes. The models came within 8.3 ps of the flat layout at the slow corner and 4.3 ps at the fast one, every register and SRAM had a rising clock in both modes, and the LEF abstract equals release 1.5's. CI passed from a clean clone of 7cff8e0 in 11 minutes.
+Hand-off run 95, ``make handoff`` in the development build at 7cff8e0 on flow run 91's layout, wrote and read back every view with each grade's constraints in 26 minutes. The models came within 8.3 ps of the flat layout at the slow corner and 4.3 ps at the fast one, every register and SRAM had a rising clock in both modes, and the LEF abstract equals release 1.5's. CI passed from a clean clone of 7cff8e0 in 11 minutes, and from one of b4188d9 in 12 minutes.
 
 Unchecked and open
 ------------------

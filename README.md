@@ -85,7 +85,7 @@ Beside today's lock, which holds release 1.5's limits with their power goals and
 | `make sram-hold` | the least hold into each SRAM and the skew of its clock to the registers that launch into it, with a sign-off run's fast-corner parasitics | 5 min |
 | `make paths-STAGE` | the worst path of each endpoint at a stage, sorted into classes by the units of its start and end | 1 min |
 | `make spare-picture` | the picture of the spare clusters in `runs/24-spare-cells.png` | 1 min after `make final` |
-| `make ci` | the test command below | 19 min |
+| `make ci` | the test command below | 12 min |
 | `make bench-lanes-8` | the testbench built at `LANES` = 8 on the run generated for eight lanes | 1 min |
 | `make latency-scan` | the search time of every legal pool from the reference model at both lane counts, and three back-to-back reports on the RTL for every pool within 60 cycles of the longest search; fails on a latency over 11,000 cycles | 8 min on four cores |
 | `make ir-probe` | the static drop of a grid variant on the final placement, with a sign-off run's workload power | 3 min |
@@ -112,4 +112,4 @@ The RTL is frozen at commit 48afec7. From then on an RTL change needs a reason f
 make ci
 ```
 
-It runs the reference model's own checks and a fresh generation of the bench cases, the lane range check, the SRAM clock gate check, the testbench at eight lanes, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size, spares included, to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design under both grades' configurations. `.ci/run` passed from a clean clone of commit a4ab04c with an empty `HOME` in 18 minutes 34 seconds, while the release run shared the machine.
+It runs the reference model's own checks and a fresh generation of the bench cases, the lane range check, the SRAM clock gate check, the testbench at eight lanes, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size, spares included, to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design under both grades' configurations. `.ci/run` passed from a clean clone of commit b4188d9 with an empty `HOME` in 12 minutes 17 seconds, alone on the machine, and from a clean clone of 7cff8e0 in 11 minutes 9 seconds beside the release run.
