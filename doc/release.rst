@@ -12,7 +12,7 @@ What changed, and why:
 - A pair or triple stream longer than 256 combinations is handed out as jobs of 256 and a last job with the rest (*Cooma-EEPP specification*, Search). With ``PAIR_POOL`` 1,024 the last jobs of a search ran up to 1,000 cycles past the window on one lane, and three such reports back to back missed the latency limit of 11,000 cycles. The window's count changes for pools above 257.
 - Beats of an expired, aborted or malformed report are taken one a cycle, as the interface states. Their decisions went one every second cycle.
 - After beats dropped without ``dec_in_last``, the first syndrome beat of the next report is taken at once. It was refused for one cycle.
-- The testbench checks the decoder-input rate of every beat that the documents make the block take one a cycle, and its runs gained the four faults' stimulus, with a run at ``LANES`` = 8. ``make latency-scan`` gives the worst latency over every legal pool at both lane counts, 10,900 cycles.
+- The testbench checks the decoder-input rate of every beat that the documents make the block take one a cycle, and its runs gained the four faults' stimulus, with a run at ``LANES`` = 8. ``make latency-scan`` gives the worst latency over every legal pool at both lane counts, 10,938 cycles over three seeds.
 
 Release 1.6 has no tag. ``make signoff`` from one clean checkout of commit 7cff8e0 with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, and every project check passed (run record *Four RTL faults*, release run 94). The clone's final DEF equals that of flow run 91, on which the ``record`` figures were taken (record run 93). ``make handoff`` on that layout wrote and read back every view with each grade's constraints (hand-off run 95), and its LEF abstract equals release 1.5's byte for byte. Rebuild release 1.6 from commit 7cff8e0. Commit b4188d9, after the release run, adds a report to the ``zero_stop`` run that catches a surviving mutant and changes no design file.
 
@@ -26,7 +26,7 @@ Hold at FF, both modes                 0 ps                 +10.6 ps, at an SRAM
 Five-cycle read, worst stage at SS     5 stages             5 on all 32 pairs,    5 on all 32 pairs,
                                                             +215.4 ps             +172.4 ps
 Flip list latency                      11,000 cycles        10,530 cycles in the  the same
-                                                            bench runs, 10,900
+                                                            bench runs, 10,938
                                                             over all legal pools
 SLVT share                             25%                  15.71%                the same layout
 Static IR drop, block                  2.0% (2.5% with      0.50% VDD,            0.53% VDD,
@@ -47,7 +47,7 @@ Open items of release 1.6:
 - Global routing ends with 7 tracks over the adjusted capacity. Detailed routing ends with no violation.
 - No ECO has been run on release 1.6's spares, which follow the rule alone.
 - Mutants 19 and 23 are caught only by the watch bench, control mutant 98 by no bench, and mutant 11 only by the test added after the release run.
-- The worst latency keeps about 100 cycles of the limit, and the scan behind it runs one seed and the pools within 60 cycles of the longest search.
+- The worst latency keeps 62 cycles of the limit, and the scan behind it ran three seeds and the pools within 60 cycles of the longest search.
 - 392 of 17,167 register next states of the RTL check rest on random cycles. The project's equivalence checker proves the whole layout equal to the RTL.
 - Sign-off's DRC samples 200 of the die's 1,000 windows.
 

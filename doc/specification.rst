@@ -175,7 +175,7 @@ Flip list, header and up to five data beats        10
 Total of one report, against the limit of 11,000   about 10,560
 =================================================  ======
 
-The search time is the reference model's lane schedule, which matches the RTL to the cycle without record writes. Over every legal pool of pairs and of triples it is longest for triples with ``TRIPLE_POOL`` 783 at ``LANES`` = 4 (4,927 cycles) and with ``TRIPLE_POOL`` 257 at ``LANES`` = 8 (4,911). The other figures were measured in the bench runs. At the line rate, reports of consecutive sectors arrive at least 12,995 cycles apart at 1.41 GHz and 13,824 at 1.5 GHz, so a search never overlaps the next front end. A report whose header arrives while the previous report is searched waits for that search to end before its own starts. So when three reports arrive back to back, each with a full window and overlapped by the next report's record writes, the second report's latency is about the sum of two searches. This is the worst case. ``make latency-scan`` runs it on the RTL, at both lane counts, for every pool whose search comes within 60 cycles of the longest. The longest latency was 10,900 cycles, for triples with ``TRIPLE_POOL`` 257 at ``LANES`` = 8, and 10,865 at ``LANES`` = 4 (``TRIPLE_POOL`` 929).
+The search time is the reference model's lane schedule, which matches the RTL to the cycle without record writes. Over every legal pool of pairs and of triples it is longest for triples with ``TRIPLE_POOL`` 783 at ``LANES`` = 4 (4,927 cycles) and with ``TRIPLE_POOL`` 257 at ``LANES`` = 8 (4,911). The other figures were measured in the bench runs. At the line rate, reports of consecutive sectors arrive at least 12,995 cycles apart at 1.41 GHz and 13,824 at 1.5 GHz, so a search never overlaps the next front end. A report whose header arrives while the previous report is searched waits for that search to end before its own starts. So when three reports arrive back to back, each with a full window and overlapped by the next report's record writes, the second report's latency is about the sum of two searches. This is the worst case. ``make latency-scan`` runs it on the RTL, at both lane counts, for every pool whose search comes within 60 cycles of the longest. Over three seeds of the random checks the longest latency was 10,938 cycles, for triples with ``TRIPLE_POOL`` 257 at ``LANES`` = 8, and 10,865 at ``LANES`` = 4 (``TRIPLE_POOL`` 929).
 
 The bench measures the longest latency and prints it as ``FIGURE flip_latency_cycles N``.
 

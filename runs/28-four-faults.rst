@@ -39,7 +39,7 @@ The worst case over every legal pool is a full window of triples with short jobs
    worst: 8 t257 10900
    LATENCY SCAN PASS
 
-The same case at ``TRIPLE_POOL`` 257 and ``LANES`` = 8 measured 10,888 and 10,913 cycles with two other seeds of the random checks. The worst case thus keeps about 90 cycles of the limit. The scan fixes ``W`` at 50 and one seed, and leaves out pools whose write-free search is more than 60 cycles shorter, although the record writes' share of a search differed by up to 180 cycles between neighbouring pools.
+The same case at ``TRIPLE_POOL`` 257 and ``LANES`` = 8 measured 10,888 and 10,913 cycles with two other seeds in scratch runs. ``make latency-scan`` with ``LATENCY_SEED`` 82 and 83 gave 10,921 and 10,938 cycles there, and 10,819 and 10,855 at ``LANES`` = 4, so the worst case keeps 62 cycles of the limit. The scan fixes ``W`` at 50, and leaves out pools whose write-free search is more than 60 cycles shorter, although the record writes' share of a search differed by up to 180 cycles between neighbouring pools.
 
 Decoder-input rates
 -------------------

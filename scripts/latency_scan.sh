@@ -7,6 +7,7 @@ cd "$root"
 
 work=${LATENCY_WORK:-build/latency}
 limit=${LATENCY_LIMIT:-11000}
+seed=${LATENCY_SEED:-81}
 jobs=4
 status=0
 rm -rf "$work"
@@ -16,7 +17,7 @@ for lanes in 4 8; do
   cases=$work/cases$lanes
 
   # Write runs for the longest searches at this lane count
-  if ! (cd model && python3 latency_scan.py --lanes $lanes --jobs $jobs --out "$root/$cases"); then
+  if ! (cd model && python3 latency_scan.py --lanes $lanes --seed $seed --jobs $jobs --out "$root/$cases"); then
     echo "FAIL: runs for LANES = $lanes not written"
     exit 1
   fi

@@ -10,7 +10,7 @@ The specification, with the floorplan, the spare cells, the clocking and the pow
 
 **Release 1.6 is signed off at both grades.** `make signoff` from one clean checkout of commit 7cff8e0, with the release bars, laid out the block at 666 ps and signed that one layout off under both grades' configurations: `signoff/cooma_eepp.toml` gave **SIGNOFF PASS** with setup +51.8 ps and 125.4 mW against the budget of 160 mW, and `signoff/cooma_eepp_1g5.toml` gave **SIGNOFF PASS** with setup +8.8 ps and 133.0 mW against 170 mW, 29 checks passed and none failed under each. Every one of the project's own checks passed ([runs/28-four-faults.rst](runs/28-four-faults.rst), release run 94). The figures below come from release run 94 on commit 7cff8e0 unless a row names another run. `tb/pending` is empty. Hand-off run 95, `make handoff` on the same layout in the development build at commit 7cff8e0, wrote every view with each grade's constraints and read each back, and its LEF abstract equals that of releases 1.3 to 1.5 byte for byte.
 
-Release 1.6 mends four faults of release 1.5's RTL and lays the block out again on the same floorplan, flow and constraints ([doc/release.rst](doc/release.rst)). A report stopped in its front end while another report was searched could leave a record write on, which overwrote a candidate bank in every cycle of that search and changed its flip list. Pair and triple streams of up to 1,023 combinations ran on one lane up to 1,000 cycles past the search window, so three long-job reports back to back missed the 11,000-cycle latency (11,444 cycles in the `back_to_back` run). The decisions of an expired or aborted report were taken one every second cycle instead of one a cycle, and the first syndrome beat after beats dropped without `dec_in_last` was refused for a cycle. Each fault has a testbench run that failed on release 1.5's RTL and passes now. Streams are cut into jobs of 256, and the longest latency over every legal pool, from `make latency-scan`, is 10,900 cycles. After the release run, commit b4188d9 adds a report to the `zero_stop` run that catches a surviving mutant of the new job logic, and changes no design file.
+Release 1.6 mends four faults of release 1.5's RTL and lays the block out again on the same floorplan, flow and constraints ([doc/release.rst](doc/release.rst)). A report stopped in its front end while another report was searched could leave a record write on, which overwrote a candidate bank in every cycle of that search and changed its flip list. Pair and triple streams of up to 1,023 combinations ran on one lane up to 1,000 cycles past the search window, so three long-job reports back to back missed the 11,000-cycle latency (11,444 cycles in the `back_to_back` run). The decisions of an expired or aborted report were taken one every second cycle instead of one a cycle, and the first syndrome beat after beats dropped without `dec_in_last` was refused for a cycle. Each fault has a testbench run that failed on release 1.5's RTL and passes now. Streams are cut into jobs of 256, and the longest latency that `make latency-scan` found over every legal pool, with three seeds of the random checks, is 10,938 cycles. After the release run, commit b4188d9 adds a report to the `zero_stop` run that catches a surviving mutant of the new job logic, and changes no design file.
 
 Open items:
 
@@ -22,7 +22,7 @@ Open items:
 - Sign-off's DRC runs on 200 of the die's 1,000 windows, as the command samples them.
 - The hand-off `scan_shift` files cut the paths from `scan_en` to `ring_clk` registers, with a reason, and their port delays hold for this layout only. Only OpenROAD has read them.
 - At `LANES` = 8 synthesis gives more cells than sign-off fits on this machine. Only `LANES` = 4 is laid out and signed off. The testbench runs at `LANES` = 8 on `long_jobs_8` and in `make latency-scan`.
-- The longest latency that `make latency-scan` found, 10,900 cycles (triples, `TRIPLE_POOL` 257, `LANES` = 8), keeps about 100 cycles of the limit. The scan runs one seed with `W` = 50 and only the pools whose search without record writes comes within 60 cycles of the longest, while the record writes' share varied by up to 180 cycles between neighbouring pools.
+- The longest latency that `make latency-scan` found, 10,938 cycles (triples, `TRIPLE_POOL` 257, `LANES` = 8, with `LATENCY_SEED` 83), keeps 62 cycles of the limit. The scan was run with three seeds (81, the default, gave 10,900 and 82 gave 10,921), with `W` = 50 and only the pools whose search without record writes comes within 60 cycles of the longest, while the record writes' share varied by up to 180 cycles between neighbouring pools.
 - The testbench's decoder-input rate check cannot mark a header that cuts a report or a beat that ends a report early, and the pace of dropped beats outside a transfer is neither documented nor checked. Its acceptance of kind 0 on a list without gain, the answer to a window without a valid combination, has not been seen to fail, because no run produces that answer.
 - Sign-off's gate-level simulation runs without assertions, so on a netlist the stuck record write of release 1.5 shows only through the 4 of 6 stops in `back_to_back` that changed a list.
 - The integration notes' clock arrivals, register counts, scan chains and model comparison come from hand-off run 95 on release 1.6's layout. Their figures of release 1.1's layout (flow run 40) were not measured again.
@@ -37,7 +37,7 @@ Open items:
 | SRAM inputs and clock skew, FF | | least hold +10.6 ps (256x64), +16.2 ps (256x128), +23.1 ps (128x64); skew -5.1 to +14.1 ps, mean +5.6, +0.7 and +1.7 ps; least hold elsewhere +9.6 ps in this script's timing | the same layout | `make sram-hold`, run 94 |
 | Scan shift at 100 MHz | 10 ns | +433.2 ps setup at SS | +390.2 ps setup at SS | sign-off `slack`, `scan_shift`, run 94 |
 | Five-cycle candidate read | 5 stages, every lane and bank | 5 on all 32 pairs; worst stage +215.4 ps at SS | 5 on all 32 pairs; worst stage +172.4 ps at SS | `scripts/count_read_stages.py`, `scripts/read_timing.tcl` in run 94 |
-| Flip list latency | 11,000 cycles | 10,530 cycles on the bench runs; 10,900 over every legal pool at `LANES` = 4 and 8 | the same | sign-off `bench` and `goals`, run 94; `make latency-scan` |
+| Flip list latency | 11,000 cycles | 10,530 cycles on the bench runs; 10,938 over every legal pool at `LANES` = 4 and 8, three seeds | the same | sign-off `bench` and `goals`, run 94; `make latency-scan` |
 | Utilization | 62% of the rows left by macros and halos | 78.2% of the layout's rows final | the same layout | `scripts/check_floorplan.py` in run 94 |
 | Spare cells | about 1%, every register of the named units within reach of each type | 48 clusters, 1,248 cells; farthest register 26.9 um from a type, reach 32.6 um | the same layout | `flow/spares.tcl`; `scripts/spare_reach.py` in run 94 |
 | Cells | about 85,000 | 94,686 synthesized, 116,643 in the layout | the same layout | sign-off `size`, run 94 |
@@ -87,7 +87,7 @@ Beside today's lock, which holds release 1.5's limits with their power goals and
 | `make spare-picture` | the picture of the spare clusters in `runs/24-spare-cells.png` | 1 min after `make final` |
 | `make ci` | the test command below | 12 min |
 | `make bench-lanes-8` | the testbench built at `LANES` = 8 on the run generated for eight lanes | 1 min |
-| `make latency-scan` | the search time of every legal pool from the reference model at both lane counts, and three back-to-back reports on the RTL for every pool within 60 cycles of the longest search; fails on a latency over 11,000 cycles | 8 min on four cores |
+| `make latency-scan` | the search time of every legal pool from the reference model at both lane counts, and three back-to-back reports on the RTL for every pool within 60 cycles of the longest search; fails on a latency over 11,000 cycles; `LATENCY_SEED` picks the random checks (81 unless set) | 8 min on four cores |
 | `make ir-probe` | the static drop of a grid variant on the final placement, with a sign-off run's workload power | 3 min |
 
 The release run was `make signoff CHECKOUT=/work/signoff-v16 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=6`. Give `CHECKOUT` a folder beside the one that holds the locked limits, or sign-off's `lock` check has nothing to compare. Make `build/` a link to a folder outside the repository before you build. The constraints take the main clock's period from `CLK_PERIOD_PS`, which the Makefile sets to 666 and each sign-off configuration sets for its grade.
