@@ -112,4 +112,4 @@ The RTL is frozen at commit 48afec7. From then on an RTL change needs a reason f
 make ci
 ```
 
-It runs the reference model's own checks and a fresh generation of the bench cases, the lane range check, the SRAM clock gate check, the testbench at eight lanes, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size, spares included, to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design under both grades' configurations. `.ci/run` passed from a clean clone of commit b4188d9 with an empty `HOME` in 12 minutes 17 seconds, alone on the machine, and from a clean clone of 7cff8e0 in 11 minutes 9 seconds beside the release run.
+It runs the reference model's own checks and a fresh generation of the bench cases, the lane range check, the SRAM clock gate check, the testbench at eight lanes, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size, spares included, to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design under both grades' configurations. `.ci/run` passed from a clean clone of commit 0d9258f with an empty `HOME` in 11 minutes 42 seconds, alone on the machine, and from clean clones of b4188d9 (12 minutes 17 seconds) and 7cff8e0 (11 minutes 9 seconds, beside the release run). Later commits change documents only.
