@@ -112,6 +112,6 @@ Unchecked and open
 
 * The gate-level simulation of sign-off runs without assertions, and only 4 of the 6 writes that release 1.5 left on in ``back_to_back`` changed a flip list, so on a netlist the first fault is seen through those 4 lists.
 * A header that cuts a report, and a decision beat that ends a report early, are never marked as due, because the block cannot tell them from other beats before they arrive. The pace of dropped beats outside a transfer is not documented and not checked.
-* The testbench accepts kind 0 on a list without gain when its weight equals ``W``, the answer to a window without a valid combination. No run produces that answer, so this check has not been seen to fail.
+* The testbench accepts kind 0 on a list without gain when its weight equals ``W``, the answer to a window without a valid combination, which no run produces. With any other weight it fails such a list: on a copy of the RTL that sends kind 0 on every list without gain, ``back_to_back`` failed with ``no-gain header 100d4131 has kind 0 and a weight other than W``.
 * The timed model gives flip lists up to 353 cycles later than the RTL in some runs, inside its race margin of 400.
 * A record write issued in the cycle of ``front_abort`` completes at the crossbar's first edge after it restarts, into the stopped report's own context rows, which no search reads before they are written again.

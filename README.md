@@ -23,7 +23,7 @@ Open items:
 - The hand-off `scan_shift` files cut the paths from `scan_en` to `ring_clk` registers, with a reason, and their port delays hold for this layout only. Only OpenROAD has read them.
 - At `LANES` = 8 synthesis gives more cells than sign-off fits on this machine. Only `LANES` = 4 is laid out and signed off. The testbench runs at `LANES` = 8 on `long_jobs_8` and in `make latency-scan`.
 - The longest latency that `make latency-scan` found, 10,938 cycles (triples, `TRIPLE_POOL` 257, `LANES` = 8, with `LATENCY_SEED` 83), keeps 62 cycles of the limit. The scan was run with three seeds (81, the default, gave 10,900 and 82 gave 10,921), with `W` = 50 and only the pools whose search without record writes comes within 60 cycles of the longest, while the record writes' share varied by up to 180 cycles between neighbouring pools.
-- The testbench's decoder-input rate check cannot mark a header that cuts a report or a beat that ends a report early, and the pace of dropped beats outside a transfer is neither documented nor checked. Its acceptance of kind 0 on a list without gain, the answer to a window without a valid combination, has not been seen to fail, because no run produces that answer.
+- The testbench's decoder-input rate check cannot mark a header that cuts a report or a beat that ends a report early, and the pace of dropped beats outside a transfer is neither documented nor checked. It accepts kind 0 on a list without gain whose weight equals `W`, the answer to a window without a valid combination, which no run produces. With any other weight it fails such a list, as it did on a copy of the RTL that sends kind 0 on every list without gain (`back_to_back`, `no-gain header 100d4131 has kind 0 and a weight other than W`).
 - Sign-off's gate-level simulation runs without assertions, so on a netlist the stuck record write of release 1.5 shows only through the 4 of 6 stops in `back_to_back` that changed a list.
 - The integration notes' clock arrivals, register counts, scan chains and model comparison come from hand-off run 95 on release 1.6's layout. Their figures of release 1.1's layout (flow run 40) were not measured again.
 - `dec_in_valid` and `dec_out_ready` reach logic behind their registers within their input budget, and a level-above tool sees the notch only if its technology LEF defines an `OVERLAP` layer.
