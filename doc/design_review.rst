@@ -119,7 +119,7 @@ Later changes
    * - 16
      - With short triple jobs, each job's prefix loads and partial rows cost a lane 8 to 14 cycles beyond its combinations, so a window counted in combinations alone ran the search to about 6,600 cycles and the latency to 11,569 cycles in the workload run.
      - serious
-     - Pair and triple jobs are charged 12 cycles beyond their combinations in the window, which bounds the search time and keeps the tested set independent of timing. Since release 1.6 a stream longer than 256 combinations is cut into jobs of 256, so that no job runs far past the window on one lane.
+     - Pair and triple jobs are charged 12 cycles beyond their combinations in the window, which bounds the search time and keeps the tested set independent of timing. Since release 1.6 a stream longer than 256 combinations is cut into jobs of 256, so that no job runs far past the window on one lane. Record writes still lengthen a search (case 22).
      - ``workload``, ``triples``, ``back_to_back`` and ``long_jobs_8`` (latency at most 11,000); ``make latency-scan``
    * - 17
      - A table load of one ``SHIFT_WRITE`` frame and three data frames for each column, with a status poll, took about 1,000 ring frames.
@@ -159,8 +159,8 @@ The macro plan was redrawn for the outline fixed at RTL freeze (at most 96,000 u
    * - 22
      - With four lanes and records written to consecutive banks in consecutive cycles, every write takes the slot of the same lane, which loses up to 1,024 read cycles.
      - minor
-     - No change. The lane is told of the write a cycle ahead (``wr_pre_valid``, ``wr_pre_bank``) and issues no request in that slot, so no record reaches it at edge ``t + 5``. The lost cycles lengthen the search and are within the measured latency.
-     - ``workload``, ``back_to_back``, ``triples`` (latency at most 11,000); the lane assertion in every run
+     - The lane is told of the write a cycle ahead (``wr_pre_valid``, ``wr_pre_bank``) and issues no request in that slot, so no record reaches it at edge ``t + 5``. Each lost slot delays its lane by 1 to 8 cycles, and at eight lanes two such searches back to back took a report 11,023 cycles. Since release 1.7 a search stops 5,440 cycles after its start, which holds every latency to 10,915 cycles.
+     - ``workload``, ``back_to_back``, ``triples`` and ``back_to_back_8`` (latency at most 11,000); ``make latency-scan``; the lane assertion in every run
    * - 23
      - A candidate channel was said to take the pins of four macros. A candidate column holds one 84 um macro, so its channel takes two (534 pins).
      - minor

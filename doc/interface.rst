@@ -58,7 +58,7 @@ Report in flight at a ``clk`` reset                          no answer
 
 The kind (header bits 27 to 26) counts the events of the combination returned, 0 to 3. The no-gain flag (bit 28) is set only on a best-effort list whose resulting weight ``W + dW`` is not lower than the report's initial weight ``W``. The netlist of release 1.1 gives zero in both fields, and release 1.2 adds them as an ECO. A list with no gain 1 is the header alone, because the decoder's retry policy discards its flips. The base netlist of release 1.3 still sends its data beats, with their number in the header, and release 1.3's ECO removes them.
 
-The latency from the header beat to the last beat of the flip list is at most 11,000 cycles while ``dec_out_ready`` is held high. For a header that cuts a report, it counts from the first syndrome beat. A second report whose header arrives while the first is searched waits at most until the first report's record builder has finished.
+The latency from the header beat to the last beat of the flip list is at most 11,000 cycles while ``dec_out_ready`` is held high and the report's beats are offered at full rate. For a header that cuts a report, it counts from the first syndrome beat. A second report whose header arrives while the first is searched waits at most until the first report's record builder has finished. A search is stopped 5,440 cycles after its start, and only the record writes of an overlapping report can take it that far. Its list is then the best of the combinations tested by then.
 
 Requests that meet
 ------------------
@@ -70,7 +70,8 @@ Two lanes on one candidate bank                 Cannot happen: lane ``l`` reads 
                                                 in cycle ``t``.
 Record write and lane read on one bank          The write wins. The lane reads that record on its next visit
                                                 to the bank, so no combination is lost and the result does
-                                                not change.
+                                                not change, unless the lost turns take the search to its
+                                                time limit.
 Ingest write and correlator read on one         The write wins. The correlator repeats the read in the next
 sample bank                                     cycle. Samples and results do not change.
 Detector refills the slot of a report under     The report is answered expired if the refill reaches a word

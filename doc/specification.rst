@@ -126,7 +126,9 @@ The search runs in jobs, which are handed to the lanes in a fixed order:
 
 A pair or triple stream longer than 256 combinations is handed out as consecutive jobs of 256, in order, and a last job with the rest. These jobs keep the prefix of their stream. Each job takes one lane until it ends, so this bounds the time by which the last job can outlast the window.
 
-A job is charged to the window when it is handed out. A single job costs its eight combinations. A pair or triple job costs its combinations plus 12, which stands for the cycles its lane spends loading prefixes and on partial rows, so that the window bounds the search time as well as the count. The scheduler hands out no further job once the summed cost reaches 4,608 x ``LANES``, and every job handed out is finished. The combinations tested therefore depend only on the configuration and ``W``, never on timing, and no combination is tested twice. Their number goes to the ring register ``LAST_TESTED``.
+A job is charged to the window when it is handed out. A single job costs its eight combinations. A pair or triple job costs its combinations plus 12, which stands for the cycles its lane spends loading prefixes and on partial rows, so that the window bounds the search time as well as the count. The scheduler hands out no further job once the summed cost reaches 4,608 x ``LANES``, and every job handed out is finished. No combination is tested twice, and the number handed out goes to the ring register ``LAST_TESTED``.
+
+A search also has a time limit of 5,440 cycles, counted from the cycle in which it starts. From cycle 5,440 on no job is handed out and the lanes issue nothing, as after a zero-weight result. Without record writes the reference model's lane schedule ends the last test of every legal configuration by cycle 4,913 at four and at eight lanes, and the RTL's lanes are faster (see Timing of a report). So only the record writes of an overlapping report can take a search to the limit (see Record writes against lane reads). Below the limit the combinations tested depend only on the configuration and ``W``, never on timing. A search that reaches the limit returns the best of the combinations issued before it, and which ones those are depends on the timing of the record writes. The limit never cuts the singles, which are handed out first and end a few hundred cycles into the search.
 
 The first valid combination with resulting weight 0 stops the search: no job is handed out after it and the lanes stop issuing. Results already in flight are still scored. If no zero is found, every combination of the window is scored.
 
@@ -160,22 +162,36 @@ Each data beat holds two 16-bit bit positions, the first in bits 15 to 0. The po
 Timing of a report
 ~~~~~~~~~~~~~~~~~~
 
-The latency is counted from the header beat of a report to the last beat of its flip list, with ``dec_out_ready`` high.
+The latency is counted from the header beat of a report to the last beat of its flip list, with ``dec_out_ready`` high and the report's beats offered at full rate. A report that finds both contexts free runs its front end and then its search.
 
-=================================================  ======
+=================================================  ============
 Step                                               Cycles
-=================================================  ======
+=================================================  ============
 Header and 252 syndrome beats                      253
 2,304 decision beats at 8 bits a cycle             4,606
 Correlator, ranking and record builder drain       about 100
-Search window and job tail, no record writes       at most 4,927
-Record writes of an overlapping report             up to about 650
-Lane and scheduler drain                           about 15
-Flip list, header and up to five data beats        10
-Total of one report, against the limit of 11,000   about 10,560
-=================================================  ======
+Search start after the record builder              2
+Search, ended by its last result or the limit      at most 5,453
+Flip list, header and up to five data beats        at most 6
+Total                                              about 10,420
+=================================================  ============
 
-The search time is the reference model's lane schedule, which matches the RTL to the cycle without record writes. Over every legal pool of pairs and of triples it is longest for triples with ``TRIPLE_POOL`` 783 at ``LANES`` = 4 (4,927 cycles) and with ``TRIPLE_POOL`` 257 at ``LANES`` = 8 (4,911). The other figures were measured in the bench runs. At the line rate, reports of consecutive sectors arrive at least 12,995 cycles apart at 1.41 GHz and 13,824 at 1.5 GHz, so a search never overlaps the next front end. A report whose header arrives while the previous report is searched waits for that search to end before its own starts. So when three reports arrive back to back, each with a full window and overlapped by the next report's record writes, the second report's latency is about the sum of two searches. This is the worst case. ``make latency-scan`` runs it on the RTL, at both lane counts, for every pool whose search comes within 60 cycles of the longest. Over three seeds of the random checks the longest latency was 10,938 cycles, for triples with ``TRIPLE_POOL`` 257 at ``LANES`` = 8, and 10,865 at ``LANES`` = 4 (``TRIPLE_POOL`` 929).
+A search ends 14 cycles after its last test, or 13 cycles after the time limit stops it, so it takes at most 5,453 cycles. A report whose header arrives while the previous report is searched waits for that search to end before its own starts. The next header is taken only once the previous record builder has finished, at the earliest one cycle before that report's search starts, so the wait covers at most the whole of the previous search. This is the worst case, and it holds for every legal input because both searches stop at the time limit.
+
+=================================================  ============
+Step                                               Cycles
+=================================================  ============
+Header to the start of the previous search         at most 1
+Previous search                                    at most 5,453
+Start of this report's search                      2
+This search                                        at most 5,453
+Flip list, header and up to five data beats        at most 6
+Total, against the limit of 11,000                 at most 10,915
+=================================================  ============
+
+Without record writes the reference model's lane schedule gives the longest search over every legal pool of pairs and of triples, at four and at eight lanes, for triples with ``TRIPLE_POOL`` 783 at ``LANES`` = 4. Its last test comes 4,913 cycles after the start, well inside the limit. The model is a bound rather than an exact schedule, because the RTL's lanes queue their next job. In the runs compared they ended write-free searches 40 to 160 cycles earlier than the model. The record writes of an overlapping report add up to about 650 cycles, so a long search overlapped by them can reach the limit. At the line rate, reports of consecutive sectors arrive at least 12,995 cycles apart at 1.41 GHz and 13,824 at 1.5 GHz, so a search is then never overlapped.
+
+``make latency-scan`` runs three reports back to back on the RTL, at both lane counts, for every pool whose search in the model comes within 60 cycles of the longest. Each report has a single error among random unsatisfied checks, so that its list does not depend on where a search is cut. The longest latency was 10,911 cycles at eight lanes (``TRIPLE_POOL`` 257), where both searches ran to the limit, and 10,833 at four lanes (``TRIPLE_POOL`` 985), where none did.
 
 The bench measures the longest latency and prints it as ``FIGURE flip_latency_cycles N``.
 
@@ -200,7 +216,7 @@ The ingest never waits. If it writes word ``w`` of the slot that a report is cor
 Record writes against lane reads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The record builder of the next report can write a candidate bank while a search reads the banks. The write wins. The lane that would read that bank in that cycle issues nothing, and reads the record on its next visit to the bank. No combination is lost, and the window counts combinations, not cycles.
+The record builder of the next report can write a candidate bank while a search reads the banks. The write wins. The lane that would read that bank in that cycle issues nothing, and reads the record on its next visit to the bank. Each such write delays its lane by 1 to 8 cycles, and the 1,024 writes of a report can lengthen a search by up to about 650 cycles. The window counts combinations, not cycles, so no combination is lost unless the search reaches its time limit (see Search).
 
 Syndrome map
 ~~~~~~~~~~~~

@@ -10,19 +10,21 @@ import numpy as np
 
 from eepp import config as regs
 from eepp.bench import RUN_LANES, read_block, read_case
+from eepp.block import DUE_GUARD
 from eepp.code import BITS, BLOCK, SUB_BLOCK, SUB_BLOCKS, ShiftTable
 from eepp.config import RingNode, frame_bytes, frame_fields
 from eepp.frontend import event_metrics, flipped_bits, front_end, matched, residual, symbols
 from eepp.records import RECORDS, build_records, record_place, unpack
-from eepp.report import BEST_EFFORT, CORRECTED, EXPIRED, MALFORMED, answer, flip_beats, split_beats
+from eepp.report import BEST_EFFORT, CORRECTED, EXPIRED, MALFORMED, REPORT_BEATS, answer, flip_beats, split_beats
 from eepp.scenario import Failure, Sector, make_config, make_table
 from eepp.search import JOB_OVERHEAD, LANES, WINDOW_CYCLES, candidate_jobs, job_list, search
-from eepp.timing import lane_schedule
+from eepp.timing import SEARCH_LIMIT, lane_schedule
 
 TAPS = (6, 14, 17, 10, 3)
 EVENTS = [(0b001, 0b000), (0b011, 0b010), (0b011, 0b000), (0b111, 0b010),
           (0b101, 0b000), (0b101, 0b100), (0b111, 0b000), (0b111, 0b110)]
-FAULTS = ("flip", "duplicate", "syndrome", "case", "lanes", "table", "header", "alone", "whole", "due")
+FAULTS = ("flip", "duplicate", "syndrome", "case", "lanes", "table", "header", "alone", "whole", "due", "limit",
+          "tail")
 # Longest pair or triple job, by the specification's rule
 JOB_COMBINATIONS = 256
 
@@ -234,6 +236,37 @@ def check_jobs(checker):
                    problems, len(settings), started)
 
 
+# Check the time limit under record writes
+def check_limit(checker):
+    started = time.time()
+    problems = []
+    base = make_config(TAPS, EVENTS, 3)
+    limit = 1 << 30 if checker.fault == "limit" else SEARCH_LIMIT
+    count = 0
+    for lanes, config in ((4, base.but(triple_threshold=1, triple_pool_raw=783)),
+                          (8, base.but(triple_threshold=1, triple_pool_raw=257)),
+                          (10, base.but(triple_threshold=4095, pair_pool_raw=1024))):
+        jobs, tested = job_list(30, config, lanes)
+        singles = sum(len(job) for job in jobs if job.kind == 0)
+        for spacing in (4.0, 4.4):
+            # Write 1,024 records from the search start on, their banks in turn as the builder does
+            for phase in (0, 3):
+                writes = {int(spacing * write): (write + phase) & 7 for write in range(RECORDS)}
+                timing = lane_schedule(jobs, phase, lanes=lanes, writes=writes, limit=limit)
+                free = lane_schedule(jobs, phase, lanes=lanes, writes=writes, limit=1 << 30)
+                early = lane_schedule(jobs[:128], phase, lanes=lanes, writes=writes, limit=limit)
+                count += 1
+                if free.last_issue < SEARCH_LIMIT:
+                    problems.append(f"{lanes} lanes, writes every {spacing}: search ends at {free.last_issue} "
+                                    f"without reaching the limit")
+                if timing.last_issue >= SEARCH_LIMIT or not timing.cut or timing.issues >= tested:
+                    problems.append(f"{lanes} lanes, writes every {spacing}: last read in cycle {timing.last_issue}, "
+                                    f"{timing.issues} of {tested} combinations, cut {timing.cut}")
+                if early.issues != singles or early.last_issue >= SEARCH_LIMIT // 4:
+                    problems.append(f"{lanes} lanes, writes every {spacing}: singles end in cycle {early.last_issue}")
+    checker.result("search time limit under record writes, singles well before it", problems, count, started)
+
+
 def brute_force(records, syndrome, config, table, lanes=LANES, whole=False):
     # Enumerate the window plainly, with every prefix's stream in groups of at most 256
     weight = int(syndrome.sum())
@@ -408,11 +441,34 @@ def table_from_frames(frames):
     return ShiftTable.from_words([words[column] for column in range(256)])
 
 
+def late_beats(inputs):
+    # Beats past beat 2,556 of a transfer, apart from those near a clk reset
+    resets = [(reset.at, reset.at + reset.length) for reset in inputs.rst if reset.which & 1]
+    late = []
+    place = None
+    header = 0
+    for index, beat in enumerate(inputs.dec):
+        if beat.first:
+            place = 0
+            header = beat.at
+        elif place is not None:
+            place += 1
+        if place is not None and any(header < start <= beat.at for start, end in resets):
+            place = None
+        near = any(start - DUE_GUARD <= beat.at <= end + DUE_GUARD for start, end in resets)
+        if place is not None and place >= REPORT_BEATS and not near:
+            late.append(index)
+        if beat.last:
+            place = None
+    return late
+
+
 def check_cases(checker, folder):
     started = time.time()
     problems = []
     count = 0
     seen = set()
+    tails = {}
     runs = sorted(name for name in os.listdir(folder) if os.path.isfile(os.path.join(folder, name, "expect.hex")))
     for name in runs:
         inputs, expect = read_case(os.path.join(folder, name))
@@ -429,6 +485,16 @@ def check_cases(checker, folder):
         if marks != block.due:
             wrong = next(index for index, (mark, model) in enumerate(zip(marks, block.due)) if mark != model)
             problems.append(f"{name}: mark of decoder beat {wrong} differs from a new evaluation")
+
+        # Require every beat of a transfer from beat 2,557 on to be due at once
+        late = late_beats(inputs)
+        if checker.fault == "tail" and late:
+            marks[late[0]] = 0
+        refused = [index for index in late if not marks[index]]
+        if refused:
+            problems.append(f"{name}: decoder beat {refused[0]}, past beat 2,556 of its transfer, is not due at once")
+        tails.setdefault(block.lanes, 0)
+        tails[block.lanes] += len(late)
         answered = [report for report in reports if not report.lost]
         lines = []
         for report in answered:
@@ -496,10 +562,15 @@ def check_cases(checker, folder):
             if remaining != report.answer.weight or (report.answer.status == CORRECTED) != (remaining == 0):
                 problems.append(f"{name} report {report.number}: flips leave weight {remaining}, "
                                 f"list says {report.answer.weight}")
-        judged = f", latency of {len(block.judged)} judged by the bench" if block.judged else ""
-        print(f"     {name}: {len(answered)} answers at {block.lanes} lanes, {sum(block.due)} beats due at once{judged}",
+        print(f"     {name}: {len(answered)} answers at {block.lanes} lanes, {sum(block.due)} beats due at once",
               flush=True)
     checker.result("case folders, header fields and corrected syndromes", problems, count, started)
+
+    # Require a long transfer at every lane count
+    started = time.time()
+    missing = [f"no beat past beat 2,556 at {lanes} lanes" for lanes in (LANES, 8) if not tails.get(lanes)]
+    counts = ", ".join(f"{number} at {lanes} lanes" for lanes, number in sorted(tails.items()))
+    checker.result(f"beats past beat 2,556 due at once ({counts})", missing, len(tails), started)
 
     # Require every header outcome in some folder
     started = time.time()
@@ -522,6 +593,7 @@ def main():
     check_ranking(checker)
     check_records(checker)
     check_jobs(checker)
+    check_limit(checker)
     check_search(checker)
     check_ring(checker)
     if os.path.isdir(arguments.cases) and any(

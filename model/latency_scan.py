@@ -12,8 +12,9 @@ from eepp.block import END_DRAIN
 from eepp.search import job_list
 from eepp.timing import lane_schedule
 
-# Every report of a scanned run has this many random unsatisfied checks, which is above both
-# thresholds that choose its kind
+# Searches are timed for this initial weight, which is above both thresholds that choose their
+# kind. The reports of a scanned run have a single error among random unsatisfied checks, so that
+# their lists stay exact when a search runs to the time limit.
 WEIGHT = 50
 KINDS = {"p": range(2, 1025), "t": range(3, 1025)}
 

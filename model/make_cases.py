@@ -43,11 +43,21 @@ ENERGY_OFFSET = 6000
 DECOY_GROUPS = (3, 9, 20, 41, 60)
 DECOY_GAIN = 4.0
 RUNS = ["workload", "zero_stop", "best_effort", "back_to_back", "expired", "malformed",
-        "backpressure", "reset_clk", "reset_ring", "ring_config", "triples", "header_flags", "long_jobs_8"]
+        "backpressure", "reset_clk", "reset_ring", "ring_config", "triples", "header_flags", "long_jobs_8",
+        "back_to_back_8"]
 # Cycles of dec_out_ready low between the no-gain list and the list behind it
 FOLLOW_HOLD = 50
 # Allowance for the record writes that can delay a search
 WRITE_ALLOWANCE = 1200
+# Random unsatisfied checks added to a single error in the back-to-back runs of full windows
+EXTRA_CHECKS = (20, 120)
+# Triple pool with the longest search at eight lanes, and the seeds and spacing of the groups
+# in back_to_back_8. On a scheduler without the time limit, the groups of seeds 401, 220 and
+# 548 answer their second report after more than 11,000 cycles.
+LONGEST_TRIPLES_8 = 257
+GROUP_SEEDS = (0, 1, 401, 2, 193, 3, 220, 4, 512, 5, 548, 6)
+GROUP_SPACING = 28000
+SECTOR_LEAD = 11000
 # Decision beats at which the reports with every check unsatisfied in back_to_back are stopped,
 # by a header on even beats and by an early dec_in_last on odd ones
 STOP_BEATS = (600, 731, 862, 997, 1124, 1259, 1386, 1517, 1650, 1783, 1912, 2045, 2176, 2303, 2434, 2555)
@@ -510,9 +520,10 @@ def back_to_back(case):
 
     # Offer three reports together. The first has every check unsatisfied, so its records,
     # still in their context while the third report is built, would lower the weight of the
-    # second search by up to 12 wherever one of them is read in its place.
+    # second search by up to 12 wherever one of them is read in its place. The second has
+    # fewer than 20 unsatisfied checks, so that it searches pairs.
     first = unsatisfied(case, sectors[0], config)
-    second = case.failure(sectors[1], config, spread([PLUS] * 4, 5), no_zero)
+    second = single_among(case, sectors[1], config, int(case.rng.integers(8, 16)))
     third = case.failure(sectors[0], config, spread([PLUS, PLUS_MINUS, PLUS, PLUS], 9), no_zero)
     assert first.result.tested != second.result.tested
     end = run.report(first.beats(), at, intent=intent_of(first))
@@ -662,7 +673,17 @@ def malformed(case):
     end = run.report(orphan, at, step=1, first=False)
     closing = single(sectors[0], 43)
     end = run.report(closing.beats(), end + 1, step=1, intent=intent_of(closing))
-    run.read(regs.REPORTS, at=settled(end, closing))
+    at = settled(end, closing)
+    run.read(regs.REPORTS, at=at)
+
+    # Send long transfers one beat a cycle for a sector not held and for one without unsatisfied
+    # checks, the last one ending on beat 2,557
+    stranger = single(sectors[1], 47).beats() + [0xA5A5] * EXTRA_BEATS
+    stranger[0] = 0x7E
+    end = run.report(stranger, at, step=1, intent=bad)
+    clean = Failure(sectors[1], case.table, [], config).beats() + [0x0F0F]
+    end = run.report(clean, end + GAP, step=1, intent=bad)
+    run.read(regs.REPORTS, at=transfer(end))
 
 
 def backpressure(case):
@@ -1045,17 +1066,23 @@ def header_flags(case):
     return check
 
 
-def scattered(case, sector, config, count):
-    # Mark count random checks unsatisfied, which no combination of the window clears
-    failure = Failure(sector, case.table, [], config)
-    syndrome = np.zeros_like(failure.syndrome)
-    syndrome[case.rng.choice(len(syndrome), count, replace=False)] = 1
-    failure.syndrome = syndrome
-    failure.weight = count
-    failure.result = case.answer(sector.samples, failure.beats(), case.table, config)
-    if not no_zero(failure, failure.result):
-        raise RuntimeError(f"{case.run.name}: random checks give a zero-weight combination")
-    return failure
+def single_among(case, sector, config, extra, rng=None, attempts=20):
+    # Inject a single-bit error and mark extra random checks unsatisfied besides its own. No
+    # combination clears the random checks, and the best one must be the single over the error,
+    # which every search tests long before its time limit. The list then stays the same however
+    # far record writes of the next report delay the search.
+    rng = case.rng if rng is None else rng
+    mask, sign = config.masks[PLUS], config.signs[PLUS]
+    for attempt in range(attempts):
+        position = sector.find(int(rng.integers(0, BITS - SUB_BLOCK)), mask, sign)
+        failure = Failure(sector, case.table, [(PLUS, position)], config)
+        failure.syndrome[rng.choice(np.flatnonzero(failure.syndrome == 0), extra, replace=False)] = 1
+        failure.weight = int(failure.syndrome.sum())
+        failure.result = case.answer(sector.samples, failure.beats(), case.table, config)
+        result = failure.result
+        if no_zero(failure, result) and result.combination_kind == 1 and result.positions == (position,):
+            return failure
+    raise RuntimeError(f"{case.run.name}: no single stays the best combination among {extra} random checks")
 
 
 def stopped_builds(case, sectors, config, at):
@@ -1068,7 +1095,7 @@ def stopped_builds(case, sectors, config, at):
     full = unsatisfied(case, sectors[1], config)
     bad = {"kind": "malformed", "status": MALFORMED}
     cut_at = None
-    searched = scattered(case, sectors[0], config, int(case.rng.integers(20, 61)))
+    searched = single_among(case, sectors[0], config, int(case.rng.integers(20, 61)))
     for stop in STOP_BEATS + (None,):
         times = None
         if cut_at is not None:
@@ -1085,17 +1112,20 @@ def stopped_builds(case, sectors, config, at):
             end = run.report(full.beats(), end + 1, count=stop + 1, intent=bad)
             cut_at = None
         at = resume
-        searched = scattered(case, sectors[0], config, int(case.rng.integers(20, 61)))
+        searched = single_among(case, sectors[0], config, int(case.rng.integers(20, 61)))
 
 
-def long_windows(case, sectors, config, at):
-    # Offer three reports back to back, each with 50 random unsatisfied checks and a full window
-    # of pairs whose prefixes stream up to 1,023 records. The timed model's latency bound for them
-    # exceeds the limit, so the bench judges the latency that it measures.
+def long_windows(case, sectors, config, at, rng=None):
+    # Offer three reports back to back, each with a single error among random unsatisfied checks
+    # and a full window. The first two searches are overlapped by the next report's record writes.
     run = case.run
-    failures = [scattered(case, sectors[place % 2], config, 50) for place in range(3)]
+    rng = case.rng if rng is None else rng
+    failures = []
+    for place in range(3):
+        extra = int(rng.integers(EXTRA_CHECKS[0], EXTRA_CHECKS[1] + 1))
+        failures.append(single_among(case, sectors[place % 2], config, extra, rng))
     for failure in failures:
-        end = run.report(failure.beats(), at, intent=intent_of(failure), judged=True)
+        end = run.report(failure.beats(), at, intent=intent_of(failure))
         at = end + 1
     return settled(end + 2 * FRONT_END, failures[-1])
 
@@ -1110,6 +1140,41 @@ def long_jobs_8(case):
     at = long_windows(case, sectors, config, done + 1000)
     run.read(regs.LAST_TESTED, at=at)
     run.read(regs.REPORTS)
+
+    # Send a long transfer one beat a cycle
+    error = sectors[0].find(31 * SUB_BLOCK, config.masks[PLUS], config.signs[PLUS])
+    long = Failure(sectors[0], case.table, [(PLUS, error)], config).beats() + [0x5A5A] * EXTRA_BEATS
+    end = run.report(long, run.ring_time + GAP, step=1, intent={"kind": "malformed", "status": MALFORMED})
+    run.read(regs.REPORTS, at=transfer(end))
+
+
+def back_to_back_8(case):
+    # Offer groups of three reports A, B, A back to back, each a single error among random checks
+    # with a full window of triples. Each group has its own seed, which draws its two sectors, its
+    # reports and its start within the bank rotation. Groups start a multiple of GROUP_SPACING
+    # apart, itself a multiple of the rotation, so that a group meets the rotation at the same
+    # phase wherever it stands in the run. Its sectors are sent one word a cycle SECTOR_LEAD
+    # cycles before it, once the last correlation of the group before has ended.
+    run = case.run
+    config = base_config(pair_threshold=1, triple_threshold=1, triple_pool=LONGEST_TRIPLES_8)
+    done = run.configure(config, case.table)
+    first = done + 1000
+    for place, seed in enumerate(GROUP_SEEDS):
+        rng = np.random.default_rng(seed)
+        start = first + place * GROUP_SPACING + int(rng.integers(0, 8))
+        sectors = [Sector(0xD0 + 2 * place + index, rng, TAPS, NOISE) for index in range(2)]
+        run.stream(sectors, start - SECTOR_LEAD, 1.0)
+        long_windows(case, sectors, config, start, rng)
+    run.read(regs.LAST_TESTED, at=first + len(GROUP_SEEDS) * GROUP_SPACING)
+    run.read(regs.REPORTS)
+
+    # Check that every group ends before the next one starts
+    def check():
+        for place in range(len(GROUP_SEEDS)):
+            sent = run.reports[3 * place + 2].sent[1]
+            if sent + GAP >= first + (place + 1) * GROUP_SPACING:
+                raise RuntimeError(f"back_to_back_8: group {place} may end at {sent}, too close to the next one")
+    return check
 
 
 def main():
@@ -1136,20 +1201,15 @@ def main():
             sys.exit(f"{name}: outcome differs from the intended one")
         size = case.run.write_files(os.path.join(arguments.out, name))
         answered_count = len([report for report in reports if not report.lost])
-        latency = max([report.latency for report in reports if not report.lost and report.number not in case.run.judged]
-                      + [0])
-        judged = max([report.latency for report in reports if report.number in case.run.judged] + [0])
-        rows.append((name, len(reports), answered_count, case.run.end_cycle(), latency, judged, size))
+        latency = max([report.latency for report in reports if not report.lost] + [0])
+        rows.append((name, len(reports), answered_count, case.run.end_cycle(), latency, size))
         print(f"{name}: {len(reports)} reports, {answered_count} answered, {case.run.end_cycle()} cycles, "
               f"latency bound {latency}, {size / 1e6:.2f} MB, {time.time() - start:.1f} s", flush=True)
-        if judged:
-            print(f"{name}: latency bound {judged} of {len(case.run.judged)} reports not enforced, "
-                  f"the bench judges their measured latency", flush=True)
     print()
-    print(f"{'run':14} {'reports':>7} {'answered':>8} {'cycles':>8} {'latency':>8} {'judged':>8} {'MB':>6}")
-    for name, count, answered_count, cycles, latency, judged, size in rows:
-        print(f"{name:14} {count:7} {answered_count:8} {cycles:8} {latency:8} {judged or '-':>8} {size / 1e6:6.2f}")
-    print(f"total {sum(row[6] for row in rows) / 1e6:.2f} MB, {sum(row[3] for row in rows)} cycles, "
+    print(f"{'run':14} {'reports':>7} {'answered':>8} {'cycles':>8} {'latency':>8} {'MB':>6}")
+    for name, count, answered_count, cycles, latency, size in rows:
+        print(f"{name:14} {count:7} {answered_count:8} {cycles:8} {latency:8} {size / 1e6:6.2f}")
+    print(f"total {sum(row[5] for row in rows) / 1e6:.2f} MB, {sum(row[3] for row in rows)} cycles, "
           f"{time.time() - total_start:.1f} s")
 
 

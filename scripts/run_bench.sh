@@ -8,7 +8,7 @@ cd "$root"
 all_tests=(workload zero_stop best_effort back_to_back expired malformed backpressure reset_clk reset_ring ring_config triples
   header_flags)
 # Runs of the build at eight lanes, whose cases are generated for that lane count
-lane_8_tests=(long_jobs_8)
+lane_8_tests=(long_jobs_8 back_to_back_8)
 file_list=tb/bench.f
 cases=tests/cases
 period=0.709

@@ -169,6 +169,7 @@ module cooma_eepp_tb;
   int          list_total = 0;
   int          answered = 0;
   int          max_latency = 0;
+  int          previous_list = -1;
   logic        last_valid = 1'b0;
   logic        last_ready = 1'b0;
   logic        last_rst_n = 1'b0;
@@ -576,9 +577,11 @@ module cooma_eepp_tb;
     after_no_gain = header[9:8] == 2'd1 && header[28];
     fields = $sformatf("status %0d flips %0d weight %0d (W %0d) kind %0d no gain %0d",
                        header[9:8], header[13:10], header[25:14], report.weight, header[27:26], header[28]);
-    $display("%0d list for report %0d received: sector %02h %s, latency %0d cycles%s",
+    $display("%0d list for report %0d received: sector %02h %s, latency %0d cycles%s%s",
              cycle, report.number, header[7:0], fields, latency,
-             choose(report.stalled > 0, $sformatf(" (%0d stalled cycles not counted)", report.stalled), ""));
+             choose(report.stalled > 0, $sformatf(" (%0d stalled cycles not counted)", report.stalled), ""),
+             choose(previous_list >= 0, $sformatf(", %0d cycles after the list before", cycle - previous_list), ""));
+    previous_list = cycle;
     if (latency > LATENCY_LIMIT)
       report_error($sformatf("report %0d answered after %0d cycles", report.number, latency));
     compare_expected(report.number);
@@ -636,6 +639,7 @@ module cooma_eepp_tb;
                  choose(list_beats.size() > 0, ", flip list cut", ""));
         pending.delete();
         list_beats.delete();
+        previous_list = -1;
         close_refusals();
         transfer_report = 0;
         after_no_gain = 1'b0;

@@ -9,7 +9,7 @@ from .config import Config, RESET_VALUES
 from .report import EXPIRED, MALFORMED, REPORT_BEATS, SYNDROME_BEATS, Answer, answer, other_answer
 from .scenario import SECTOR_WORDS
 from .search import LANES
-from .timing import RESULT_DELAY, lane_schedule
+from .timing import RESULT_DELAY, SEARCH_LIMIT, lane_schedule
 
 # Ring frames are paced one slot apart, which is just over 13 ring_clk cycles, so that the
 # bench can finish every frame and its reply inside the slot and the configuration times are known.
@@ -30,10 +30,12 @@ LATENCY_LIMIT = 11000
 # A search starts two cycles after the record builder finishes and ends END_DRAIN cycles after
 # its last lane read, or STOP_DRAIN cycles after the stop. Each record write of the next report
 # can delay it by up to WRITE_DELAY cycles, because it takes a lane's turn at a bank and the
-# lane waits a whole rotation for the next one.
+# lane waits a whole rotation for the next one. The time limit stops the lanes in cycle
+# SEARCH_LIMIT, so no search lasts longer than LONGEST_SEARCH.
 SEARCH_START = 2
 END_DRAIN = 14
 STOP_DRAIN = 13
+LONGEST_SEARCH = SEARCH_LIMIT + STOP_DRAIN
 RECORD_WRITES = 1024
 WRITE_SPACING = 4.4
 WRITE_DELAY = 1.1
@@ -131,6 +133,7 @@ class Report:
     front_span: tuple = None
     lag: int = 0
     bound: int = None
+    limited: bool = False
     cutting: bool = False
     wait: tuple = None
     refill: list = None
@@ -167,11 +170,9 @@ def search_bounds(result, lanes=LANES):
 
 
 class Block:
-    def __init__(self, inputs, lanes=LANES, judged=()):
-        # judged holds the numbers of reports whose latency only the bench judges
+    def __init__(self, inputs, lanes=LANES):
         self.inputs = inputs
         self.lanes = lanes
-        self.judged = set(judged)
         self.clock_resets = sorted(
             (reset.at, reset.at + reset.length) for reset in inputs.rst if reset.which & 1)
         self.ring_resets = sorted(
@@ -539,9 +540,9 @@ class Block:
 
     def beat_due(self, report, place, offer, taken):
         # Beats that the block must take in the first cycle they are offered
-        if place <= SYNDROME_BEATS or report.kind == "expired" or place > REPORT_BEATS:
+        if place <= SYNDROME_BEATS or report.kind == "expired" or place >= REPORT_BEATS:
             return True
-        if place == REPORT_BEATS or not any(report.beats[1:1 + SYNDROME_BEATS]):
+        if not any(report.beats[1:1 + SYNDROME_BEATS]):
             return False
 
         # An abort is certain once the refill has written the first word of this beat well before the
@@ -697,11 +698,23 @@ class Block:
                 delay = int(WRITE_DELAY * writes)
                 report.search_end = (report.search_end[0], start[1] + length[1] + delay)
 
+        # Stop at the time limit. A search that may reach it tests only the combinations issued
+        # before it, which depends on the writes, so its answer is certain only when the best
+        # combination of the whole window is a single, since every single is tested first.
+        longest = length[1] + delay
+        if longest >= SEARCH_LIMIT:
+            report.limited = True
+            longest = LONGEST_SEARCH
+            report.search_end = (min(report.search_end[0], start[0] + longest), start[1] + longest)
+            if result.valid and len(result.combination) > 1:
+                raise Ambiguous(f"report {report.number} may reach the search time limit, and its best "
+                                f"combination {result.combination} is not a single")
+
         # Bound the wait for the search before from this front end, which began after that one's
         wait = 0
         if searches and searches[-1].search_end[1] >= report.front_done[0]:
             wait = max(0, searches[-1].lag - report.front_span[0])
-        report.lag = wait + SEARCH_START + length[1] + delay
+        report.lag = wait + SEARCH_START + longest
 
     def send(self, report, previous):
         # Send after the previous list
@@ -740,7 +753,7 @@ class Block:
                 self.apply_clock_reset(start, reports)
         self.resolve_table(reports)
         for report in reports:
-            if report.number not in self.judged and not report.lost and report.latency > LATENCY_LIMIT:
+            if not report.lost and report.latency > LATENCY_LIMIT:
                 raise Ambiguous(f"report {report.number} may take {report.latency} cycles")
         self.read_values = {}
         for number, frame, sample, values, base in self.reads:
@@ -835,7 +848,7 @@ class Block:
                 if kind == "reports":
                     value += 1
                 else:
-                    value = None if report.answer.zeros else report.answer.tested
+                    value = None if report.answer.zeros or report.limited else report.answer.tested
             elif event[0] <= high:
                 unknown = 0xFFFFFFFF
         if value is None:

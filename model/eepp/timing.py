@@ -6,6 +6,7 @@ from .search import LANES, SINGLE, TRIPLE
 LOAD_A, LOAD_B, STREAM = 0, 1, 2
 ALL_BANKS = 0xFF
 RESULT_DELAY = 8
+SEARCH_LIMIT = 5440
 
 
 def banks_up_to(bank):
@@ -41,12 +42,15 @@ class SearchTiming:
     issues: int
     zero_issue: int = None
     zero_lane: int = None
+    cut: bool = False
 
 
-def lane_schedule(jobs, phase, zero=None, lanes=LANES, writes=None):
+def lane_schedule(jobs, phase, zero=None, lanes=LANES, writes=None, limit=SEARCH_LIMIT):
     # Step the scheduler and lanes cycle by cycle from the search start (cycle 0).
     # zero is (job number, streamed index) of the only zero-weight combination, and
     # writes maps a cycle to the candidate bank that a record write takes in it.
+    # The time limit acts like a zero found just before it: no job is handed out in
+    # cycle limit - 1, and no lane issues from cycle limit on.
     writes = writes or {}
     state = [LaneState() for _ in range(lanes)]
     job_valid = [None] * lanes
@@ -55,16 +59,21 @@ def lane_schedule(jobs, phase, zero=None, lanes=LANES, writes=None):
     issues = 0
     zero_issue = None
     zero_lane = None
-    stop_at = None
+    stop_at = limit
+    cut = False
     cycle = 0
     while True:
-        stopped = stop_at is not None and cycle >= stop_at
+        stopped = cycle >= stop_at
         zero_seen = zero_issue is not None and cycle >= zero_issue + RESULT_DELAY
+        time_up = cycle >= limit - 1
         searching = cycle >= 1
+        if cycle == limit and zero_issue is None:
+            cut = handed < len(jobs) or any(item.busy for item in state) or any(
+                number is not None for number in job_valid)
 
         # Hand the next job to the lowest free lane
         chosen = None
-        if searching and handed < len(jobs) and not stopped and not zero_seen:
+        if searching and handed < len(jobs) and not stopped and not zero_seen and not time_up:
             for lane in range(lanes):
                 if not state[lane].busy and job_valid[lane] is None:
                     chosen = lane
@@ -93,7 +102,7 @@ def lane_schedule(jobs, phase, zero=None, lanes=LANES, writes=None):
                     if zero is not None and zero_issue is None and zero == (item.number, index):
                         zero_issue = cycle
                         zero_lane = lane
-                        stop_at = cycle + RESULT_DELAY + 1
+                        stop_at = min(stop_at, cycle + RESULT_DELAY + 1)
             if stopped:
                 item.busy = False
             elif item.step == LOAD_A:
@@ -124,4 +133,4 @@ def lane_schedule(jobs, phase, zero=None, lanes=LANES, writes=None):
         idle = not any(item.busy for item in state) and chosen is None
         if idle and (handed == len(jobs) or stopped or zero_seen):
             break
-    return SearchTiming(last_issue=last_issue, issues=issues, zero_issue=zero_issue, zero_lane=zero_lane)
+    return SearchTiming(last_issue=last_issue, issues=issues, zero_issue=zero_issue, zero_lane=zero_lane, cut=cut)
