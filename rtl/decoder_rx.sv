@@ -110,6 +110,7 @@ module decoder_rx (
   phase_t      frame_phase;
   phase_t      frame_phase_next;
   logic [11:0] frame_count;
+  logic [11:0] frame_count_next;
   logic        frame_syndrome_end;
   logic        frame_decision_end;
 
@@ -133,17 +134,22 @@ module decoder_rx (
     end
   end
 
+  always_comb begin
+    frame_count_next = frame_count;
+    if (beat_new & (beat_first | (frame_phase_next != frame_phase))) begin
+      frame_count_next = '0;
+    end else if (beat_new) begin
+      frame_count_next = frame_count + 12'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_phase <= PHASE_IDLE;
       frame_count <= '0;
     end else begin
       frame_phase <= frame_phase_next;
-      if (beat_new & (beat_first | (frame_phase_next != frame_phase))) begin
-        frame_count <= '0;
-      end else if (beat_new) begin
-        frame_count <= frame_count + 12'd1;
-      end
+      frame_count <= frame_count_next;
     end
   end
 
@@ -527,11 +533,19 @@ module decoder_rx (
     endcase
   end
 
+  // A port beat that is the last decision beat ends the pacing, because without
+  // dec_in_last the beats after it belong to the tail of a malformed report.
+  logic decision_ending;
+
+  assign decision_ending = (frame_phase_next == PHASE_DECISION) & (frame_count_next == 12'(DECISION_BEATS - 1));
+
   always_comb begin
     if (dec_in_last) begin
       ready_after = header_free & ~dec_in_first;
     end else if (dec_in_first) begin
       ready_after = ready_first;
+    end else if (decision_ending) begin
+      ready_after = report_open | header_free;
     end else begin
       ready_after = ready_other;
     end

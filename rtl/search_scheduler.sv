@@ -116,16 +116,6 @@ module search_scheduler #(
 
   assign zero_found = zero_results != '0;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop <= 1'b0;
-    end else if (search_start) begin
-      stop <= 1'b0;
-    end else if (zero_found) begin
-      stop <= 1'b1;
-    end
-  end
-
   // Window count
   // A pair or triple job is charged 12 lane cycles beyond its combinations, which
   // stands for its prefix loads and partial rows, so the window bounds the search time.
@@ -155,6 +145,37 @@ module search_scheduler #(
     end
   end
 
+  // Search time limit
+  // Record writes of the next report take lane turns that the window does not count, so
+  // the lanes are also stopped in cycle SEARCH_LIMIT of the search. That bounds the wait
+  // of a report whose search follows this one.
+  localparam logic [12:0] SEARCH_LIMIT = 13'd5440;
+
+  logic [12:0] search_cycles;
+  logic        time_up;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_cycles <= '0;
+    end else if (search_start) begin
+      search_cycles <= 13'd1;
+    end else if (searching && !stop) begin
+      search_cycles <= search_cycles + 13'd1;
+    end
+  end
+
+  assign time_up = searching && search_cycles == SEARCH_LIMIT - 13'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop <= 1'b0;
+    end else if (search_start) begin
+      stop <= 1'b0;
+    end else if (zero_found || time_up) begin
+      stop <= 1'b1;
+    end
+  end
+
   // Hand the job to the lowest free lane
   logic [LANES-1:0] free_lanes;
   logic [LANES-1:0] chosen_lane;
@@ -164,8 +185,8 @@ module search_scheduler #(
   assign chosen_lane = free_lanes & (~free_lanes + LANES'(1));
   assign jobs_left = pending_valid && window_open && !stop;
 
-  // Hold back jobs from the cycle in which a zero-weight result shows
-  assign hand = searching && jobs_left && !zero_found && free_lanes != '0;
+  // Hold back jobs from the cycle in which a zero-weight result or the time limit shows
+  assign hand = searching && jobs_left && !zero_found && !time_up && free_lanes != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
