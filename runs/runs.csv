@@ -95,3 +95,5 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 94,28-four-faults,"94,686 cells",sign-off,8.8,0,10.6,7,0,16363,"make signoff from a clean checkout of 7cff8e0 with the release bars: SIGNOFF PASS on cooma_eepp (125.4 mW, setup +51.8 ps) and cooma_eepp_1g5 (133.0 mW, setup +8.8 ps), 29 pass each; every own check passes; layout equal to flow run 91; 1 h 41 min"
 95,28-four-faults,"94,686 cells",hand-off,-,-,-,-,-,-,"make handoff at 7cff8e0 on flow run 91's layout: every view read back with both grades' constraints, models within 8.3 and 4.3 ps, LEF abstract equal to release 1.5's, 26 minutes"
 96,mutants,"-",sign-off,-,-,-,-,-,-,"signoff --only lock,design,bench,coverage,mutants on b4188d9: 30 of 30 and 19 of 20 with the watch bench; zero_stop's new report catches mutant 11"
+97,29-latency-limit,"90,907 cells",GDS,8.8,0,12.4,10,0,-,"make final on the RTL with the search time limit and the decoder-input mend: flow setup +8.8 ps at 666 ps, hold +12.4 ps; sign-off --only slack,electrical: setup +57.4 ps at 709 ps and +14.4 ps at 666 ps, hold +11.9 ps"
+98,29-latency-limit,"90,861 cells",sign-off,14.4,0,11.9,10,0,16080,"figures recorded on flow run 97 under both configurations (--only bench,size,placement,constrained,exceptions,slack,power,routing,goals,electrical,clocks,sdc --record): 125.8 and 133.4 mW, setup +57.4 and +14.4 ps; every check run passed"
