@@ -5,7 +5,7 @@ The SoC holds two copies of ``cooma_eepp``, one for each actuator. Each copy is 
 
 The block has two speed grades on one layout, ``cooma_eepp`` at 1.41 GHz and ``cooma_eepp_1g5`` at 1.5 GHz (*Cooma-EEPP specification*, Clocks and modes). The hand-off views are written from that layout, the one that is released, and every view serves both grades except the stand-alone constraints, which come as one set for each grade.
 
-The clock arrivals, the scan chains, the counts of timed registers and the comparison of the timing models below were measured by ``make handoff`` at commit 7cff8e0 (hand-off run 95) on flow run 91, the layout of release 1.6, whose final DEF release run 94 rebuilt byte for byte. The other figures were measured on the routed layout of flow run 40, the layout of release 1.1, unless a figure names another run. The reports of ``make handoff`` give them again for any layout (see Views).
+The clock arrivals, the scan chains, the counts of timed registers and the comparison of the timing models below were measured by ``make handoff`` at commit d6b142e (hand-off run 100) on flow run 97, the layout of release 1.7, whose final DEF release run 99 rebuilt byte for byte. The other figures were measured on the routed layout of flow run 40, the layout of release 1.1, unless a figure names another run. The reports of ``make handoff`` give them again for any layout (see Views).
 
 Placing the block
 -----------------
@@ -47,26 +47,26 @@ The block's supply pins are its M9 straps. They run vertically at a pitch of 16.
 The specification limits the static IR drop to 2.5% of the supply on each rail (15.75 mV at 0.63 V) for the block and the grid above together, because the drops of the two levels add. The block is measured from its M9 straps to the worst cell, with the workload's power and 2.0 mW for each 256x64, 3.0 mW for each 256x128 and 1.2 mW for the 128x64 macro. The specification gives the block at most 2.0% of that and leaves 0.5% (3.2 mV) to the level above.
 
 ======  ==================================  ==================================
-Rail    Block at 1.41 GHz, run 94 (``ir``)  Block at 1.5 GHz, run 94 (``ir``)
+Rail    Block at 1.41 GHz, run 99 (``ir``)  Block at 1.5 GHz, run 99 (``ir``)
 ======  ==================================  ==================================
 VDD     0.50% (3.15 mV)                     0.53% (3.35 mV)
-VSS     0.52% (3.25 mV)                     0.55% (3.45 mV)
+VSS     0.58% (3.67 mV)                     0.62% (3.89 mV)
 ======  ==================================  ==================================
 
-The block keeps well within its share, and leaves the level above more than the 0.5% that the specification plans for it. The worst spot is sample bank 17 at (32.17, 66.29) on VDD and a leaf buffer of the ``clk`` tree at (52.54, 92.34) on VSS. Release 1.4 dropped 1.43% and 1.47% at 1.41 GHz, when its 38 ungated SRAMs drew their clock power in every cycle, and release 1.0 (flow run 34) dropped 2.36% and 2.20%, so do not plan the SoC grid on its figures. The block's figures rest on the SRAM power that the specification states and are estimates.
+The block keeps well within its share, and leaves the level above more than the 0.5% that the specification plans for it. The worst spot is sample bank 17 at (32.17, 66.29) on VDD and a repair buffer at (59.05, 90.72) on VSS. Release 1.4 dropped 1.43% and 1.47% at 1.41 GHz, when its 38 ungated SRAMs drew their clock power in every cycle, and release 1.0 (flow run 34) dropped 2.36% and 2.20%, so do not plan the SoC grid on its figures. The block's figures rest on the SRAM power that the specification states and are estimates.
 
-The block's power on the sustained workload at the slow corner is given below for each grade (release run 94). The macros' power at full rate from the specification is counted in, 99.2 mW at 1.41 GHz and 105.7 mW at 1.5 GHz, and sign-off adds it to the Liberty power of each macro. The budget of the level above is 160 mW at 1.41 GHz and 170 mW at 1.5 GHz for each copy.
+The block's power on the sustained workload at the slow corner is given below for each grade (release run 99). The macros' power at full rate from the specification is counted in, 99.2 mW at 1.41 GHz and 105.7 mW at 1.5 GHz, and sign-off adds it to the Liberty power of each macro. The budget of the level above is 160 mW at 1.41 GHz and 170 mW at 1.5 GHz for each copy.
 
 ==============================  ==========  ==========
 Figure (mW)                     1.41 GHz    1.5 GHz
 ==============================  ==========  ==========
-Total                           125.4       133.0
-Internal                        13.7        14.6
+Total                           125.8       133.4
+Internal                        13.8        14.7
 Switching                       3.7         3.9
-Leakage                         8.8         8.8
+Leakage                         9.1         9.1
 Clock network                   2.8         3.0
 Sequential cells                6.8         7.2
-Combinational cells             4.9         5.1
+Combinational cells             5.2         5.4
 Macros, full rate included      110.9       117.8
 ==============================  ==========  ==========
 
@@ -87,7 +87,7 @@ Clock          Reset           Period                    Domain
 
 In ``func`` the period of ``clk`` is 709 ps in ``cooma_eepp`` and 666 ps in ``cooma_eepp_1g5``.
 
-Seven clock gates stop the units behind them between reports, and each of the 36 sample banks, the shift table and the syndrome map has a gate of its own that is open only in the cycles that enable it. The candidate banks stay behind the crossbar's gate. All of these gates sit inside the block, behind the ``clk`` pin, and the level above sees only that pin and the insertion delay in the timing models. ``scan_en`` forces every gate on. Each SRAM clock pin is driven by its own gate or buffer placed at the pin, so the SRAMs keep about the latency of the registers beside them. With sign-off's parasitics at the fast corner the SRAMs are clocked between 5.1 ps before and 14.1 ps after the registers that launch into them (release run 94, ``make sram-hold``).
+Seven clock gates stop the units behind them between reports, and each of the 36 sample banks, the shift table and the syndrome map has a gate of its own that is open only in the cycles that enable it. The candidate banks stay behind the crossbar's gate. All of these gates sit inside the block, behind the ``clk`` pin, and the level above sees only that pin and the insertion delay in the timing models. ``scan_en`` forces every gate on. Each SRAM clock pin is driven by its own gate or buffer placed at the pin, so the SRAMs keep about the latency of the registers beside them. With sign-off's parasitics at the fast corner the SRAMs are clocked at most 20.3 ps after the registers that launch into them, 1.9 to 8.4 ps on average for each macro type (release run 99, ``make sram-hold``).
 
 A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. The logic behind each synchronizer resets on a clock edge, and the clock gates stay open during a ``clk`` reset, so keep both clocks running while a reset is asserted.
 
@@ -141,9 +141,9 @@ Each port delay is the budget plus the clock's mean arrival at the port register
 Corner  Clock         Arrival assumed
 ======  ============  =======================
 slow    ``clk``       277.9 ps
-        ``ring_clk``  185.6 ps
-fast    ``clk``       168.3 ps
-        ``ring_clk``  111.4 ps
+        ``ring_clk``  174.6 ps
+fast    ``clk``       166.4 ps
+        ``ring_clk``  109.0 ps
 ======  ============  =======================
 
 The arrivals are the same in both modes and both grades. They are written at the head of each file and in ``latency_GRADE_MODE_CORNER.txt`` in the reports. For example, the detector inputs of ``cooma_eepp_func_slow.sdc`` and of ``cooma_eepp_1g5_func_slow.sdc`` carry ``-max`` 597.9 ps, which is 320 ps plus 277.9 ps. Use the file of the corner that you time, because a plain number holds for one corner only.
@@ -160,11 +160,11 @@ In ``scan_shift`` the files hold ``scan_mode`` at 1, which bypasses the two rese
 Mode            Corner  ``clk`` registers    SRAM macros  ``ring_clk``    Setup at each clock   Hold to a scan input
                         with a rising clock  clocked      registers       gate's ``SE``         behind each gate
 ==============  ======  ===================  ===========  ==============  ====================  ======================
-``func``        slow    16,370 of 16,370     46 of 46     758 of 758      not required          not required
-``func``        fast    16,370 of 16,370     46 of 46     758 of 758      not required          not required
-``scan_shift``  slow    16,370 of 16,370     46 of 46     758 of 758      7 of 7, +4,538.1 ps   7 of 7, +40.3 ps
+``func``        slow    16,395 of 16,395     46 of 46     758 of 758      not required          not required
+``func``        fast    16,395 of 16,395     46 of 46     758 of 758      not required          not required
+``scan_shift``  slow    16,395 of 16,395     46 of 46     758 of 758      7 of 7, +4,476.5 ps   7 of 7, +30.8 ps
                                                                           or more               or more
-``scan_shift``  fast    16,370 of 16,370     46 of 46     758 of 758      7 of 7, +4,939.5 ps   7 of 7, +15.0 ps
+``scan_shift``  fast    16,395 of 16,395     46 of 46     758 of 758      7 of 7, +4,894.7 ps   7 of 7, +14.7 ps
                                                                           or more               or more
 ==============  ======  ===================  ===========  ==============  ====================  ======================
 
@@ -179,9 +179,9 @@ Timing models
 
 ``cooma_eepp_slow.lib`` and ``cooma_eepp_fast.lib`` model the functional mode at the slow and the fast corner, for both grades. Each holds setup and hold arcs from the inputs to their clock, clock-to-output arcs, the insertion delay of both clocks, and the paths from ``rst_n`` and ``ring_rst_n`` that force the handshake outputs low. The models were written without a driving cell on the inputs, so the table index is the slew that your driver gives, and they were written with the block's own derates in the session. Apply your own derates to the block as to any cell, because the clock-to-output arcs come out without them.
 
-One model for each corner serves both grades, because its arcs are delays and checks against the clock pins and hold no period. Time it with the stand-alone ``func`` constraints of your grade. In a check outside ``make handoff`` on the layout named above, each corner's model written with ``CLK_PERIOD_PS`` at 709 equalled the one written at 666 byte for byte, and so did the LEF abstract. ``make handoff`` compares the models with the flat layout under the constraints of each grade (``compare_GRADE_CORNER.txt``). In the run named above the ten port paths came within 8.3 ps of the flat layout at the slow corner and 4.3 ps at the fast one, in both grades alike. The shorter period moves the setup slack of the model and of the flat layout by the same 43 ps on the ``clk`` ports and leaves hold as it is. The largest error, 8.3 ps on hold at ``det_ready`` at the slow corner, makes the model the stricter. The largest optimistic error was 4.7 ps, on hold from ``det_valid`` at the slow corner.
+One model for each corner serves both grades, because its arcs are delays and checks against the clock pins and hold no period. Time it with the stand-alone ``func`` constraints of your grade. In a check outside ``make handoff`` on the layout named above, each corner's model written with ``CLK_PERIOD_PS`` at 709 equalled the one written at 666 byte for byte, and so did the LEF abstract. ``make handoff`` compares the models with the flat layout under the constraints of each grade (``compare_GRADE_CORNER.txt``). In the run named above the ten port paths came within 9.7 ps of the flat layout at the slow corner and 6.8 ps at the fast one, in both grades alike. The shorter period moves the setup slack of the model and of the flat layout by the same 43 ps on the ``clk`` ports and leaves hold as it is. The largest error, 9.7 ps on setup at ``det_valid`` at the slow corner, makes the model the stricter. The largest optimistic error was 8.9 ps, on hold from ``det_valid`` at the slow corner.
 
-Inside the block, hold at the fast corner is least at an SRAM input, +10.6 ps at sign-off in both modes at the address of sample bank 5 (release run 94), where the SRAM asks 50 ps of hold from its typical-only view. The models hold no such inner path. No run of this project has timed the block flat inside a level above, so time it flat with its netlist and SPEF at the fast corner before you close the level above, and keep the block's own margin of about 10 ps for that.
+Inside the block, hold at the fast corner is least at a register's scan input in the correlator, +11.9 ps at sign-off in both modes (release run 99). The least hold at an SRAM input is +13.8 ps, where the SRAM asks 50 ps of hold from its typical-only view. The models hold no such inner path. No run of this project has timed the block flat inside a level above, so time it flat with its netlist and SPEF at the fast corner before you close the level above, and keep the block's own margin of about 10 ps for that.
 
 The models leave out exceptions that name ``-to`` or ``-through``. ``scan_out`` therefore has clock-to-output arcs in the models, and you should leave it untimed in ``func`` as the block does. ``scan_en`` and ``scan_mode`` are held by case analysis in ``func`` and have no arcs. No model is written for ``scan_shift``. Time the scan ports at the level above with the stand-alone constraints of that mode on the netlist and SPEF.
 
@@ -198,7 +198,7 @@ In ``scan_shift`` hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at
 =========  ============  ================  =======================
 Chains     Clock         Flops             Inverts
 =========  ============  ================  =======================
-0 to 14    ``clk``       1,086 to 1,098    on chains of odd length
+0 to 14    ``clk``       1,088 to 1,097    on chains of odd length
 15         ``ring_clk``  756               no
 =========  ============  ================  =======================
 
@@ -213,7 +213,7 @@ Build the views from the last routed layout with:
 
    make handoff
 
-It writes them to ``build/handoff/`` and its reports and logs to ``build/reports/handoff/``. Each view is read back before the command ends, and a view that does not read back stops it. Most of its time goes to the sixteen sessions that write and read back the constraints, one for each file. In the run named above it took 40 minutes 47 seconds after ``make final``, with four threads in each session.
+It writes them to ``build/handoff/`` and its reports and logs to ``build/reports/handoff/``. Each view is read back before the command ends, and a view that does not read back stops it. Most of its time goes to the sixteen sessions that write and read back the constraints, one for each file. In the run named above it took 28 minutes after ``make final``, with four threads in each session.
 
 ====================================  ===========================================================================
 View                                  Contents and read-back

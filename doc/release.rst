@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 mends two faults of release 1.6's RTL and lays the block out again by the whole flow, on the floorplan, flow and constraints of release 1.6. One layout, built at 666 ps, is signed off under both grades' configurations as before.
+
+What changed, and why:
+
+- Every search stops 5,440 cycles after its start, as it does after a zero-weight result (*Cooma-EEPP specification*, Search). The next report's record writes take lane turns that the window does not count, and a report that waited for such a search and then ran its own under the following report's writes answered after up to 11,016 cycles at eight lanes. With the limit the worst latency is 10,915 cycles for every legal input (*Cooma-EEPP specification*, Timing of a report). A search without record writes never comes near the limit, so its tested set and list are as before. A search that reaches it returns the best of the combinations tested by then.
+- After the last decision beat of a report is taken without ``dec_in_last``, beat 2,557 is taken at once. It was refused for one cycle.
+- The testbench has a new run at ``LANES`` = 8, ``back_to_back_8``, and ``malformed`` and ``long_jobs_8`` carry transfers that run on past beat 2,556. Each failed on release 1.6's RTL. Reports whose search may reach the limit carry a single error among random unsatisfied checks, so that their list does not depend on where the search is cut.
+
+Release 1.7 has no tag. ``make signoff`` from one clean checkout of commit d6b142e with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, and every project check passed (run record *Search time limit and the tail of a long transfer*, release run 99). The clone's final DEF equals that of flow run 97, on which the ``record`` figures were taken (record run 98). ``make handoff`` on that layout wrote and read back every view with each grade's constraints (hand-off run 100), and its LEF abstract equals release 1.6's byte for byte. Rebuild release 1.7 from commit d6b142e.
+
+=====================================  ===================  ====================  ====================
+Target                                 Limit                1.41 GHz (run 99)     1.5 GHz (run 99)
+=====================================  ===================  ====================  ====================
+Power at the workload, SS              160 mW, 170 mW       125.8 mW              133.4 mW
+Setup at SS, ``func``                  709 ps, 666 ps       +57.4 ps              +14.4 ps
+Hold at FF, both modes                 0 ps                 +11.9 ps, at a        the same
+                                                            correlator register
+Five-cycle read, worst stage at SS     5 stages             5 on all 32 pairs,    5 on all 32 pairs,
+                                                            +258.5 ps             +215.5 ps
+Flip list latency                      11,000 cycles        at most 10,915 by     the same
+                                                            the time limit;
+                                                            10,532 in the bench
+                                                            runs, 10,911 in the
+                                                            scan
+SLVT share                             25%                  21.69%                the same layout
+Static IR drop, block                  2.0% (2.5% with      0.50% VDD,            0.53% VDD,
+                                       the level above)     0.58% VSS             0.62% VSS
+Clock-pin slew at TT                   60 ps                32.0 ps               32.0 ps
+Router violations                      none                 0                     the same layout
+Spare cells                            about 1%             1,296 cells (1.14%),  the same layout
+                                                            farthest register
+                                                            27.3 um from a type,
+                                                            reach 32.6 um
+Coverage, lines and branches           90%                  99.5%, 98.1%          99.5%, 98.1%
+Mutants, all and control               26 of 30, 14 of 20   28 of 30, 18 of 20    28 of 30, 18 of 20
+=====================================  ===================  ====================  ====================
+
+Open items of release 1.7:
+
+- The time limit is reached only under the record writes of an overlapping report, and no run at four lanes reaches it, so the sign-off bench cannot see a scheduler that ignores it. ``back_to_back_8`` and the scan at eight lanes can.
+- A search that reaches the limit has tested a set that depends on the record writes' timing. The bench checks such lists only where the window's best combination is a single, and does not predict ``LAST_TESTED`` after them.
+- The reference model's lane schedule is an upper bound of the RTL's lanes, compared with the RTL on two write-free full windows.
+- Control mutants 94 and 99 survive, each argued to change no port. Mutants 19 and 23 are caught only by the watch bench.
+- The macros' full-rate power from the specification is 79% of the block's power at both grades, and the power and IR-drop figures rest on it.
+- Global routing ends with 10 tracks over the adjusted capacity. Detailed routing ends with no violation.
+- No ECO has been run on release 1.7's spares, which follow the rule alone.
+- 382 of 17,192 register next states of the RTL check rest on random cycles. The project's equivalence checker proves the whole layout equal to the RTL.
+- Sign-off's DRC samples 200 of the die's 1,000 windows.
+
 Release 1.6
 -----------
 
@@ -199,6 +251,11 @@ The repository holds no release tags, and a clone of main has none, so ``git che
      - 7cff8e0, run 94
      - 7cff8e0
      - ``make final``, ``make signoff`` (both grades), ``make handoff``
+   * - 1.7
+     - no tag
+     - d6b142e, run 99
+     - d6b142e
+     - ``make final``, ``make signoff`` (both grades), ``make handoff``
 
 Rebuild from the commit that a release run checked out, because that is the commit that was signed off. For releases 1.1 to 1.3 the tag's commit differs from it in documents, run records and pictures only, and for 1.3 also in the make target that draws the pictures and a by-hand slack script. Release 1.0 is rebuilt from c36d9ea, from which ``make signoff`` and ``make handoff`` were run a second time with the same verdict (runs 38 and 39). Its release run on 28f7bbf came before the LEF abstract left the strip at the notch pins open, and its first hand-off ran from 7b9f068 (run record *Release sign-off from a clean checkout*).
 
@@ -208,7 +265,7 @@ The tags' commits were found as follows:
 - ``v1.2`` and ``v1.3`` are taken to stand on the last commit before the next release's first change: 4853abe before 0155c0a, and f0aa217 before 8a9d53e. The release notes say only that the tagged commit differs from the release run's commit in documents and pictures, and ``git diff`` from c0b9e36 to 4853abe and from e7d59e4 to f0aa217 touches nothing else.
 - ``v1.0`` cannot be placed on one commit from the records. They say that c36d9ea differs from the tag in documents only, and the README first calls the release tagged at cc3360b, so the tag stands on cc3360b, 3ceda8f, 709c05d or e259da3. The table gives e259da3, the last commit before release 1.1's first change (eb03976), by the rule used for 1.2 and 1.3. The four commits hold the same sources, so any of them rebuilds the same release.
 
-Make ``build/`` a link to a folder outside the repository before you build, and give ``make signoff`` a ``CHECKOUT`` folder beside the one that holds the locked limits, as each release's README says. Today's lock holds the limits of release 1.5, with a power goal in each grade, and no longer the top-level testbench. ``signoff lock`` passes from checkouts of a4ab04c and 7cff8e0 and fails from 1cd5500 and e7d59e4 on both limits files. Against the lock of release 1.5, which also held the top-level testbench, ``signoff run signoff/cooma_eepp.toml --only lock`` from checkouts of c36d9ea, 3967f8a, c0b9e36 and e7d59e4 failed on ``signoff/cooma_eepp_1g5.limits.toml`` (missing) and ``tb/cooma_eepp_tb.sv`` (changed). No rebuild of release 1.4 or earlier can give SIGNOFF PASS beside today's lock, because those releases miss the power goals. ``make final`` and ``make handoff`` were not run again from these commits for these notes.
+Make ``build/`` a link to a folder outside the repository before you build, and give ``make signoff`` a ``CHECKOUT`` folder beside the one that holds the locked limits, as each release's README says. Today's lock holds the limits of release 1.5, with a power goal in each grade, and no longer the top-level testbench. ``signoff lock`` passes from checkouts of a4ab04c, 7cff8e0 and d6b142e and fails from 1cd5500 and e7d59e4 on both limits files. Against the lock of release 1.5, which also held the top-level testbench, ``signoff run signoff/cooma_eepp.toml --only lock`` from checkouts of c36d9ea, 3967f8a, c0b9e36 and e7d59e4 failed on ``signoff/cooma_eepp_1g5.limits.toml`` (missing) and ``tb/cooma_eepp_tb.sv`` (changed). No rebuild of release 1.4 or earlier can give SIGNOFF PASS beside today's lock, because those releases miss the power goals. ``make final`` and ``make handoff`` were not run again from these commits for these notes.
 
 Release 1.3
 -----------

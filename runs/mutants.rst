@@ -72,3 +72,15 @@ Mutants 19 and 23 are the candidate-bank enable and the record builder's gate of
    23,all,caught,cooma_eepp_power_tb.test=reset_clk,...u_build_gate.enable stuck at 1 at pin ENA ...
 
 At a release, sign-off counts the design's own bench alone, which now catches 28 of 30 over all modules.
+
+Survivors of release 1.7
+------------------------
+
+The RTL of release 1.7 adds the search time limit and one branch of the decoder input's ready prediction. Release run 99 (commit d6b142e, ``--release``), and CI on the same commit, caught 28 of 30 over all modules with the design's own bench (the watch bench catches the other two, the bank enable and the builder's gate as before) and 18 of 20 in the control logic:
+
+::
+
+   survivor 94 (control): rtl/decoder_rx.sv:548: 'report_open | header_free' stuck at 1 in 'ready_after = report_open | header_free;', in the logic of u_rx.ready_after
+   survivor 99 (control): rtl/correlator_bank.sv:59: u_rx.front_start stuck at 1 in 'reading || front_start', in the logic of u_correlator.watch
+
+Mutant 99 is mutant 98 of release 1.6. Mutant 94 holds the value of the new branch at 1. That branch is taken only when the frame is in its decision phase. A frame reaches that phase only through a header that was taken, which opens the report, and the report closes only on ``dec_in_last``, on a cutting header or on a reset, each of which leaves the decision phase in the same cycle. A cutting header waits in the beat register with ``dec_in_ready`` low until it is taken. So ``report_open`` is 1 whenever the branch is taken, and the mutant changes no port. The sign-off's proof did not decide it within its budget. No bench catches mutant 94.
