@@ -31,11 +31,11 @@ beats2          AND2   ``spare_40_and2_3``   ``beats_left[2]``, 9.7
 
 The masks in front of the registers sit 7 to 18 um from them. The condition gates take the long wires, 36 to 40 um from cluster 20, because their signals arrive early. Of the 40 clusters, 18, 20 and 40 gave spares. Spares left after the ECO:
 
-=====  ====  =====  ====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-AND2   OR2   INV    NAND2 NOR2   XOR2   XNOR2  AOI21  OAI21  AOI22  OAI22  BUF    flop
-=====  ====  =====  ====  =====  =====  =====  =====  =====  =====  =====  =====  =====
-190    119   118    80    80     40     40     40     39     38     40     40     80
-=====  ====  =====  ====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+=====  ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+AND2   OR2   INV    NAND2  NOR2   XOR2   XNOR2  AOI21  OAI21  AOI22  OAI22  BUF    flop
+=====  ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+190    119   118    80     80     40     40     40     39     38     40     40     80
+=====  ====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
 
 Nets rerouted
 -------------

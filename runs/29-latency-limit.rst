@@ -20,14 +20,14 @@ The scheduler now stops every search in its cycle 5,440, through the stop that a
 
 The limit was measured on a copy of the RTL set to 5,000 cycles: the middle report of the last three in ``back_to_back`` answered after 10,030 cycles, two stopped searches and a header-only list (2 x 5,000 + 30).
 
-==============================================================  ===========  ===========
+===============================================================  ===========  ===========
 Longest latency                                                  Release 1.6  Release 1.7
-==============================================================  ===========  ===========
+===============================================================  ===========  ===========
 ``back_to_back_8``, ``LANES`` = 8, ``TRIPLE_POOL`` 257, cycles    11,016       10,911
 ``make latency-scan``, ``LANES`` = 8 (16 pools)                  10,938       10,911
 ``make latency-scan``, ``LANES`` = 4 (70 pools)                  10,865       10,833
 Bench runs at ``LANES`` = 4                                      10,530       10,532
-==============================================================  ===========  ===========
+===============================================================  ===========  ===========
 
 The scan's figures of release 1.6 are its worst over three seeds of random checks at ``W`` = 50. Release 1.7's scan gives each report a single error among 20 to 120 random checks, one seed::
 
