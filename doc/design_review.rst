@@ -119,7 +119,7 @@ Later changes
    * - 16
      - With short triple jobs, each job's prefix loads and partial rows cost a lane 8 to 14 cycles beyond its combinations, so a window counted in combinations alone ran the search to about 6,600 cycles and the latency to 11,569 cycles in the workload run.
      - serious
-     - Pair and triple jobs are charged 12 cycles beyond their combinations in the window, which bounds the search time and keeps the tested set independent of timing. Since release 1.6 a stream longer than 256 combinations is cut into jobs of 256, so that no job runs far past the window on one lane. Record writes still lengthen a search (case 22).
+     - Pair and triple jobs are charged 12 cycles beyond their combinations in the window, which bounds the search time and keeps the tested set independent of timing below the search time limit. Since release 1.6 a stream longer than 256 combinations is cut into jobs of 256, so that no job runs far past the window on one lane. Record writes still lengthen a search (case 22).
      - ``workload``, ``triples``, ``back_to_back`` and ``long_jobs_8`` (latency at most 11,000); ``make latency-scan``
    * - 17
      - A table load of one ``SHIFT_WRITE`` frame and three data frames for each column, with a status poll, took about 1,000 ring frames.

@@ -36,13 +36,13 @@ Report outcomes
 ==========================================================  ====================================================
 Situation                                                    Answer
 ==========================================================  ====================================================
-A zero-weight combination is in the window                   status 0 (corrected), weight 0, its flips, its kind,
+A zero-weight combination is tested                          status 0 (corrected), weight 0, its flips, its kind,
                                                              no gain 0
 No zero-weight result, and the best one lowers the weight    status 1 (best effort), its weight, flips and kind,
                                                              no gain 0
 No zero-weight result, and the best one gives no gain        status 1 (best effort), its weight and kind, no gain 1,
                                                              the header alone with 0 flips and ``dec_out_last``
-No valid combination in the window                           status 1 (best effort), weight ``W``, kind 0, no gain 1,
+No valid combination tested                                  status 1 (best effort), weight ``W``, kind 0, no gain 1,
                                                              the header alone
 No slot holds the sector, whatever ``W``                     status 2 (expired), no flips, kind 0, no gain 0,
                                                              after the last beat
@@ -96,7 +96,8 @@ A report header while both contexts are busy    ``dec_in_ready`` stays low on th
                                                 context is free.
 Ring read of ``REPORTS`` or ``LAST_TESTED``     The value is the last snapshot carried from the ``clk``
 while a report finishes                         domain, which lags by at most a few ``ring_clk`` cycles.
-Several zero-weight combinations in a window    One of them is returned. Which one is free.
+Several zero-weight combinations in a window    One of them is returned if the search tests any. Which one
+                                                is free.
 ==============================================  ============================================================
 
 Ring

@@ -126,13 +126,13 @@ The search runs in jobs, which are handed to the lanes in a fixed order:
 
 A pair or triple stream longer than 256 combinations is handed out as consecutive jobs of 256, in order, and a last job with the rest. These jobs keep the prefix of their stream. Each job takes one lane until it ends, so this bounds the time by which the last job can outlast the window.
 
-A job is charged to the window when it is handed out. A single job costs its eight combinations. A pair or triple job costs its combinations plus 12, which stands for the cycles its lane spends loading prefixes and on partial rows, so that the window bounds the search time as well as the count. The scheduler hands out no further job once the summed cost reaches 4,608 x ``LANES``, and every job handed out is finished. No combination is tested twice, and the number handed out goes to the ring register ``LAST_TESTED``.
+A job is charged to the window when it is handed out. A single job costs its eight combinations. A pair or triple job costs its combinations plus 12, which stands for the cycles its lane spends loading prefixes and on partial rows, so that the window bounds the search time as well as the count. The scheduler hands out no further job once the summed cost reaches 4,608 x ``LANES``, and every job handed out is finished unless the search reaches its time limit. No combination is tested twice, and the number handed out goes to the ring register ``LAST_TESTED``.
 
 A search also has a time limit of 5,440 cycles, counted from the cycle in which it starts. From cycle 5,440 on no job is handed out and the lanes issue nothing, as after a zero-weight result. Without record writes the reference model's lane schedule ends the last test of every legal configuration by cycle 4,913 at four and at eight lanes, and the RTL's lanes are faster (see Timing of a report). So only the record writes of an overlapping report can take a search to the limit (see Record writes against lane reads). Below the limit the combinations tested depend only on the configuration and ``W``, never on timing. A search that reaches the limit returns the best of the combinations issued before it, and which ones those are depends on the timing of the record writes. The limit never cuts the singles, which are handed out first and end a few hundred cycles into the search.
 
-The first valid combination with resulting weight 0 stops the search: no job is handed out after it and the lanes stop issuing. Results already in flight are still scored. If no zero is found, every combination of the window is scored.
+The first valid combination with resulting weight 0 stops the search: no job is handed out after it and the lanes stop issuing. Results already in flight are still scored. If no zero is found and the search does not reach its time limit, every combination of the window is scored.
 
-The combination returned is the best scored one: lowest resulting weight, then largest summed metric, then first in canonical order. Canonical order puts singles before pairs before triples, and orders each kind by its record indices ``(i, j, k)``. If more than one zero-weight combination exists, which of them is found first depends on timing, so which one is returned is free; it always has resulting weight 0. With exactly one, it is returned.
+The combination returned is the best scored one: lowest resulting weight, then largest summed metric, then first in canonical order. Canonical order puts singles before pairs before triples, and orders each kind by its record indices ``(i, j, k)``. If more than one zero-weight combination exists, which of them is found first depends on timing, so which one is returned is free; it always has resulting weight 0. With exactly one, it is returned unless the search reaches its time limit before testing it.
 
 If ``W = 0`` the report is answered corrected with no flips and no search.
 

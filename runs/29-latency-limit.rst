@@ -102,3 +102,10 @@ Unchecked and open
 * The reference model's lane schedule is an upper bound of the RTL's lanes, not an exact copy. It was compared with the RTL on two write-free full windows.
 * The model's latency bound of a report that waits for an overlapped search is 10,993 cycles, against the 10,915 that the RTL can give, so a larger allowance would stop the generator.
 * The time limit leaves 85 cycles of the 11,000. No search without record writes comes within 500 cycles of it.
+
+Document corrections
+--------------------
+
+Some sentences of the specification (Search) and the interface (Report outcomes and Meetings) still described a search that always runs its whole window. They said that every job handed out is finished, that every combination of the window is scored when no zero is found, and that a zero-weight combination in the window is always returned with status 0. A search stopped by the time limit leaves the rest of its jobs in flight untested and can miss a zero-weight combination late in its window. It is then answered best effort with the best of what it tested. Those sentences now state the exception, the Report outcomes rows speak of combinations tested, and the design-review answer on job costs says the tested set is independent of timing only below the limit.
+
+No RTL, testbench or layout changed, so the figures above stand, and no run was made for this correction. No bench run plants a zero-weight combination behind a search that reaches the limit (see the second item under Unchecked and open).
