@@ -10,7 +10,7 @@ import numpy as np
 from eepp import config as regs
 from eepp.bench import Run
 from eepp.block import search_bounds
-from eepp.code import BLOCK, BITS, SUB_BLOCK
+from eepp.code import BLOCK, BITS, BLOCK_ROWS, SUB_BLOCK
 from eepp.frontend import symbols
 from eepp.report import BEST_EFFORT, CORRECTED, EXPIRED, MALFORMED, answer
 from eepp.scenario import Failure, Sector, make_config, make_table
@@ -37,6 +37,11 @@ WHOLE_TRIPLES = 38
 # sub-block whose ranks 0 and 4 make the last pair of that job
 CUT_ROW_POOL = 528
 CUT_ROW = 32
+# Offsets of a block row on which one run of each row-end single in zero_stop starts: its third
+# check then lies on the row's last offset (141), wraps to the row's first (142), or its second and
+# third checks both wrap (143)
+ROW_END_STARTS = (141, 142, 143)
+ROW_END_COLUMNS = (60, 100, 140)
 # Energy added to every event so that all metrics are negative
 ENERGY_OFFSET = 6000
 # Groups of eight ones in the thinned sub-block, and the strength of its decoy events
@@ -120,6 +125,38 @@ class Case:
                 failure.result = result
                 return failure
         raise RuntimeError("no boundary event")
+
+    def row_end_failure(self, sector, config, event, start, first_column):
+        # Put one run of a three-bit event on the given offset of its block row, with the event
+        # inside its column, so that its checks reach the row's last offsets or wrap to its first
+        mask, sign = config.masks[event], config.signs[event]
+        assert mask == 0b111 and start in ROW_END_STARTS
+        for column in range(first_column, 256):
+            for place in range(4):
+                row = int(self.table.rows[column, place])
+                offset = (start - int(self.table.shifts[column, place])) % BLOCK
+                position = column * BLOCK + offset
+                if row == BLOCK_ROWS - 1 or offset > BLOCK - 3 or not sector.matches(position, mask, sign):
+                    continue
+                failure = Failure(sector, self.table, [(event, position)], config)
+                # The syndrome bit of each check that wraps to the row's start must differ from the
+                # next row's check at the unwrapped place, and that of a third check on the row's last
+                # offset from the row's offset 1, where a wrap would take it
+                pairs = []
+                for bit in range(3):
+                    place_in_row = start + bit
+                    if place_in_row >= BLOCK:
+                        pairs.append((BLOCK * row + place_in_row - BLOCK, BLOCK * row + place_in_row))
+                    elif bit == 2 and place_in_row == BLOCK - 1:
+                        pairs.append((BLOCK * row + place_in_row, BLOCK * row + 1))
+                if any(failure.syndrome[check] == failure.syndrome[other] for check, other in pairs):
+                    continue
+                result = self.answer(sector.samples, failure.beats(), self.table, config)
+                if exact_zero(failure, result):
+                    failure.result = result
+                    assert (row, start) in record_at(failure, position).runs
+                    return failure
+        raise RuntimeError("no event on the end of a block row")
 
 
 def exact_zero(failure, result):
@@ -404,6 +441,9 @@ def zero_stop(case):
         case.failure(sectors[1], config, lambda attempt: [
             (PLUS_GAP_PLUS, last_fit(sectors[1], config, PLUS_GAP_PLUS, BITS - 3 - 40 * attempt))], exact_zero),
     ]
+    # Singles whose checks reach the end of a block row or wrap to its start
+    failures += [case.row_end_failure(sectors[number % 2], config, TRIPLE_PLUS, start, column)
+                 for number, (start, column) in enumerate(zip(ROW_END_STARTS, ROW_END_COLUMNS))]
     for failure in failures:
         run.report(failure.beats(), at, intent=intent_of(failure))
         at = answered(at, failure) + GAP
