@@ -84,3 +84,45 @@ The RTL of release 1.7 adds the search time limit and one branch of the decoder 
    survivor 99 (control): rtl/correlator_bank.sv:59: u_rx.front_start stuck at 1 in 'reading || front_start', in the logic of u_correlator.watch
 
 Mutant 99 is mutant 98 of release 1.6. Mutant 94 holds the value of the new branch at 1. That branch is taken only when the frame is in its decision phase. A frame reaches that phase only through a header that was taken, which opens the report, and the report closes only on ``dec_in_last``, on a cutting header or on a reset, each of which leaves the decision phase in the same cycle. A cutting header waits in the beat register with ``dec_in_ready`` low until it is taken. So ``report_open`` is 1 whenever the branch is taken, and the mutant changes no port. The sign-off's proof did not decide it within its budget. No bench catches mutant 94.
+
+A fault at the end of a block row
+---------------------------------
+
+A one-line fault in the record builder passed every run of the bench at commit 1e983ea:
+
+::
+
+   rtl/record_builder.sv, line 407
+   old: if (plan_start >= 8'd142) begin
+   new: if (plan_start > 8'd142) begin
+
+A record stores the syndrome bits of checks ``144 r + (start + j) mod 144`` for ``j`` = 0 to 2 of each run, and its weight change counts those that the event flips (*Cooma-EEPP specification*, Normal operation, Records). The line decides whether the third check wraps to the start of the block row. With the fault, a run that starts at offset 142 takes its third check from the unwrapped place, the next row's first check, instead of the row's offset 0. The record's weight change goes wrong only if the event flips its third bit and the two checks hold different syndrome bits, and an answer changes only if such a record decides the report. On a copy of the RTL with the fault all twelve four-lane runs passed.
+
+``zero_stop`` now holds three more corrected reports (7 to 9, commit 06ca9f6): single ``+++`` errors inside their columns, each with one run that starts at offset 141, 142 or 143 of a block row other than the last. The generator takes an error only where each wrapped check's syndrome bit differs from that of the next row's check at the unwrapped place, and where the third check of the run at 141 differs from the row's offset 1, where a wrong wrap would take it (*Bench cases*, Stimulus). ``zero_stop`` was run on copies of the RTL with the fault and with four more changes to the same lines, tried by hand:
+
+==================================================  ===========================================================
+Change                                              ``zero_stop``
+==================================================  ===========================================================
+line 407, ``> 8'd142`` (the fault)                  fails: ``report 8 beat 0: 04008d12, expected 04000c12``
+line 407, ``>= 8'd141``                             fails: ``report 7 beat 0: 04008d11, expected 04000c11``
+line 400, ``== 8'd144`` (second check never wraps)  fails: ``report 9 beat 0: 04008d11, expected 04000c11``
+line 400, ``>= 8'd142``                             passes
+line 409, ``bit_base`` without ``plan_start[0]``    passes
+==================================================  ===========================================================
+
+The change to line 400 that stops every wrap of the second check was already caught before, by ``header_flags`` and by the thinned sub-block of ``zero_stop``. The last two changes survive. Each moves a check of a run at offset 142 or 143 to another check of the same run: the second check of a run at 142 to offset 0, which is its own third check, and the third check of a run at 143 to offset 0, which is its own second check. A single error leaves every check of its run unsatisfied, so the two places hold the same syndrome bit. Only a report in which a second error cancels one of those two checks could show these changes, and no report of the cases has one; they stay open. On the RTL all twelve four-lane runs pass.
+
+``signoff run signoff/cooma_eepp.toml --only lock,design,bench,coverage,mutants`` on the cases of commit 06ca9f6 (run 101):
+
+::
+
+   PASS  bench        16 of 16 items passed, 60 s
+   PASS  coverage     3 of 3 items passed, 78 s
+         note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+         note: branches: 98.1% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 406 s
+         note: all: 93.3% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   figures: bench_flip_latency_cycles=9115 bench_cycles=1.3918e+05
+
+The sign-off's own draw does not hold the fault, so its counts are those of release run 99: 28 of 30 over all modules and 18 of 20 in the control logic with the design's own bench, with the same two control survivors, 94 and 99. The bench figures equal those recorded on flow run 97.
