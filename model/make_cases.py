@@ -42,6 +42,13 @@ CUT_ROW = 32
 # third checks both wrap (143)
 ROW_END_STARTS = (141, 142, 143)
 ROW_END_COLUMNS = (60, 100, 140)
+# Row-end singles in zero_stop of events that do not flip every bit of their run: a ++ event whose
+# run starts at offset 142 and a +0+ event whose run starts at 143, each with its first column. The
+# flipped check next to the row's offset 0 then differs from the unflipped check at offset 0.
+ROW_END_PARTIAL = ((PLUS_PLUS, 142, 180), (PLUS_GAP_PLUS, 143, 220))
+# Bit of a run that a wrong wrap decision reads in place of another: the second check of a run at
+# offset 142 and the third of a run at 143 would read the row's offset 0, the place of the other bit
+ROW_END_ALIASES = {(142, 1): 2, (143, 2): 1}
 # Energy added to every event so that all metrics are negative
 ENERGY_OFFSET = 6000
 # Groups of eight ones in the thinned sub-block, and the strength of its decoy events
@@ -127,10 +134,10 @@ class Case:
         raise RuntimeError("no boundary event")
 
     def row_end_failure(self, sector, config, event, start, first_column):
-        # Put one run of a three-bit event on the given offset of its block row, with the event
-        # inside its column, so that its checks reach the row's last offsets or wrap to its first
+        # Put one run of an event on the given offset of its block row, with the event inside its
+        # column, so that its checks reach the row's last offsets or wrap to its first
         mask, sign = config.masks[event], config.signs[event]
-        assert mask == 0b111 and start in ROW_END_STARTS
+        assert mask & 1 and start in ROW_END_STARTS
         for column in range(first_column, 256):
             for place in range(4):
                 row = int(self.table.rows[column, place])
@@ -139,16 +146,21 @@ class Case:
                 if row == BLOCK_ROWS - 1 or offset > BLOCK - 3 or not sector.matches(position, mask, sign):
                     continue
                 failure = Failure(sector, self.table, [(event, position)], config)
-                # The syndrome bit of each check that wraps to the row's start must differ from the
-                # next row's check at the unwrapped place, and that of a third check on the row's last
-                # offset from the row's offset 1, where a wrap would take it
+                # The syndrome bit of each flipped check that wraps to the row's start must differ from
+                # the next row's check at the unwrapped place, that of a third check on the row's last
+                # offset from the row's offset 1, where a wrap would take it, and that of a check that
+                # a wrong wrap would read from an unflipped bit's place from that place
                 pairs = []
-                for bit in range(3):
+                for bit in (bit for bit in range(3) if (mask >> bit) & 1):
                     place_in_row = start + bit
                     if place_in_row >= BLOCK:
                         pairs.append((BLOCK * row + place_in_row - BLOCK, BLOCK * row + place_in_row))
                     elif bit == 2 and place_in_row == BLOCK - 1:
                         pairs.append((BLOCK * row + place_in_row, BLOCK * row + 1))
+                    other = ROW_END_ALIASES.get((start, bit))
+                    if other is not None and not (mask >> other) & 1:
+                        pairs.append((BLOCK * row + (place_in_row % BLOCK),
+                                      BLOCK * row + (start + other) % BLOCK))
                 if any(failure.syndrome[check] == failure.syndrome[other] for check, other in pairs):
                     continue
                 result = self.answer(sector.samples, failure.beats(), self.table, config)
@@ -444,6 +456,8 @@ def zero_stop(case):
     # Singles whose checks reach the end of a block row or wrap to its start
     failures += [case.row_end_failure(sectors[number % 2], config, TRIPLE_PLUS, start, column)
                  for number, (start, column) in enumerate(zip(ROW_END_STARTS, ROW_END_COLUMNS))]
+    failures += [case.row_end_failure(sectors[number % 2], config, event, start, column)
+                 for number, (event, start, column) in enumerate(ROW_END_PARTIAL, start=len(ROW_END_STARTS))]
     for failure in failures:
         run.report(failure.beats(), at, intent=intent_of(failure))
         at = answered(at, failure) + GAP
