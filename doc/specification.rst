@@ -132,7 +132,7 @@ A search also has a time limit of 5,440 cycles, counted from the cycle in which 
 
 The first valid combination with resulting weight 0 stops the search: no job is handed out after it and the lanes stop issuing. Results already in flight are still scored. If no zero is found and the search does not reach its time limit, every combination of the window is scored.
 
-The combination returned is the best scored one: lowest resulting weight, then largest summed metric, then first in canonical order. Canonical order puts singles before pairs before triples, and orders each kind by its record indices ``(i, j, k)``. If more than one zero-weight combination exists, which of them is found first depends on timing, so which one is returned is free; it always has resulting weight 0. With exactly one, it is returned unless the search reaches its time limit before testing it.
+The combination returned is the best scored one: lowest resulting weight, then largest summed metric, then first in canonical order. Canonical order puts singles before pairs before triples, and orders each kind by its record indices ``(i, j, k)``. If more than one zero-weight combination exists, which of them is found first depends on timing, so which one is returned is free. It has resulting weight 0 unless the search reaches its time limit before testing any. With exactly one, it is returned unless the search reaches its time limit before testing it.
 
 If ``W = 0`` the report is answered corrected with no flips and no search.
 
