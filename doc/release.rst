@@ -12,7 +12,7 @@ What changed, and why:
 - After the last decision beat of a report is taken without ``dec_in_last``, beat 2,557 is taken at once. It was refused for one cycle.
 - The testbench has a new run at ``LANES`` = 8, ``back_to_back_8``, and ``malformed`` and ``long_jobs_8`` carry transfers that run on past beat 2,556. Each failed on release 1.6's RTL. Reports whose search may reach the limit carry a single error among random unsatisfied checks, so that their list does not depend on where the search is cut.
 
-Release 1.7 has no tag. ``make signoff`` from one clean checkout of commit d6b142e with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, and every project check passed (run record *Search time limit and the tail of a long transfer*, release run 99). The clone's final DEF equals that of flow run 97, on which the ``record`` figures were taken (record run 98). ``make handoff`` on that layout wrote and read back every view with each grade's constraints (hand-off run 100), and its LEF abstract equals release 1.6's byte for byte. Rebuild release 1.7 from commit d6b142e. Commit 06ca9f6, after the release run, adds three reports to the ``zero_stop`` run that catch a fault at the wrap of a block row, and changes no design file.
+Release 1.7 has no tag. ``make signoff`` from one clean checkout of commit d6b142e with the release bars built the layout at 666 ps and gave SIGNOFF PASS under both configurations, 29 checks passed and none failed under each, and every project check passed (run record *Search time limit and the tail of a long transfer*, release run 99). The clone's final DEF equals that of flow run 97, on which the ``record`` figures were taken (record run 98). ``make handoff`` on that layout wrote and read back every view with each grade's constraints (hand-off run 100), and its LEF abstract equals release 1.6's byte for byte. Rebuild release 1.7 from commit d6b142e. Commits 06ca9f6 and 44d9534, after the release run, add five reports to the ``zero_stop`` run that catch a fault and four more changes at the wrap of a block row (run record *Mutants*), and change no design file.
 
 =====================================  ===================  ====================  ====================
 Target                                 Limit                1.41 GHz (run 99)     1.5 GHz (run 99)
@@ -47,7 +47,6 @@ Open items of release 1.7:
 - A search that reaches the limit has tested a set that depends on the record writes' timing. The bench checks such lists only where the window's best combination is a single, and does not predict ``LAST_TESTED`` after them.
 - The reference model's lane schedule is an upper bound of the RTL's lanes, compared with the RTL on two write-free full windows.
 - Control mutants 94 and 99 survive, each argued to change no port. Mutants 19 and 23 are caught only by the watch bench.
-- Two hand-made changes to the record builder's wrap at the end of a block row pass the bench, because each moves a check to another check of the same run, which a single error leaves unsatisfied too (run record *Mutants*).
 - The macros' full-rate power from the specification is 79% of the block's power at both grades, and the power and IR-drop figures rest on it.
 - Global routing ends with 10 tracks over the adjusted capacity. Detailed routing ends with no violation.
 - No ECO has been run on release 1.7's spares, which follow the rule alone.

@@ -37,7 +37,7 @@ WHOLE_TRIPLES = 38
 # sub-block whose ranks 0 and 4 make the last pair of that job
 CUT_ROW_POOL = 528
 CUT_ROW = 32
-# Offsets of a block row on which one run of each row-end single in zero_stop starts: its third
+# Offsets of a block row on which one run of each +++ row-end single in zero_stop starts: its third
 # check then lies on the row's last offset (141), wraps to the row's first (142), or its second and
 # third checks both wrap (143)
 ROW_END_STARTS = (141, 142, 143)

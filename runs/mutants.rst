@@ -98,19 +98,26 @@ A one-line fault in the record builder passed every run of the bench at commit 1
 
 A record stores the syndrome bits of checks ``144 r + (start + j) mod 144`` for ``j`` = 0 to 2 of each run, and its weight change counts those that the event flips (*Cooma-EEPP specification*, Normal operation, Records). The line decides whether the third check wraps to the start of the block row. With the fault, a run that starts at offset 142 takes its third check from the unwrapped place, the next row's first check, instead of the row's offset 0. The record's weight change goes wrong only if the event flips its third bit and the two checks hold different syndrome bits, and an answer changes only if such a record decides the report. On a copy of the RTL with the fault all twelve four-lane runs passed.
 
-``zero_stop`` now holds three more corrected reports (7 to 9, commit 06ca9f6): single ``+++`` errors inside their columns, each with one run that starts at offset 141, 142 or 143 of a block row other than the last. The generator takes an error only where each wrapped check's syndrome bit differs from that of the next row's check at the unwrapped place, and where the third check of the run at 141 differs from the row's offset 1, where a wrong wrap would take it (*Bench cases*, Stimulus). ``zero_stop`` was run on copies of the RTL with the fault and with four more changes to the same lines, tried by hand:
+``zero_stop`` now holds three more corrected reports (7 to 9, commit 06ca9f6): single ``+++`` errors inside their columns, each with one run that starts at offset 141, 142 or 143 of a block row other than the last. The generator takes an error only where each wrapped check's syndrome bit differs from that of the next row's check at the unwrapped place, and where the third check of the run at 141 differs from the row's offset 1, where a wrong wrap would take it (*Bench cases*, Stimulus). ``zero_stop`` was run on copies of the RTL with the fault and with four more changes to the same lines, tried by hand, on the cases of commit 06ca9f6 and again on those of commit 44d9534, below:
 
-==================================================  ===========================================================
-Change                                              ``zero_stop``
-==================================================  ===========================================================
-line 407, ``> 8'd142`` (the fault)                  fails: ``report 8 beat 0: 04008d12, expected 04000c12``
-line 407, ``>= 8'd141``                             fails: ``report 7 beat 0: 04008d11, expected 04000c11``
-line 400, ``== 8'd144`` (second check never wraps)  fails: ``report 9 beat 0: 04008d11, expected 04000c11``
-line 400, ``>= 8'd142``                             passes
-line 409, ``bit_base`` without ``plan_start[0]``    passes
-==================================================  ===========================================================
+==================================================  ===========================================  ===========================================
+Change                                              ``zero_stop``, 06ca9f6                       ``zero_stop``, 44d9534
+==================================================  ===========================================  ===========================================
+line 407, ``> 8'd142`` (the fault)                  fails: ``report 8 beat 0: 04008d12,``        fails at report 8, as before
+                                                    ``expected 04000c12``
+line 407, ``>= 8'd141``                             fails: ``report 7 beat 0: 04008d11,``        fails at report 7, as before
+                                                    ``expected 04000c11``
+line 400, ``== 8'd144`` (second check never wraps)  fails: ``report 9 beat 0: 04008d11,``        fails at report 9, as before
+                                                    ``expected 04000c11``
+line 400, ``>= 8'd142``                             passes                                       fails: ``report 10 beat 0: 04008912,``
+                                                                                                 ``expected 04000812``
+line 409, ``bit_base`` without ``plan_start[0]``    passes                                       fails: ``report 11 beat 0: 04008911,``
+                                                                                                 ``expected 04000811``
+==================================================  ===========================================  ===========================================
 
-The change to line 400 that stops every wrap of the second check was already caught before, by ``header_flags`` and by the thinned sub-block of ``zero_stop``. The last two changes survive. Each moves a check of a run at offset 142 or 143 to another check of the same run: the second check of a run at 142 to offset 0, which is its own third check, and the third check of a run at 143 to offset 0, which is its own second check. A single error leaves every check of its run unsatisfied, so the two places hold the same syndrome bit. Only a report in which a second error cancels one of those two checks could show these changes, and no report of the cases has one; they stay open. On the RTL all twelve four-lane runs pass.
+The change to line 400 that stops every wrap of the second check was already caught before, by ``header_flags`` and by the thinned sub-block of ``zero_stop``. The last two changes each read a check of a run from the row's offset 0: the second check of a run at 142 and the third check of a run at 143. Offset 0 is the place of the same run's third or second check. A record stores the syndrome bits of all three checks whether or not the event flips them, and counts only the flipped ones in its weight change (*Cooma-EEPP specification*, Normal operation, Records). A ``+++`` single flips every check of its run, so the two places hold the same syndrome bit, and every row-end single of commit 06ca9f6 is a ``+++`` error. The two changes passed those cases because no report held a single error of a two-bit or ``+0+`` event with a run at those offsets.
+
+Commit 44d9534 adds two such singles to ``zero_stop`` as reports 10 and 11, and leaves reports 1 to 9 unchanged: a ``++`` error whose run starts at offset 142 of a block row, which flips offsets 142 and 143 and leaves offset 0 satisfied, and a ``+0+`` error whose run starts at offset 143, which flips offsets 143 and 1 and leaves offset 0 satisfied (*Bench cases*, Stimulus). Each report's syndrome weight ``W`` is 8, and each error's record lowers it by 8. With either change the record reads the satisfied offset 0 in place of one of its unsatisfied checks, its weight change is -6, and the report loses its zero. Both changes now fail, as the table shows. On the RTL all twelve four-lane runs pass, and the model's checks pass on the new cases.
 
 ``signoff run signoff/cooma_eepp.toml --only lock,design,bench,coverage,mutants`` on the cases of commit 06ca9f6 (run 101):
 
@@ -126,3 +133,18 @@ The change to line 400 that stops every wrap of the second check was already cau
    figures: bench_flip_latency_cycles=9115 bench_cycles=1.3918e+05
 
 The sign-off's own draw does not hold the fault, so its counts are those of release run 99: 28 of 30 over all modules and 18 of 20 in the control logic with the design's own bench, with the same two control survivors, 94 and 99. The bench figures equal those recorded on flow run 97.
+
+The same checks on the cases of commit 44d9534 (run 102):
+
+::
+
+   PASS  bench        16 of 16 items passed, 43 s
+   PASS  coverage     3 of 3 items passed, 49 s
+         note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+         note: branches: 98.1% by the design's own bench alone, which is what binds at a release
+   PASS  mutants      2 of 2 items passed, 286 s
+         note: all: 93.3% by the design's own bench alone, which is what binds at a release
+         note: control: 90.0% by the design's own bench alone, which is what binds at a release
+   figures: bench_flip_latency_cycles=9115 bench_cycles=1.3918e+05
+
+The counts, survivors and bench figures are those of run 101.

@@ -100,3 +100,4 @@ run,record,netlist,stage reached,WNS (ps),TNS (ps),hold (ps),overflow (tracks),D
 99,29-latency-limit,"90,861 cells",sign-off,14.4,0,11.9,10,0,16080,"make signoff from a clean checkout of d6b142e with the release bars: SIGNOFF PASS on cooma_eepp (125.8 mW, setup +57.4 ps) and cooma_eepp_1g5 (133.4 mW, setup +14.4 ps), 29 pass each; every own check passes; layout equal to flow run 97; 1 h 46 min"
 100,29-latency-limit,"90,861 cells",hand-off,-,-,-,-,-,-,"make handoff at d6b142e on flow run 97's layout: every view read back with both grades' constraints, models within 9.7 and 6.8 ps, LEF abstract equal to release 1.6's, 28 minutes"
 101,mutants,"-",sign-off,-,-,-,-,-,-,"signoff --only lock,design,bench,coverage,mutants on the cases of 06ca9f6: 28 of 30 and 18 of 20 by the design's own bench, lines 99.5%, branches 98.1%; zero_stop's row-end singles catch the fault at record_builder.sv line 407"
+102,mutants,"-",sign-off,-,-,-,-,-,-,"signoff --only lock,design,bench,coverage,mutants on the cases of 44d9534: 28 of 30 and 18 of 20 by the design's own bench, lines 99.5%, branches 98.1%; zero_stop's ++ and +0+ row-end singles catch record_builder.sv line 400 as >= 142 and line 409 without plan_start[0]"

@@ -24,7 +24,6 @@ Open items:
 - At `LANES` = 8 synthesis gives more cells than sign-off fits on this machine. Only `LANES` = 4 is laid out and signed off. The testbench runs at `LANES` = 8 on `long_jobs_8` and `back_to_back_8` and in `make latency-scan`.
 - The search time limit is reached only under the record writes of an overlapping report, and no run at `LANES` = 4 reaches it (the scan's longest latency there, 10,833 cycles, had no search at the limit). So the sign-off bench cannot see a scheduler that ignores the limit. `back_to_back_8` and the scan at eight lanes, where both searches of the worst run end at the limit (10,911 cycles), can.
 - A search that reaches the limit has tested a set that depends on the timing of the record writes. The testbench checks such a list only where the best combination of the whole window is a single, which every cut keeps, and does not predict `LAST_TESTED` after it. The reference model's lane schedule is an upper bound of the RTL's, compared with it on two write-free full windows only.
-- The record builder's wrap of a run's checks from offset 143 to the start of its block row is tested by three single errors in `zero_stop`, whose runs start at offsets 141, 142 and 143. They catch the fault at `rtl/record_builder.sv` line 407 (`> 8'd142` for `>= 8'd142`) and two more changes tried by hand, but not a change that moves a check to another check of the same run, since a single error leaves both unsatisfied: line 400 as `>= 8'd142` and line 409 without `plan_start[0]` pass ([runs/mutants.rst](runs/mutants.rst), section "A fault at the end of a block row").
 - The testbench's decoder-input rate check cannot mark a header that cuts a report or a beat that ends a report early, and the pace of dropped beats outside a transfer is neither documented nor checked. It accepts kind 0 on a list without gain whose weight equals `W`, the answer to a window without a valid combination, which no run produces. With any other weight it fails such a list, as it did on a copy of the RTL that sends kind 0 on every list without gain (`back_to_back`, `no-gain header 100d4131 has kind 0 and a weight other than W`).
 - Sign-off's gate-level simulation runs without assertions, so on a netlist the stuck record write of release 1.5 shows only through the 4 of 6 stops in `back_to_back` that changed a list.
 - The integration notes' clock arrivals, register counts, scan chains and model comparison come from hand-off run 100 on release 1.7's layout. Their figures of release 1.1's layout (flow run 40) were not measured again.
@@ -115,4 +114,4 @@ The RTL is frozen at commit 48afec7. From then on an RTL change needs a reason f
 make ci
 ```
 
-It runs the reference model's own checks and a fresh generation of the bench cases, the lane range check, the SRAM clock gate check, the testbench at eight lanes, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size, spares included, to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design under both grades' configurations. `.ci/run` passed from a clean clone of commit d6b142e with an empty `HOME` in 13 minutes 36 seconds, beside the release run, of 0d9258f in 11 minutes 42 seconds, alone on the machine, and of bcd49bf, with the row-end singles in `zero_stop`, in 10 minutes 48 seconds. Later commits change documents, run records and bench cases only: commit 06ca9f6 adds three reports to the `zero_stop` run and changes no design file, and the sign-off checks `bench`, `coverage` and `mutants` on its cases gave the figures of release run 99 (run 101).
+It runs the reference model's own checks and a fresh generation of the bench cases, the lane range check, the SRAM clock gate check, the testbench at eight lanes, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size, spares included, to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design under both grades' configurations. `.ci/run` passed from a clean clone of commit d6b142e with an empty `HOME` in 13 minutes 36 seconds, beside the release run, of 0d9258f in 11 minutes 42 seconds, alone on the machine, and of bcd49bf, with the row-end singles in `zero_stop`, in 10 minutes 48 seconds. Later commits change documents, run records and bench cases only: commits 06ca9f6 and 44d9534 add five reports to the `zero_stop` run and change no design file, and the sign-off checks `bench`, `coverage` and `mutants` on their cases gave the figures of release run 99 (runs 101 and 102).
