@@ -114,4 +114,4 @@ The RTL is frozen at commit 48afec7. From then on an RTL change needs a reason f
 make ci
 ```
 
-It runs the reference model's own checks and a fresh generation of the bench cases, the lane range check, the SRAM clock gate check, the testbench at eight lanes, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size, spares included, to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design under both grades' configurations. `.ci/run` passed from a clean clone of commit d6b142e with an empty `HOME` in 13 minutes 36 seconds, beside the release run, of 0d9258f in 11 minutes 42 seconds, alone on the machine, and of bcd49bf, with the row-end singles in `zero_stop`, in 10 minutes 48 seconds. Later commits change documents, run records and bench cases only: commits 06ca9f6 and 44d9534 add five reports to the `zero_stop` run and change no design file, and the sign-off checks `bench`, `coverage` and `mutants` on their cases gave the figures of release run 99 (runs 101 and 102).
+It runs the reference model's own checks and a fresh generation of the bench cases, the lane range check, the SRAM clock gate check, the testbench at eight lanes, the sign-off checks `lock`, `design`, `bench`, `coverage` and `mutants`, synthesis with the Vt, read-stage and reset checks, the layout flow at full size, spares included, to the final stage with the floorplan, pin-order, flow, scan-shift and equivalence checks, and the early sign-off of the placed design under both grades' configurations. `.ci/run` passed from a clean clone of commit d6b142e with an empty `HOME` in 13 minutes 36 seconds, beside the release run, of 0d9258f in 11 minutes 42 seconds, alone on the machine, of bcd49bf in 10 minutes 48 seconds, and of 8a74736, with the five row-end singles in `zero_stop`, in 11 minutes 59 seconds. Later commits change documents, run records and bench cases only: commits 06ca9f6 and 44d9534 add five reports to the `zero_stop` run and change no design file, and the sign-off checks `bench`, `coverage` and `mutants` on their cases gave the figures of release run 99 (runs 101 and 102).
